@@ -244,3 +244,116 @@ The RTL's own clocked assertions are not evaluated by signoff's bench build,
 which compiles without assertions. A separate build with assertions enabled
 ran every bench run without a firing, and four of the assertions were seen to
 fire on deliberately mutated RTL.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two simulations of the gate-level netlist cover what the sign-off command
+leaves out: a shift through every scan chain, and a four-state reset. Both
+run in Icarus with the PDK's Verilog models of the standard cells and of the
+table SRAM. They take the final netlist by default, and you give another one
+with ``NETLIST``::
+
+   make scan-shift-sim
+   make reset-sim NETLIST=build/flow/results/ihp-sg13g2/hsr/base/1_2_yosys.v
+
+To run them before the final stage, write a netlist from any database of the
+flow with ``make own-sims-netlist NETLIST_ODB=...``. Everything is written
+into ``build/own_sims/``.
+
+The cell models are copied there with a clock-to-output of 100 ps on every
+flop. At zero delay a flop behind a longer clock buffer chain samples the new
+output of its neighbour on the same edge, and a bit is lost. With the kit's
+models unchanged, chains 0, 1 and 4 of the clock tree netlist lose bits. The
+clock gates keep zero delay, because their output is a clock.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift_sim.py`` traces each chain from ``scan_in[N]`` through
+buffers, delay cells and inverters to its scan output, and the clock of every
+flop back through the clock tree and the clock gates. The trace fails when a
+chain ends on another ``scan_out``, forks, breaks or mixes clocks, when a
+flop is on no chain, or when the number of chains differs from the number of
+``scan_in`` ports.
+
+The testbench (``tb/scan/hsr_scan_tb.sv``) holds ``test_mode`` and
+``scan_en`` at 1 and both resets released, as the shift mode of the
+constraints does. It clocks the chains on ``clk`` and then those on
+``ring_clk`` at 40 ns, with the other clock stopped. Each chain is sent 48
+bits: 1110, its number in four bits, and 0011 repeated. Its ``scan_out``
+must show exactly these bits, none of them unknown, from the clock whose
+count equals the chain's length.
+
+Reset
+~~~~~
+
+``scripts/reset_sim.py`` and ``tb/reset/hsr_reset_tb.sv`` start every flop
+and the SRAM outputs unknown. Both resets are asserted for four ``ring_clk``
+cycles, with ``clk`` at 7.5 ns, ``ring_clk`` at 40 ns and every input low
+except ``road_ready``, and are then released between clock edges. Once the
+two-stage synchronizer of a domain has released, the testbench samples that
+domain's control outputs at every rising edge for 600 ``clk`` cycles. Any X
+or Z fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Control outputs
+   * - ``clk``
+     - ``hit<L>_ready``, ``sector<S>_valid``, ``sector<S>_end``,
+       ``sector<S>_terminate``, ``sector<S>_road_credit``, ``road_valid``
+   * - ``ring_clk``
+     - ``ring_out_frame``, ``ring_out_data``
+
+A flop that drives one of these outputs from logic that is reset loses its
+unknown start at its first clock edge, so a missing reset on it is not seen.
+A missing reset is seen when the flop holds its own value and its unknown
+reaches a control output.
+
+Selftests
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy of the netlist
+     - Failure that must be seen
+   * - ``scan-shift-sim-selftest``
+     - ``scan_in[0]`` and ``scan_in[1]`` swapped
+     - the trace finds chain 0 ending on ``scan_out[1]``, and chain 0 shows
+       the wrong marker
+   * - ``scan-shift-sim-selftest``
+     - ``SCE`` of the middle flop of chain 0 tied low
+     - the trace passes, and chain 0 shows unknown bits in simulation
+   * - ``reset-sim-selftest``
+     - reset of ``u_lane_0.input_valid`` tied off
+     - ``hit0_ready`` unknown once the configuration transfer completes
+
+Results
+~~~~~~~
+
+The final netlist has not been simulated yet. The runs so far used netlists
+written from the flow's databases with ``make own-sims-netlist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Scan shift
+     - Reset
+   * - synthesized
+     - not run, because the chains are stitched in placement
+     - pass
+   * - placed (``3_place.odb``)
+     - pass, 8 chains of 1196 flops on ``clk`` and one of 647 on
+       ``ring_clk``
+     - pass
+   * - clock tree (``4_cts.odb``)
+     - pass, the same chains, with 571 hold delay cells on them
+     - pass
+
+On the clock tree netlist the scan shift takes about 50 s and the reset
+simulation about 22 s. Each selftest failed as listed above.
