@@ -265,7 +265,10 @@ The cell models are copied there with a clock-to-output of 100 ps on every
 flop. At zero delay a flop behind a longer clock buffer chain samples the new
 output of its neighbour on the same edge, and a bit is lost. With the kit's
 models unchanged, chains 0, 1 and 4 of the clock tree netlist lose bits. The
-clock gates keep zero delay, because their output is a clock.
+clock gates keep zero delay, because their output is a clock. The timing
+checks are left out of the copy, and the delayed inputs that they would drive
+are driven directly, because Icarus 12 leaves them undriven and every flop
+then stays unknown. Icarus 12 and 13 give the same results.
 
 Scan shift
 ~~~~~~~~~~
