@@ -194,5 +194,6 @@ check-withdrawn-selftest:
 # ---------------------------------------------------------------------------
 
 include make/verification.mk
+include make/own_sims.mk
 include make/handoff.mk
 include model/model.mk

@@ -42,6 +42,10 @@ ci-checks:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest
+	@echo "ci: scan shift and reset simulations on the placed netlist"
+	$(MAKE) --no-print-directory own-sims-netlist NETLIST_ODB=$(PLACED_ODB)
+	$(MAKE) --no-print-directory scan-shift-sim reset-sim scan-shift-sim-selftest reset-sim-selftest \
+	  NETLIST=$(ROOT)/build/own_sims/netlist/$(basename $(notdir $(PLACED_ODB))).v
 
 # Full sign-off from a clean checkout: the flow to GDS, every check of the signoff command, then the
 # project's own scripts on the final layout. A failure of either is reported at the end.
@@ -59,4 +63,6 @@ signoff-own:
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
 	  || status=1; \
+	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status
