@@ -24,7 +24,8 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released on ``clk``
-       through a two-stage synchronizer.
+       through a two-stage synchronizer. It must stay low for at least 2
+       ``clk`` cycles, and ``clk`` must run while it is low.
    * - ``ring_clk``
      - in
      - Ring clock, 40 ns, asynchronous to ``clk``.
@@ -560,9 +561,16 @@ No port accepts a transfer while the logic behind it is in reset.
 Core reset alone (``rst_n`` low while the ring runs):
 
 * ``hit<L>_ready``, every sector output, ``sector<S>_road_credit`` and
-  ``road_valid`` are low, and road return words are ignored.
+  ``road_valid`` are low from the moment ``rst_n`` falls, and road return
+  words are ignored.
 * The lanes, FIFOs, road buffers, merge, open events, sequence numbers and
   counters are cleared. The table contents are kept.
+* The table SRAM inputs change only at rising ``clk`` edges, also while the
+  core reset is asserted. The lane logic that drives them takes the core
+  reset synchronously. Its assertion passes a two-flop synchronizer, so it
+  clears at the second or third ``clk`` edge after ``rst_n`` falls, and its
+  release follows the core reset synchronizer. A core reset at any moment,
+  also during a table write or a lookup, leaves every table entry as it was.
 * After release, each lane discards words up to its next header.
   ``hit<L>_ready`` stays low until a configuration transfer that was loaded
   after the release has completed, which takes at most 16 ``ring_clk``

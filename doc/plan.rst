@@ -74,7 +74,8 @@ Units
    * - ``hsr_clock_gate``, ``hsr_sync``, ``hsr_reset_sync``
      - many
      - wrappers of the clock gate cell, the two-flop synchronizer and the
-       reset synchronizer
+       reset synchronizer, whose assertion is asynchronous or, with
+       ``SYNC_ASSERT``, clocked
 
 Each lane's table is 512 entries of 64 bits. The memory release withdraws the
 single-port 512x64 macro, so each table is banked as two 256x64 macros,
@@ -165,6 +166,35 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage reset synchronizer in that domain. In ``test_mode`` the
 synchronizers are bypassed so that the tester controls the resets.
 
+The logic that drives the table SRAMs is the exception. A macro whose enable,
+write enable or address changes between clock edges can disturb a stored row
+or write to a wrong address, and the tables are not reloaded after a core
+reset. The table SRAM inputs therefore change only at rising ``clk`` edges,
+also while the core reset is asserted. The lanes take the core reset
+synchronously, from a second synchronizer (``u_lane_reset``, with
+``SYNC_ASSERT``) whose first stage samples ``rst_n`` as data. Its assertion
+passes both stages, so the lane logic clears at the second or third ``clk``
+edge after ``rst_n`` falls. Its release takes the same two stages as the core
+reset synchronizer, two or three edges after ``rst_n`` rises. A core reset at
+any moment, also during a table write or a lookup, leaves every table entry as
+it was. ``rst_n`` must stay low for at least 2 ``clk`` cycles, with the clock
+running, so that the lane synchronizer is sure to see it.
+
+The lane reset also clears every register that feeds the lane registers
+directly, so that none of them sees an input change between edges. These are
+the crossbar, whose ``token_ready`` feeds the credit count, and the core side
+of the configuration and table handshakes, whose ``cfg_loaded`` and table
+request feed the lane's ready and table cycle. ``hit<L>_ready`` keeps its
+asynchronous clear, so that the port closes as soon as ``rst_n`` falls, and
+each lane follows its own copy of the ready, which clears with the lane
+reset. A word that this copy takes after ``rst_n`` falls is cleared with the
+lane and never reaches a sector bus. The crossbar still reads the FIFOs and the
+merge, which clear asynchronously. A crossbar register that samples such a
+change can go metastable, but it has a whole ``clk`` cycle to settle before a
+lane register reads it. The lane reset reaches its flops as a path timed on
+``clk``, with recovery and removal checks, and in ``test_mode`` it is
+bypassed like the other synchronizers.
+
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 40 ns. Scan is full, with nine chains
 of one clock domain each (``scan_in[8:0]``, ``scan_out[8:0]``). Chains 0 to 7
@@ -186,7 +216,8 @@ low until it is set. Table access and status snapshots use their own
 four-phase handshakes with held data. Staging registers have no reset, so a
 reset of the other domain never changes data that a handshake is reading.
 Every crossing is a two-flop synchronizer or held data whose capture enable
-follows from such a synchronizer.
+follows from such a synchronizer. The lane reset synchronizer is the one
+crossing that takes a reset port as data.
 
 In the constraints each crossing is bounded by ``set_max_delay
 -ignore_clock_latency`` of one core period, with its hold check removed.

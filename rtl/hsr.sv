@@ -194,6 +194,7 @@ module hsr #(
 
   // Resets
   logic          core_reset_n;
+  logic          lane_reset_n;
   logic          ring_reset_n;
 
   // Configuration, table access and status crossings
@@ -282,6 +283,16 @@ module hsr #(
     .rst_out_n(ring_reset_n)
   );
 
+  // Assert the lane reset on a clock edge as well, so that the table SRAM pins change only at edges
+  hsr_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_lane_reset (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(lane_reset_n)
+  );
+
   // Register ring
   hsr_ring_node u_ring (
     .ring_clk      (ring_clk),
@@ -309,6 +320,7 @@ module hsr #(
   hsr_cdc u_cdc (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .lane_rst_n         (lane_reset_n),
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_reset_n),
     .scan_en            (scan_en),
@@ -346,6 +358,7 @@ module hsr #(
   hsr_lane u_lane_0 (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .lane_rst_n        (lane_reset_n),
     .scan_en           (scan_en),
     .hit_data          (hit0_data),
     .hit_valid         (hit0_valid),
@@ -373,6 +386,7 @@ module hsr #(
   hsr_lane u_lane_1 (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .lane_rst_n        (lane_reset_n),
     .scan_en           (scan_en),
     .hit_data          (hit1_data),
     .hit_valid         (hit1_valid),
@@ -400,6 +414,7 @@ module hsr #(
   hsr_lane u_lane_2 (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .lane_rst_n        (lane_reset_n),
     .scan_en           (scan_en),
     .hit_data          (hit2_data),
     .hit_valid         (hit2_valid),
@@ -427,6 +442,7 @@ module hsr #(
   hsr_lane u_lane_3 (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .lane_rst_n        (lane_reset_n),
     .scan_en           (scan_en),
     .hit_data          (hit3_data),
     .hit_valid         (hit3_valid),
@@ -452,9 +468,10 @@ module hsr #(
   );
 
   // Replication crossbar
+  // It takes the lane reset, because token_ready feeds the lanes' credit counts.
   hsr_crossbar u_crossbar (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (lane_reset_n),
     .scan_en             (scan_en),
     .token_valid         (token_valid),
     .token_ready         (token_ready),

@@ -3,6 +3,7 @@
 module hsr_cdc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        lane_rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        scan_en,
@@ -38,6 +39,10 @@ module hsr_cdc (
   // reset of two ring cycles. A table or snapshot request needs a whole
   // packet after the release, which outlasts any acknowledge of the request
   // that the reset abandoned.
+  //
+  // The core side of the configuration and table handshakes takes the lane
+  // reset, because cfg_loaded and the table request feed the registers that
+  // drive the table SRAMs. The snapshot side takes the core reset.
 
   logic        config_request;
   logic        config_request_core;
@@ -102,7 +107,7 @@ module hsr_cdc (
   // Configuration, core side
   hsr_sync u_config_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (lane_rst_n),
     .d     (config_request),
     .q     (config_request_core)
   );
@@ -114,8 +119,8 @@ module hsr_cdc (
   // acknowledge, so its staging is fresh.
   assign config_capture = config_request_core && !config_acknowledge;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       config_acknowledge <= 1'b0;
       config_armed <= 1'b0;
       cfg_loaded <= 1'b0;
@@ -166,7 +171,7 @@ module hsr_cdc (
   // next access.
   hsr_sync u_table_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (lane_rst_n),
     .d     (table_request_ring),
     .q     (table_request_core)
   );
@@ -174,8 +179,8 @@ module hsr_cdc (
   assign table_capture = table_request_core && !table_active && !table_acknowledge;
   assign table_finish = table_active && table_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       table_request <= 1'b0;
       table_active <= 1'b0;
       table_acknowledge <= 1'b0;

@@ -3,6 +3,7 @@
 module hsr_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        lane_rst_n,
   input  logic        scan_en,
   input  logic [31:0] hit_data,
   input  logic        hit_valid,
@@ -51,6 +52,7 @@ module hsr_lane (
   logic [29:0] input_word;
   logic        input_clock;
   logic        ready_next;
+  logic        accept;
 
   // Issue
   logic        table_cycle;
@@ -117,7 +119,7 @@ module hsr_lane (
   logic        token_taken;
 
   // Classify the word at the port
-  assign transfer = hit_valid & hit_ready;
+  assign transfer = hit_valid & accept;
   assign word_type = hit_data[31:30];
   assign keep_word = (word_type == TYPE_HEADER) | (in_event & ((word_type == TYPE_HIT) | (word_type == TYPE_TRAILER)));
 
@@ -136,9 +138,19 @@ module hsr_lane (
   // Take a word next cycle only if the input register can issue it then
   assign ready_next = cfg_loaded & (~input_valid_next | (~input_close_next & ~table_request & (credits_next != 3'd0)));
 
+  // Drop the port's ready at once on a core reset. The lane itself follows a copy that clears with
+  // the lane reset, so that no lane register sees an input change between clock edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_ready <= 1'b0;
+    end else begin
+      hit_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      accept <= 1'b0;
       in_event <= 1'b0;
       input_valid <= 1'b0;
       input_close <= 1'b0;
@@ -147,7 +159,7 @@ module hsr_lane (
       count_hit_in <= 1'b0;
       count_discard_word <= 1'b0;
     end else begin
-      hit_ready <= ready_next;
+      accept <= ready_next;
       if (transfer && word_type == TYPE_HEADER) begin
         in_event <= 1'b1;
       end else if (transfer && word_type == TYPE_TRAILER) begin
@@ -199,8 +211,8 @@ module hsr_lane (
   );
 
   // Stage 1: the banks are reading
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       stage1_valid <= 1'b0;
       stage1_read <= 1'b0;
       stage1_bank <= 1'b0;
@@ -229,8 +241,8 @@ module hsr_lane (
   end
 
   // Stage 2: the mux register takes the selected bank's entry
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       stage2_valid <= 1'b0;
       table_done <= 1'b0;
       table_read_done <= 1'b0;
@@ -354,8 +366,8 @@ module hsr_lane (
     token_word <= queue_empty ? new_token : queue[queue_read_pointer];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       output_valid <= 1'b0;
       queue_count <= 2'd0;
       queue_write_pointer <= 2'd0;

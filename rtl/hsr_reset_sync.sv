@@ -1,6 +1,8 @@
 // Reset synchronizer
 
-module hsr_reset_sync (
+module hsr_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -10,14 +12,22 @@ module hsr_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Assert asynchronously, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (SYNC_ASSERT) begin : g_clocked
+    // Assert and release after two edges
+    always_ff @(posedge clk) begin
+      stage1 <= rst_in_n;
       stage2 <= stage1;
+    end
+  end else begin : g_direct
+    // Assert asynchronously, release after two edges
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
     end
   end
 

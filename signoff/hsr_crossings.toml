@@ -15,6 +15,13 @@ reason = "core reset port, released through the two-stage reset synchronizer of 
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_lane_reset.stage1"]
+modes = ["func"]
+reason = "core reset port sampled as data by the lane reset synchronizer, which asserts and releases the reset of the logic that drives the table SRAMs on clk edges only"
+
+[[crossing]]
+scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
 modes = ["func"]
