@@ -173,10 +173,10 @@ long as the copies are spread evenly, so that no FIFO receives more than one
 copy in any cycle. A random spread with the same average can fill a FIFO now
 and then and cost a few cycles. ``hit<L>_ready`` falls only when the lane's
 own pipeline is full, at a barrier, while ``rst_n`` is asserted or its
-synchronizer releases it, or before the first configuration transfer after a
-core reset. The pipeline is also full for one cycle when a header closes an
-open event (it becomes two words inside the block) and when a table access
-holds a waiting lookup.
+synchronizer releases it, or after a core reset until a configuration
+transfer has completed (see Configuration transfer). The pipeline is also
+full for one cycle when a header closes an open event (it becomes two words
+inside the block) and when a table access holds a waiting lookup.
 
 Within a sector, the entries of one event come before its end-of-event, and
 the events come in the order in which they were admitted. The hits of one lane
@@ -439,6 +439,13 @@ All registers are 32 bits. Unused bits read as zero.
      - 0
      - any write takes a status snapshot. Reads ``[0]`` busy,
        ``[15:8]`` rejected packets (saturating).
+   * - 0x0A
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``[0]`` ``CONFIGURED``: set it once ``ENABLE_MASK`` and
+       ``ROAD_LIMIT`` are written. While it is 0 no configuration transfer
+       starts.
    * - 0x10
      - ``EVENTS``
      - R
@@ -515,10 +522,24 @@ is out of reset.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ENABLE_MASK`` and ``ROAD_LIMIT`` are copied to the core domain continuously,
-a complete copy every few ``ring_clk`` cycles, and are never rejected. The
-core applies the copied enable mask at the next admitted event and the road
-limit at the next event to start at the merge.
+While ``CONFIGURED`` is 1, ``ENABLE_MASK`` and ``ROAD_LIMIT`` are copied to
+the core domain continuously, a complete copy every few ``ring_clk`` cycles,
+and writes to them are never rejected. The core applies the copied enable
+mask at the next admitted event and the road limit at the next event to start
+at the merge.
+
+While ``CONFIGURED`` is 0 no transfer starts, and a transfer that has already
+started completes. The core then keeps the values of the last completed
+transfer. You write ``ENABLE_MASK`` and ``ROAD_LIMIT`` first and then set
+``CONFIGURED``. Writing ``CONFIGURED`` to 0 later stops the copies.
+
+After a core reset, ``hit<L>_ready`` stays low until a configuration transfer
+that started after the release has completed, which needs ``CONFIGURED`` = 1.
+With ``CONFIGURED`` = 1 this takes at most 14 ``ring_clk`` cycles, counted
+from the later of two moments: the release (``rst_n`` rising) and the end of
+the packet that set ``CONFIGURED`` (``ring_in_frame`` falling after its eighth
+byte). At power-up, with both resets, the lanes therefore stay closed until
+you set ``CONFIGURED``.
 
 Where requests meet
 -------------------
@@ -549,6 +570,15 @@ Where requests meet
      - Every hit of one event uses the mask sampled at its admission.
    * - Road limit changed during an event
      - Used from the next event that starts at the merge.
+   * - ``ENABLE_MASK`` or ``ROAD_LIMIT`` written while ``CONFIGURED`` is 1
+     - Copied by the next transfer that starts after the write. Until then
+       the core uses the values it has.
+   * - ``CONFIGURED`` cleared while a transfer is in flight
+     - That transfer completes. No other starts.
+   * - Ring reset during a configuration transfer
+     - The core takes that transfer's values or keeps its own. The reset
+       values of the registers reach the core only when you set
+       ``CONFIGURED`` again without writing the registers first.
    * - All sixteen last words and a road for the next event
      - The next event's roads wait in their buffers until the trailer has
        been emitted.
@@ -572,10 +602,11 @@ Core reset alone (``rst_n`` low while the ring runs):
   release follows the core reset synchronizer. A core reset at any moment,
   also during a table write or a lookup, leaves every table entry as it was.
 * After release, each lane discards words up to its next header.
-  ``hit<L>_ready`` stays low until a configuration transfer that was loaded
-  after the release has completed, which takes at most 16 ``ring_clk``
-  cycles, so the first admitted event uses the ring's enable mask and road
-  limit, including a value written during the reset.
+  ``hit<L>_ready`` stays low until a configuration transfer that started
+  after the release has completed (see Configuration transfer), so the first
+  admitted event uses the ring's enable mask and road limit, including a
+  value written during the reset. With ``CONFIGURED`` = 0 the lanes stay
+  closed until you set it.
 * A table request that the core had acknowledged just before the reset, but
   that the ring had not yet seen acknowledged, is performed a second time.
   Both a write and a read give the same result when repeated.
@@ -590,9 +621,10 @@ Ring reset alone (``ring_rst_n`` low while the core runs):
 * ``ring_out_data`` and ``ring_out_frame`` are cleared at the next
   ``ring_clk`` edge, never asynchronously, and stay low while the reset is
   asserted. Ring input bytes are ignored.
-* The registers return to their reset values. The configuration transfer
-  then copies the reset values to the core, where they apply at the next
-  admitted event and the next event at the merge.
+* The registers return to their reset values, ``CONFIGURED`` included, so no
+  configuration transfer starts and the core keeps its enable mask and road
+  limit. To change them you write ``ENABLE_MASK`` and ``ROAD_LIMIT`` again
+  and then set ``CONFIGURED``.
 * After release the node takes and forwards nothing until ``ring_in_frame``
   has been low for a cycle, so a packet cut by the reset is neither executed
   nor forwarded in part.

@@ -209,11 +209,31 @@ Crossings
 ---------
 
 The configuration (enable mask and road limit) is written in the ring domain
-and copied into core shadow registers by a free-running four-phase handshake.
-A core reset alone therefore reloads it. A core flag, cleared by ``rst_n``, is
-set by the first completed configuration transfer, and ``hit<L>_ready`` stays
-low until it is set. Table access and status snapshots use their own
-four-phase handshakes with held data. Staging registers have no reset, so a
+and copied into core shadow registers by a four-phase handshake that runs
+while ``CONFIGURED`` (register ``CONTROL``) is set. Its request rises only
+while ``CONFIGURED`` is 1, and the staging register is loaded at that edge.
+A request that is up completes in any case. The shadow registers have no
+reset, so a core reset alone reloads them only once ``CONFIGURED`` is set. A
+ring reset clears ``CONFIGURED``, so the core keeps its configuration and
+traffic continues. The reset values of the registers reach the staging only
+when software sets ``CONFIGURED`` again without writing them.
+
+A core flag, cleared by the lane reset, keeps ``hit<L>_ready`` low after a
+core reset. The first transfer that the core completes after the release
+only arms the flag, because its request may have risen, and its staging been
+loaded, before the release and before a ring write made during the reset. The
+second transfer loads the shadow registers and sets the flag. A request rises
+at most 4 ``ring_clk`` cycles after the reset clears the core's acknowledge,
+and one full handshake takes 6 ring cycles, or 8 when the ring side's two
+synchronizers each take a late sample. The core side answers each edge of the
+request within 4 core cycles (30 ns), inside one ring cycle. With the capture
+and the ready register this gives at most 14 ring cycles from the release to
+``hit<L>_ready``, the bound in :doc:`interface`. From the packet that sets
+``CONFIGURED``, the commit and the first request take 2 ring cycles, so that
+case stays within 12.
+
+Table access and status snapshots use their own four-phase handshakes with
+held data. Staging registers have no reset, so a
 reset of the other domain never changes data that a handshake is reading.
 Every crossing is a two-flop synchronizer or held data whose capture enable
 follows from such a synchronizer. The lane reset synchronizer is the one

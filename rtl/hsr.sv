@@ -200,6 +200,7 @@ module hsr #(
   // Configuration, table access and status crossings
   logic [15:0]   ring_enable_mask;
   logic [11:0]   ring_road_limit;
+  logic          ring_configured;
   logic          ring_table_start;
   logic          ring_table_write;
   logic [10:0]   ring_table_address;
@@ -304,6 +305,7 @@ module hsr #(
     .ring_out_frame(ring_out_frame),
     .enable_mask   (ring_enable_mask),
     .road_limit    (ring_road_limit),
+    .configured    (ring_configured),
     .table_start   (ring_table_start),
     .table_write   (ring_table_write),
     .table_address (ring_table_address),
@@ -324,6 +326,7 @@ module hsr #(
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_reset_n),
     .scan_en            (scan_en),
+    .ring_configured    (ring_configured),
     .ring_enable_mask   (ring_enable_mask),
     .ring_road_limit    (ring_road_limit),
     .ring_table_start   (ring_table_start),

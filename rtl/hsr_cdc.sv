@@ -7,6 +7,7 @@ module hsr_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        scan_en,
+  input  logic        ring_configured,
   input  logic [15:0] ring_enable_mask,
   input  logic [11:0] ring_road_limit,
   input  logic        ring_table_start,
@@ -34,11 +35,9 @@ module hsr_cdc (
 
   // The ring side raises a new request only while the synchronized
   // acknowledge is low. A ring reset clears that synchronizer, which is safe
-  // for two reasons. The core drops the configuration acknowledge within
-  // three core cycles of the request falling, well inside the shortest ring
-  // reset of two ring cycles. A table or snapshot request needs a whole
-  // packet after the release, which outlasts any acknowledge of the request
-  // that the reset abandoned.
+  // because every request needs a whole packet after the release (a table
+  // command, a snapshot or setting CONFIGURED), and that outlasts any
+  // acknowledge of the request that the reset abandoned.
   //
   // The core side of the configuration and table handshakes takes the lane
   // reset, because cfg_loaded and the table request feed the registers that
@@ -74,9 +73,12 @@ module hsr_cdc (
   logic        snapshot_capture;
 
   // Configuration, ring side
-  // The request runs freely: it rises as soon as the acknowledge has fallen,
-  // and the staging register is loaded at that same edge.
-  assign config_load = !config_request && !config_acknowledge_ring;
+  // While CONFIGURED is set, the request rises as soon as the acknowledge has
+  // fallen, and the staging register is loaded at that same edge. A request
+  // that is up completes whatever CONFIGURED does. A ring reset clears
+  // CONFIGURED, so the staging takes the registers' reset values only if
+  // software sets it again without writing them.
+  assign config_load = !config_request && !config_acknowledge_ring && ring_configured;
 
   hsr_sync u_config_acknowledge_sync (
     .clk   (ring_clk),
@@ -89,7 +91,7 @@ module hsr_cdc (
     if (!ring_rst_n) begin
       config_request <= 1'b0;
     end else begin
-      config_request <= !config_acknowledge_ring;
+      config_request <= !config_acknowledge_ring && (config_request || ring_configured);
     end
   end
 

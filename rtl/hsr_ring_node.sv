@@ -10,6 +10,7 @@ module hsr_ring_node (
   output logic         ring_out_frame,
   output logic [15:0]  enable_mask,
   output logic [11:0]  road_limit,
+  output logic         configured,
   output logic         table_start,
   output logic         table_write,
   output logic [10:0]  table_address,
@@ -35,6 +36,7 @@ module hsr_ring_node (
   localparam logic [7:0] ADDRESS_READ_HI = 8'h07;
   localparam logic [7:0] ADDRESS_READ_LO = 8'h08;
   localparam logic [7:0] ADDRESS_SNAPSHOT = 8'h09;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h0A;
 
   logic [7:0]  in_data;
   logic        in_frame;
@@ -171,6 +173,7 @@ module hsr_ring_node (
       ADDRESS_READ_HI: read_value = read_back_valid ? read_back[63:32] : 32'd0;
       ADDRESS_READ_LO: read_value = read_back_valid ? read_back[31:0] : 32'd0;
       ADDRESS_SNAPSHOT: read_value = {16'd0, rejected_packets, 7'd0, snapshot_held};
+      ADDRESS_CONTROL: read_value = {31'd0, configured};
       default: begin
         if (in_data[7:4] == 4'h1 && in_data[3:0] <= 4'hA && snapshot_valid) begin
           read_value = snapshot_copy[in_data[3:0]];
@@ -180,7 +183,7 @@ module hsr_ring_node (
   end
 
   // Decide the status byte
-  assign address_known = address <= ADDRESS_SNAPSHOT || (address[7:4] == 4'h1 && address[3:0] <= 4'hA);
+  assign address_known = address <= ADDRESS_CONTROL || (address[7:4] == 4'h1 && address[3:0] <= 4'hA);
   assign table_held = table_busy || table_start;
   assign snapshot_held = snapshot_busy || snapshot_start;
 
@@ -292,6 +295,24 @@ module hsr_ring_node (
       road_limit <= 12'd0;
     end else begin
       road_limit <= word[11:0];
+    end
+  end
+
+  // Hold the configuration copies until software sets CONFIGURED
+  logic control_clock;
+
+  hsr_clock_gate u_control_gate (
+    .clk_in      (ring_clk),
+    .enable      (commit && address == ADDRESS_CONTROL),
+    .test_enable (scan_en),
+    .clk_out     (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      configured <= 1'b0;
+    end else begin
+      configured <= word[0];
     end
   end
 
