@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: vectors bench function ci ci-function ci-flow ci-early ci-checks signoff signoff-own
+.PHONY: vectors bench function ci ci-function ci-model ci-flow ci-early ci-checks signoff signoff-own
 
 # Regenerate the bench vectors from the reference model
 vectors:
@@ -21,13 +21,22 @@ function:
 	  --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-model ci-flow ci-early ci-checks
 	@echo "ci: all steps passed"
 
 ci-function:
 	@echo "ci: signoff lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_function
+
+ci-model:
+	@echo "ci: protocol models, and the two that must fail"
+	$(MAKE) --no-print-directory model
+	mkdir -p build/model
+	! $(MAKE) --no-print-directory model-r1 2>&1 | tee build/model/ci_r1.log
+	grep -q "FAIL Assertion failed: .*roads lost under an unflagged trailer" build/model/ci_r1.log
+	! $(MAKE) --no-print-directory model-region 2>&1 | tee build/model/ci_region.log
+	grep -q "FAIL Assertion failed: .*hit copies differ from its masks" build/model/ci_region.log
 
 ci-flow:
 	@echo "ci: flow through global placement"

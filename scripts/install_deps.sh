@@ -3,7 +3,7 @@
 set -euo pipefail
 
 # Debian packages
-packages=(make python3 rsync gawk)
+packages=(make python3 rsync gawk rumur)
 missing=()
 for package in "${packages[@]}"; do
   dpkg -s "$package" >/dev/null 2>&1 || missing+=("$package")
