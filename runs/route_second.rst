@@ -1,0 +1,77 @@
+Lane logic held or placed freely
+================================
+
+The lane logic was held in its SRAM channels by a script after global
+placement (commit 8678dee), to keep the lane buses off Metal5 over the
+SRAMs. Both ways were taken from the same floorplan and netlist (RTL of
+commit 5064fb4, 58,168 cells after the tree) through the clock tree and
+global routing, each in a flow folder of its own, at 8 and 6 threads.
+
+Held in the channels
+--------------------
+
+The script moved 501 to 1,489 cells of each lane into its channel, clamped
+to the channel box. Cells that had no room piled up at the east end of the
+channels, most at lanes 2 and 3, where the density map shows solid blocks
+about 150 um across. Legalization after timing repair moved cells up to
+160 um, and setup fell from -0.617 ns after repair to -1.423 ns::
+
+   worst slack max -1.423
+   worst slack min 0.027
+   tns max -100.3
+
+The worst paths run from ``u_crossbar.fifo_write`` into the entries of
+``u_fifo_0``, with slews of 0.7 ns on single-strength cells that were moved
+away from their loads. Global routing found 2,581 overflowed edges at its
+tenth extra iteration, nearly all between x = 600 and 1,100 um and
+y = 0 and 600 um, which is the mouth of lanes 2 and 3. The iterations took
+about a minute each and were stopped.
+
+Placed freely
+-------------
+
+With the script replaced by a plain supply connection, the placer spreads
+each lane from its channel mouth toward the die centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Held in channels
+     - Placed freely
+   * - Setup after the tree and repair (ns)
+     - -1.423
+     - -0.003
+   * - TNS after the tree (ns)
+     - -100.3
+     - 0.0
+   * - Hold after the tree (ns)
+     - +0.027
+     - +0.029
+   * - Largest move in legalization (um)
+     - 160
+     - 134
+   * - Global route overflow
+     - 2,581 edges, not converged
+     - 0 after two extra iterations
+   * - Track usage
+     - not read
+     - 19.9%
+   * - Setup after repair at global route (ns)
+     - not reached
+     - -0.051
+   * - Antenna violations after repair
+     - not reached
+     - 0 (242 before)
+
+The free placement was kept (commit 6353c97), and the gathering script was
+removed. The congestion at the channel mouths that the first routing
+attempts met (:doc:`route_first`) is now taken by the per-layer reserves of
+commit 5064fb4.
+
+Not checked
+-----------
+
+The trial database was taken through detailed routing to see pin access at
+the SRAMs before the final RTL reached that stage. Its result is in
+:doc:`route_final`. Neither placement was judged for power.
