@@ -8,7 +8,9 @@ expected outputs into ``tests/cases/<run>/``. The testbench (``tb/hsr_tb.sv``)
 drives the four lanes, models the sixteen pattern banks with their credits and
 terminate handling (``tb/hsr_bank_model.sv``), drives the register ring
 (``tb/hsr_ring_driver.sv``) and models the next chip's ring node
-(``tb/hsr_ring_node_model.sv``).
+(``tb/hsr_ring_node_model.sv``). Its own model of the table SRAM macro
+(``tb/hsr_sram_model.sv``) stands in for the kit's model in every simulation,
+because the bench may not reach inside the design to watch the macro pins.
 
 To run the testbench on the RTL, you use the sign-off command::
 
@@ -35,6 +37,9 @@ Checks in every run
 * The status counters, read over the ring after a snapshot, against the model.
 * Outputs change only just after a clock edge, and a watchdog ends a run that
   stops making progress.
+* The inputs of every table SRAM (``A_MEN``, ``A_WEN``, ``A_REN``,
+  ``A_ADDR``, ``A_DIN`` and ``A_BM``) change only at a rising edge of
+  ``clk``, while the core reset is asserted too. The SRAM model checks this.
 
 Runs
 ----
@@ -70,7 +75,12 @@ Runs
      - The enable mask changed twice while the lanes are skewed.
    * - ``test=table``
      - Shift 15, overflowing sums, table writes and read-backs during lookups
-       of the same entry, and unused ``TABLE_CMD`` values.
+       of the same entry, and unused ``TABLE_CMD`` values. Then twelve table
+       writes, each cut by a core reset that is asserted 1 ns before a
+       ``clk`` edge while all four lanes look up, from the 8th to the 19th
+       edge after the node commits the write. At least one reset must meet
+       the write in its SRAM cycle. After the last release every entry,
+       those at address 0 of each bank included, is read back and looked up.
    * - ``test=road_limit``
      - A terminate that crosses a last word while the bank has moved on, a
        limit changed during an event, an event with exactly the limit's
@@ -123,6 +133,11 @@ reading.
   is ignored as a whole.
 * After a mask or limit write the testbench waits 20 ``ring_clk`` cycles
   before it counts on the new value.
+* The ports do not show when a table write reaches the SRAM, so the table run
+  moves its core resets one ``clk`` edge at a time over twelve edges, and the
+  SRAM model tells whether the write pins were up when the reset fell. A table
+  write cut by a core reset must hold its new value after the release, because
+  a pending request completes then or is performed a second time.
 * ``STALL_CYCLES`` is checked as zero without contention and non-zero with
   it, because its exact count depends on the grant order, which is free.
 * Under continuous contention of four lanes for one FIFO, every other lane

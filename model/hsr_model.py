@@ -671,6 +671,56 @@ def table():
     s.param("SPARE_LO", edges[0x1FF] & 0xFFFFFFFF)
     s.random_roads(0, 0, [1] * SECTORS)
     s.random_roads(0, 1, [2] * SECTORS)
+
+    # entries at address 0 of every bank, where a write that a reset garbles is likely to land
+    for lane in range(LANES):
+        for module in (0x000, 0x100):
+            s.table.setdefault((lane, module), safe_entry(rng, sector_mask(4 * lane + 2)))
+
+    # a core reset during each write of a sweep, each at a later core clock edge, with every lane looking up
+    sweeps, length, offset = 12, 64, 8
+    swept = []
+    for number in range(sweeps):
+        lane = number % LANES
+        module = (0x100 if number // LANES % 2 else 0) | (0x0E0 + number)
+        s.table[(lane, module)] = safe_entry(rng, sector_mask(4 * lane + 2))
+        swept.append((lane, module, safe_entry(rng, sector_mask(4 * lane, 4 * lane + 2))))
+    looked_up = lambda lane: [modules[(lane, 0)], modules[(lane, 1)], 0x000, 0x100]
+    firsts = []
+    for number in range(sweeps):
+        firsts.append(s.put_all(lambda lane: header(510 + number, 0xFFFF)))
+        for lane in range(LANES):
+            for _ in range(length - 1):
+                s.put(lane, hit(rng.randrange(2), rng.choice(looked_up(lane)), rng.randrange(1 << 20)))
+    s.epoch_starts += firsts[1:]
+
+    # after the last reset, every entry looked up from every lane
+    final_epoch = sweeps
+    for lane, module, value in swept:
+        s.writes.append(((final_epoch, 0), lane, module, value))
+    entries = sorted(s.table)
+    final = stream(s, 530, 0xFFFF, lambda lane: [hit(rng.randrange(2), module, rng.randrange(16))
+                                                 for entry_lane, module in entries if entry_lane == lane for _ in range(2)],
+                   lambda lane, number: 1)
+    s.epoch_starts.append(final)
+    s.random_roads(final_epoch, 0, [1] * SECTORS)
+    s.param("SWEEPS", sweeps)
+    s.param("SWEEP_LENGTH", length)
+    s.param("SWEEP_OFFSET", offset)
+    for lane in range(LANES):
+        s.param(f"SWEEP_FIRST{lane}", firsts[0][lane])
+    for lane in range(LANES):
+        s.param(f"FINAL_FIRST{lane}", final[lane])
+    for number, (lane, module, value) in enumerate(swept):
+        s.param(f"SWEEP_ADDRESS{number}", lane << 9 | module)
+        s.param(f"SWEEP_HI{number}", value >> 32)
+        s.param(f"SWEEP_LO{number}", value & 0xFFFFFFFF)
+    s.param("READ_BACKS", len(entries))
+    for number, (lane, module) in enumerate(entries):
+        value, _ = s.table_value(final_epoch, 0, lane, module)
+        s.param(f"READ_BACK_ADDRESS{number}", lane << 9 | module)
+        s.param(f"READ_BACK_HI{number}", value >> 32)
+        s.param(f"READ_BACK_LO{number}", value & 0xFFFFFFFF)
     return s
 
 

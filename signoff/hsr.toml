@@ -12,6 +12,7 @@ gds = "$flow/results/ihp-sg13g2/hsr/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/hsr_sram_model.sv"]
 
 [[mode]]
 name = "func"

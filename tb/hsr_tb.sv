@@ -416,6 +416,7 @@ module hsr_tb;
     bit offer;
     cycle <= cycle + 1;
     clk_edge_time = $realtime;
+    hsr_sram_watch::clock_edge = $realtime;
     lane_junk = {lane_junk[30:0], lane_junk[31] ^ lane_junk[21] ^ lane_junk[1] ^ lane_junk[0]};
     for (int l = 0; l < LANES; l++) begin
       if (hit_valid[l] && hit_ready[l] && rst_n) begin
@@ -1080,6 +1081,29 @@ module hsr_tb;
     while (lane_index[lane] < index) clk_wait(1);
   endtask
 
+  // every lane must turn ready within 16 ring cycles of origin_edge, give or take the core clock synchronizer
+  task automatic wait_lanes_ready(input int origin_edge, input string after);
+    bit seen [LANES];
+    bit all_seen;
+    int late;
+    for (int l = 0; l < LANES; l++) seen[l] = 0;
+    all_seen = 0;
+    late = 0;
+    while (!all_seen) begin
+      clk_wait(1);
+      all_seen = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if (hit_ready[l]) seen[l] = 1;
+        if (!seen[l]) all_seen = 0;
+      end
+      if (u_ring.edge_count > origin_edge + 16) late++;
+      if (!all_seen && late > 8) begin
+        fail($sformatf("a lane stayed not ready 16 ring cycles after %s", after));
+        return;
+      end
+    end
+  endtask
+
   task automatic set_config();
     if (param(P_ENABLE_MASK) != 32'hFFFF) ring_write(ENABLE_MASK, param(P_ENABLE_MASK));
     if (param(P_ROAD_LIMIT) != 0) ring_write(ROAD_LIMIT, param(P_ROAD_LIMIT));
@@ -1158,6 +1182,10 @@ module hsr_tb;
       $display("ERROR the downstream ring node reported errors");
     end
     if (u_ring.received_length.size() != 0) fail("ring returned runs that no packet explains");
+    if (hsr_sram_watch::errors != 0) begin
+      errors += hsr_sram_watch::errors;
+      $display("ERROR %0d table SRAM input changes between clk edges", hsr_sram_watch::errors);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in run %s", errors, test);
@@ -1515,11 +1543,77 @@ module hsr_tb;
     table_check(param(P_RUN + 3), param(P_RUN + 4), param(P_RUN + 5));
     $display("[%0t] table accesses done, lanes at %0d %0d %0d %0d", $time,
              lane_index[0], lane_index[1], lane_index[2], lane_index[3]);
-    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
-    wait_done();
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 18 + l));
+    while (out_event < epoch_events[0]) clk_wait(1);
     for (int l = 1; l <= 2; l++)
       if (last_old[l] < 0 || first_new[l] == UNLIMITED)
         fail($sformatf("lane %0d did not see both the old and the new entry", l));
+    run_table_resets();
+  endtask
+
+  // core resets during table writes and lookups; afterwards every entry must read back and look up as written
+  task automatic run_table_resets();
+    int sweeps;
+    int length;
+    int offset;
+    int request_edge;
+    int correction;
+    int in_write;
+    logic [127:0] bytes;
+    logic [127:0] back;
+    int target;
+    int length_back;
+    int back_start;
+    bit found;
+    sweeps = int'(param(P_RUN + 15));
+    length = int'(param(P_RUN + 16));
+    in_write = 0;
+    for (int k = 0; k < sweeps; k++) begin
+      ring_write(TABLE_ADDR, param(P_RUN + 26 + 3 * k));
+      ring_write(TABLE_DATA_HI, param(P_RUN + 27 + 3 * k));
+      ring_write(TABLE_DATA_LO, param(P_RUN + 28 + 3 * k));
+
+      // send the write command and let the lanes start looking up a few cycles before the node commits it
+      bytes = packet_bytes(8'h00, 1'b1, TABLE_CMD, 32'h1, 8'h00);
+      target = u_ring.runs_driven + 1;
+      u_ring.push(bytes, 8, 1);
+      while (u_ring.runs_driven < target) ring_wait(1);
+      request_edge = u_ring.first_edge + 9;
+      while (u_ring.edge_count < request_edge - 3) ring_wait(1);
+      for (int l = 0; l < LANES; l++)
+        lane_hold[l] = k + 1 < sweeps ? int'(param(P_RUN + 18 + l)) + (k + 1) * length : int'(param(P_RUN + 22 + l));
+      while (u_ring.edge_count < request_edge) ring_wait(1);
+
+      // assert the reset 1 ns before a core clock edge, one edge later in each pass
+      offset = int'(param(P_RUN + 17)) + k;
+      repeat (offset) @(posedge clk);
+      #(period_ns - 1.0);
+      correction = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_index[l] >= lane_hold[l] - 1) fail($sformatf("lane %0d ran out of hits before the reset", l));
+        correction += lane_hold[l] - lane_index[l];
+      end
+      if (hsr_sram_watch::writes_up > 0) in_write++;
+      core_reset_now();
+      discard_correction = correction;
+      $display("[%0t] core reset %0d clk edges after the table write command, %0s", $time, offset,
+               hsr_sram_watch::writes_up > 0 ? "in its SRAM write cycle" : "outside its SRAM write cycle");
+      u_ring.receive(16, back, length_back, back_start, found);
+      if (!found || length_back != 8 || back[63:56] != EXECUTED)
+        fail($sformatf("table command in the core reset: run of %0d bytes, status %h", length_back, back[63:56]));
+      clk_wait(6);
+      core_reset_release();
+      wait_lanes_ready(core_release_edge, "the core reset");
+      wait_not_busy(TABLE_CMD, request_edge);
+      for (int l = 0; l < LANES; l++) wait_lane(l, lane_hold[l]);
+    end
+    if (in_write == 0) fail("no core reset met a table write in its SRAM cycle");
+
+    // read back every entry, then look each up
+    for (int i = 0; i < int'(param(P_RUN + 62)); i++)
+      table_check(param(P_RUN + 63 + 3 * i), param(P_RUN + 64 + 3 * i), param(P_RUN + 65 + 3 * i));
+    $display("[%0t] %0d of %0d core resets met a table write, every entry read back", $time, in_write, sweeps);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
   endtask
 
   // road limit reached while a last word is in flight, limits changed between events
@@ -1799,6 +1893,7 @@ module hsr_tb;
     ring_wait(3);
     clk_wait(4);
     checking = 1;
+    hsr_sram_watch::enabled = 1;
     #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b1;
     ring_wait(3);
