@@ -92,7 +92,11 @@ Runs
      - Words before the first header, an empty event, a missing trailer and
        header, tag mismatch, tag wrap, tags 8192 apart, reserved words, and
        ring runs of 5 and 9 bytes, packets for another node and unknown
-       addresses.
+       addresses. Then lane 0 loses trailer 5 while every lane is inside
+       event 5, and events 5 and 6 must both end on every sector within 1,000
+       cycles. Last, lane 0 loses header 7, so its hits and trailer of event 7
+       are discarded and lanes 1 to 3 discard event 7 when header 8 meets
+       them. The counters are read before and after each of the two cases.
    * - ``test=road_return``
      - The road model's counterexamples. With event 1 three roads short of
        its limit of 6, sectors 0 and 5 start together, and sector 0 sends

@@ -869,10 +869,37 @@ def framing():
                 s.put(lane, word, 1)
             s.put(lane, trailer(tag))
     stream(s, 303, 0x00FF, lambda lane: hits(lane, 8), gap)
-    for seq in range(9):
+
+    # lane 0 loses trailer 5 while every lane is inside event 5: header 6 closes it, and events 5 and 6 both end
+    lost_trailer = s.put_all(lambda lane: header(5, 0xFFFF))
+    for lane in range(LANES):
+        for word in hits(lane, 6):
+            s.put(lane, word, 1)
+        if lane:
+            s.put(lane, trailer(5))
+    stream(s, 6, 0xFFFF, lambda lane: hits(lane, 6), gap)
+
+    # lane 0 loses header 7: its hits and trailer are discarded, and lanes 1 to 3 discard event 7 at header 8
+    lost_header = [s.here(lane) for lane in range(LANES)]
+    for lane in range(LANES):
+        if lane:
+            s.put(lane, header(7, 0xFFFF))
+        for word in hits(lane, 5):
+            s.put(lane, word, 1)
+        s.put(lane, trailer(7))
+    stream(s, 8, 0xFFFF, lambda lane: hits(lane, 5), gap)
+    s.checkpoints.append((2, 0, lost_trailer))
+    s.checkpoints.append((3, 0, lost_header))
+    for seq in range(12):
         s.random_roads(0, seq, [rng.randrange(3) for _ in range(SECTORS)])
+    for lane in range(LANES):
+        s.param(f"HOLD{lane}", lost_trailer[lane])
     s.param("WRONG_MASK", 0x00000F0F)
     s.param("PASSING_HOP", 3)
+    s.param("EVENTS_BEFORE", 9)
+    s.param("EVENTS_AFTER", 11)
+    for lane in range(LANES):
+        s.param(f"LOST_HEADER{lane}", lost_header[lane])
     s.stall = 0
     s.check(AT_END, "ENABLE_MASK", 0xFFFF)
     s.check(AT_END, "ID", ID_VALUE)

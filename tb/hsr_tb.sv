@@ -1784,6 +1784,7 @@ module hsr_tb;
     int start;
     int length;
     int back_start;
+    int deadline;
     bit found;
     node_strict = 0;
     start_traffic();
@@ -1830,6 +1831,24 @@ module hsr_tb;
     if (data != 32'h0000_0ABC) fail($sformatf("ROAD_LIMIT reads %h after a write with spare command bits set", data));
     ring_write(ROAD_LIMIT, 32'h0);
     ring_wait(20);
+
+    // a lost trailer, then a lost header, with the counters read before and after each
+    for (int l = 0; l < LANES; l++) wait_lane(l, lane_hold[l]);
+    while (out_event < int'(param(P_RUN + 2))) clk_wait(1);
+    clk_wait(30);
+    snapshot();
+    check_registers(2);
+    $display("[%0t] lane 0 loses trailer 5", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 4 + l));
+    deadline = int'(cycle) + 1000;
+    while (out_event < int'(param(P_RUN + 3)) && int'(cycle) < deadline) clk_wait(1);
+    if (out_event < int'(param(P_RUN + 3)))
+      fail($sformatf("%0d events closed 1000 cycles after the lost trailer, expected %0d", out_event, param(P_RUN + 3)));
+    clk_wait(30);
+    snapshot();
+    check_registers(3);
+    $display("[%0t] lane 0 loses header 7", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
   endtask
 
   task automatic run_sequence();
