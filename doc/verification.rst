@@ -84,7 +84,11 @@ Runs
    * - ``test=road_limit``
      - A terminate that crosses a last word while the bank has moved on, a
        limit changed during an event, an event with exactly the limit's
-       number of roads, and dropped roads.
+       number of roads, and dropped roads. Then ``ROAD_LIMIT`` is set to 100
+       and the core reset, and the first event after it returns 150 roads.
+       Its trailer must be flagged with a count of 100, and 50 roads must be
+       dropped and counted. The same follows a second core reset during
+       which the ring writes a limit of 120.
    * - ``test=backpressure``
      - All lanes on one FIFO, every FIFO full at once, each FIFO as the only
        bottleneck in turn, and ``road_ready`` low for 3,000 cycles.
@@ -149,6 +153,10 @@ reading.
 * The trailer barrier can stop a lane anywhere inside the next event, so the
   core reset run corrects the expected ``DISCARD_WORDS`` from where the lane
   stopped.
+* To make the number of dropped roads exact, the road limit run holds
+  ``road_ready`` low ten roads short of the limit until every bank has sent
+  its last word of the event. The roads past the limit are then all taken and
+  dropped, and none is held back in a bank by the terminate.
 * The road return run counts on the stages of the credit loop that the
   interface lists: a road that the block samples at edge E is taken by the
   merge at edge E + 2 at the earliest. Three roads are then needed to reach

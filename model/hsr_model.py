@@ -743,12 +743,30 @@ def road_limit():
     s.set_roads(0, 4, 12, [0x400000 | number for number in range(7)])
     s.set_roads(0, 5, 4, [0x500000 | number for number in range(3)])
     limits = [10, 10, 10, 20, 7, 7]
-    s.limit = lambda epoch, seq: limits[seq]
+
+    # the first event after a core reset with 150 roads, under a limit written before the reset and then during one
+    before, during = 100, 120
+    firsts = [stream(s, tag, 0xFFFF, lambda lane: [hit(rng.randrange(2), modules[(lane, k % 5)], rng.randrange(1 << 20))
+                                                 for k in range(6)], lambda lane, k: 1) for tag in (710, 711)]
+    s.epoch_starts += firsts
+    for epoch in (1, 2):
+        for sector in range(15):
+            s.set_roads(epoch, 0, sector, [0x700000 | epoch << 16 | sector << 8 | number for number in range(10)])
+    s.limit = lambda epoch, seq: limits[seq] if epoch == 0 else before if epoch == 1 else during
+    s.checkpoints.append((2, 1, firsts[1]))
+    s.check(2, "ROADS_DROPPED", 150 - before)
+    s.check(AT_END, "ROADS_DROPPED", 150 - during)
+    for lane in range(LANES):
+        s.param(f"HOLD{lane}", firsts[0][lane])
     s.params["ROAD_LIMIT"] = 10
     s.param("SECOND_LIMIT", 20)
     s.param("THIRD_LIMIT", 7)
     s.param("HOLD_SECTOR", 3)
-    s.check(AT_END, "ROAD_LIMIT", 7)
+    s.param("LIMIT_BEFORE", before)
+    s.param("LIMIT_DURING", during)
+    for lane in range(LANES):
+        s.param(f"SECOND_FIRST{lane}", firsts[1][lane])
+    s.check(AT_END, "ROAD_LIMIT", during)
     return s
 
 

@@ -1641,9 +1641,46 @@ module hsr_tb;
     ring_write(ROAD_LIMIT, param(P_RUN + 1));
     ring_wait(20);
     bank_hold[hold_sector] = UNLIMITED;
-    wait_done();
+    while (out_event < epoch_events[0]) clk_wait(1);
     if (crossings == 0) fail("no terminate crossed a bank that had moved on to the next event");
     $display("[%0t] %0d terminates crossed a closed event", $time, crossings);
+
+    // a limit written before a core reset applies to the first event after it
+    ring_write(ROAD_LIMIT, param(P_RUN + 3));
+    ring_wait(20);
+    core_reset_assert();
+    clk_wait(8);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 5 + l));
+    core_reset_release();
+    wait_lanes_ready(core_release_edge, "the core reset");
+    stall_short_of_limit(int'(param(P_RUN + 3)));
+    while (out_event < 1) clk_wait(1);
+    clk_wait(30);
+    snapshot();
+    check_registers(2);
+
+    // so does a limit written while the core is in reset
+    core_reset_assert();
+    ring_write(ROAD_LIMIT, param(P_RUN + 4));
+    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
+    core_reset_release();
+    wait_lanes_ready(core_release_edge, "the core reset");
+    stall_short_of_limit(int'(param(P_RUN + 4)));
+  endtask
+
+  // Hold the road output ten roads short of the limit until every bank has sent its last word of the event. The
+  // roads past the limit are then all taken and dropped, where a terminate would otherwise stop some in the banks.
+  task automatic stall_short_of_limit(input int limit);
+    int deadline;
+    while (event_roads < limit - 10) clk_wait(1);
+    ready_force_low = 1;
+    deadline = int'(cycle) + 500;
+    for (int s = 0; s < SECTORS; s++)
+      while (bank_events[s] <= out_event && int'(cycle) < deadline) clk_wait(1);
+    for (int s = 0; s < SECTORS; s++)
+      if (bank_events[s] <= out_event) fail($sformatf("sector %0d kept roads back with the road output stalled", s));
+    ready_force_low = 0;
+    $display("[%0t] every sector has sent its roads of event %0d, %0d emitted", $time, out_event, event_roads);
   endtask
 
   // the road model's counterexamples: a terminate that reaches a bank three events late, then one that
