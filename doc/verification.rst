@@ -37,6 +37,11 @@ Checks in every run
 * The status counters, read over the ring after a snapshot, against the model.
 * Outputs change only just after a clock edge, and a watchdog ends a run that
   stops making progress.
+* Every run programs ``ENABLE_MASK`` and ``ROAD_LIMIT`` and then sets
+  ``CONFIGURED`` in ``CONTROL``. After every core reset release with
+  ``CONFIGURED`` at 0, power-up included, no ``hit<L>_ready`` may rise before
+  the bench sets it. Every lane must then be ready within 16 ``ring_clk``
+  cycles of the later of the release and the ``CONTROL`` write.
 * The inputs of every table SRAM (``A_MEN``, ``A_WEN``, ``A_REN``,
   ``A_ADDR``, ``A_DIN`` and ``A_BM``) change only at a rising edge of
   ``clk``, while the core reset is asserted too. The SRAM model checks this.
@@ -65,12 +70,20 @@ Runs
      - Core reset with the lanes one event apart and a header waiting at
        release, ring writes, a pending table command and rejected staging
        writes during the reset, junk on a road return, and two more resets
-       while an end-of-event and a burst of credits are on the buses.
+       while an end-of-event and a burst of credits are on the buses. The
+       last reset clears ``CONFIGURED``, and the lanes must stay closed until
+       it is set again 30 ``ring_clk`` cycles after the release.
    * - ``test=ring_reset``
-     - Ring reset asserted after byte 4 of a packet and released after byte 2
-       of the next, with the downstream node model watching, and a packet in
-       the first cycle that the node may take one. Hit and road traffic
-       continues.
+     - The enable mask 0x00FF and a road limit of 40 are programmed, and
+       ``CONFIGURED`` is set only 60 ``ring_clk`` cycles later, while the
+       lanes must stay closed. A ring reset is asserted after byte 4 of a
+       packet and released after byte 2 of the next, with the downstream node
+       model watching, and a packet in the first cycle that the node may take
+       one. Hit and road traffic continues. Events 302 and 303 must still be
+       filtered with 0x00FF and cut at 40 roads, although 0xFF00 and 10 are
+       written with ``CONFIGURED`` at 0 before 303 is admitted. Setting
+       ``CONFIGURED`` brings 0xFF00 and 10 to event 304. Clearing it and
+       writing a third mask leaves event 305 on 0xFF00 and 10.
    * - ``test=mask_change``
      - The enable mask changed twice while the lanes are skewed.
    * - ``test=table``
@@ -95,8 +108,8 @@ Runs
    * - ``test=framing``
      - Words before the first header, an empty event, a missing trailer and
        header, tag mismatch, tag wrap, tags 8192 apart, reserved words, and
-       ring runs of 5 and 9 bytes, packets for another node and unknown
-       addresses. Then lane 0 loses trailer 5 while every lane is inside
+       ring runs of 5 and 9 bytes, packets for another node, unknown
+       addresses and all ones written to ``CONTROL``. Then lane 0 loses trailer 5 while every lane is inside
        event 5, and events 5 and 6 must both end on every sector within 1,000
        cycles. Last, lane 0 loses header 7, so its hits and trailer of event 7
        are discarded and lanes 1 to 3 discard event 7 when header 8 meets
@@ -141,6 +154,14 @@ reading.
   is ignored as a whole.
 * After a mask or limit write the testbench waits 20 ``ring_clk`` cycles
   before it counts on the new value.
+* The 16 ``ring_clk`` cycles after a ``CONTROL`` write are counted from the
+  edge at which the node samples ``ring_in_frame`` low after the eighth byte,
+  and 8 ``clk`` cycles more are allowed for the synchronizer. Between the
+  first byte of that packet and this edge, ``hit<L>_ready`` is not checked.
+* After a ring reset alone, the bench writes new values and sets
+  ``CONFIGURED`` only while the event before the one that must use them is
+  held at the merge by a bank, so that the limit is sampled after the
+  transfer.
 * The ports do not show when a table write reaches the SRAM, so the table run
   moves its core resets one ``clk`` edge at a time over twelve edges, and the
   SRAM model tells whether the write pins were up when the reset fell. A table

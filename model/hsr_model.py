@@ -17,7 +17,7 @@ NONE = 0xFFFFFFFF
 REGISTERS = {
     "ID": 0x00, "ENABLE_MASK": 0x01, "ROAD_LIMIT": 0x02, "TABLE_ADDR": 0x03,
     "TABLE_DATA_HI": 0x04, "TABLE_DATA_LO": 0x05, "TABLE_CMD": 0x06,
-    "READ_HI": 0x07, "READ_LO": 0x08, "SNAPSHOT": 0x09,
+    "READ_HI": 0x07, "READ_LO": 0x08, "SNAPSHOT": 0x09, "CONTROL": 0x0A,
     "EVENTS": 0x10, "HITS_IN": 0x11, "HITS_WRITTEN": 0x12, "DROP_REGION": 0x13,
     "DROP_TABLE": 0x14, "DISCARD_WORDS": 0x15, "DISCARD_EVENTS": 0x16,
     "STALL_CYCLES": 0x17, "ROADS": 0x18, "TRUNCATED": 0x19, "ROADS_DROPPED": 0x1A,
@@ -38,7 +38,10 @@ AT_START, AT_END = 0, 1
 # bench parameters shared by every run, in the order of params.hex
 COMMON_PARAMS = ["ENABLE_MASK", "ROAD_LIMIT", "READY_LOW", "BANK_GAP", "BANK_DELAY",
                  "EPOCHS", "FINAL_EVENTS", "MAX_CYCLES", "HOLD0", "HOLD1", "HOLD2",
-                 "HOLD3", "SPARE12", "SPARE13", "SPARE14", "SPARE15"]
+                 "HOLD3", "CONTROL", "CONTROL_DELAY", "SPARE14", "SPARE15"]
+
+# CONTROL bits
+CONFIGURED = 1
 
 
 # Word and entry formats
@@ -150,7 +153,8 @@ class Scenario:
         self.roads = {}
         self.params = {name: 0 for name in COMMON_PARAMS}
         self.params.update(ENABLE_MASK=0xFFFF, MAX_CYCLES=200000, HOLD0=NONE, HOLD1=NONE,
-                           HOLD2=NONE, HOLD3=NONE)
+                           HOLD2=NONE, HOLD3=NONE, CONTROL=CONFIGURED)
+        self.control_at_end = CONFIGURED
         self.extra = []
         self.checks = []
         self.switches = {}
@@ -258,6 +262,7 @@ class Scenario:
         self.params["EPOCHS"] = len(self.epoch_starts)
         self.params["FINAL_EVENTS"] = sum(1 for item in self.events if item[0] == final)
         self.check_counters(AT_END, self.epoch_counts[final])
+        self.check(AT_END, "CONTROL", self.control_at_end)
 
     def model_hit(self, epoch, seq, lane, index, word, accepted, counts):
         module = word >> 20 & 0x1FF
@@ -434,7 +439,7 @@ def latency():
     s.set_roads(0, 2, 3, [0x000001])
     s.stall = 0
     for name, value in [("ID", ID_VALUE), ("ENABLE_MASK", 0xFFFF), ("ROAD_LIMIT", 0), ("TABLE_CMD", 0),
-                        ("READ_HI", 0), ("READ_LO", 0), ("SNAPSHOT", 0)] + [(name, 0) for name in COUNTERS]:
+                        ("READ_HI", 0), ("READ_LO", 0), ("SNAPSHOT", 0), ("CONTROL", 0)] + [(name, 0) for name in COUNTERS]:
         s.check(AT_START, name, value)
     return s
 
@@ -545,6 +550,7 @@ def core_reset():
     s.param("TABLE_LO", new_entry & 0xFFFFFFFF)
     s.param("GARBAGE_HI", garbage_hi)
     s.param("JUNK_SECTOR", 3)
+    s.param("CLOSED_CYCLES", 30)
     s.check(2, "SNAPSHOT", 2 << 8, mask=0xFF01)
     s.check(2, "READ_HI", new_entry >> 32)
     s.check(2, "READ_LO", new_entry & 0xFFFFFFFF)
@@ -557,30 +563,52 @@ def ring_reset():
     s = Scenario("ring_reset", 105)
     rng = s.rng
     modules = small_table(s, lambda lane: [sector_mask(4 * lane, 4 * lane + 1, 4 * lane + 2),
-                                           sector_mask(*range(4 * lane, 4 * lane + 4)), sector_mask(4 * lane + 3)])
-    old_mask = 0x0FF0
-    hits = lambda lane, count: [hit(rng.randrange(2), modules[(lane, rng.randrange(3))], rng.randrange(1 << 20))
+                                           sector_mask(*range(4 * lane, 4 * lane + 4)), sector_mask(4 * lane + 3),
+                                           0xFFFF])
+    hits = lambda lane, count: [hit(rng.randrange(2), modules[(lane, rng.randrange(4))], rng.randrange(1 << 20))
                                 for _ in range(count)]
-    stream(s, 300, 0xFFFF, lambda lane: hits(lane, 40), lambda lane, number: 1)
-    stream(s, 301, 0xFFFF, lambda lane: hits(lane, 700), lambda lane, number: 1)
-    firsts = stream(s, 302, 0xFFFF, lambda lane: hits(lane, 40), lambda lane, number: 1)
-    stream(s, 303, 0xFFFF, lambda lane: hits(lane, 40), lambda lane, number: 1)
+    gap = lambda lane, number: 1
+
+    # events 300 and 301 before the ring reset, 302 and 303 after it, 304 and 305 after CONFIGURED is set again
+    stream(s, 300, 0xFFFF, lambda lane: hits(lane, 40), gap)
+    stream(s, 301, 0xFFFF, lambda lane: hits(lane, 700), gap)
+    holds = [stream(s, tag, 0xFFFF, lambda lane: hits(lane, 40), gap) for tag in range(302, 306)]
     for lane in range(LANES):
-        s.param(f"HOLD{lane}", firsts[lane])
-    s.params["ENABLE_MASK"] = old_mask
-    s.enable = lambda epoch, seq: old_mask if seq < 2 else 0xFFFF
-    s.random_roads(0, 0, [40] * SECTORS)
-    s.random_roads(0, 1, [3] * SECTORS)
-    s.random_roads(0, 2, [2] * SECTORS)
+        s.param(f"HOLD{lane}", holds[0][lane])
+
+    # the core keeps its mask and limit through the ring reset and while CONFIGURED is 0
+    kept_mask, kept_limit = 0x00FF, 40
+    new_mask, new_limit = 0xFF00, 10
+    s.params["ENABLE_MASK"] = kept_mask
+    s.params["ROAD_LIMIT"] = kept_limit
+    s.params["CONTROL_DELAY"] = 60
+    s.enable = lambda epoch, seq: kept_mask if seq < 4 else new_mask
+    s.limit = lambda epoch, seq: kept_limit if seq < 4 else new_limit
+
+    # sector 5 holds most roads of event 300 until the ring reset, so that roads come out during it
+    s.random_roads(0, 0, [60 if sector == 5 else 1 for sector in range(SECTORS)])
+    for seq in range(1, 4):
+        s.random_roads(0, seq, [3] * SECTORS)
+    for seq in range(4, 6):
+        s.random_roads(0, seq, [1] * SECTORS)
     s.params.update(BANK_GAP=200)
     s.param("NODE_REGISTER", 5)
     s.param("NODE_VALUE", 0xCAFEF00D)
     s.param("CUT_MASK", 0x00001234)
     s.param("LATE_MASK", 0x000055AA)
+    s.param("HELD_SECTOR", 5)
+    s.param("NEW_MASK", new_mask)
+    s.param("NEW_LIMIT", new_limit)
+    s.param("STOPPED_MASK", 0x0F0F)
+    for number, firsts in enumerate(holds[1:]):
+        for lane in range(LANES):
+            s.param(f"HOLD{lane}_{number + 1}", firsts[lane])
     s.stall = 0
     for name, value in [("ID", ID_VALUE), ("ENABLE_MASK", 0xFFFF), ("ROAD_LIMIT", 0), ("TABLE_CMD", 0),
-                        ("READ_HI", 0), ("READ_LO", 0), ("SNAPSHOT", 0)] + [(name, 0) for name in COUNTERS]:
+                        ("READ_HI", 0), ("READ_LO", 0), ("SNAPSHOT", 0), ("CONTROL", 0)] + [(name, 0) for name in COUNTERS]:
         s.check(2, name, value)
+    s.check(AT_END, "ROAD_LIMIT", 0)
+    s.control_at_end = 0
     return s
 
 

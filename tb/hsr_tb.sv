@@ -21,6 +21,7 @@ module hsr_tb;
   localparam logic [7:0] READ_HI = 8'h07;
   localparam logic [7:0] READ_LO = 8'h08;
   localparam logic [7:0] SNAPSHOT = 8'h09;
+  localparam logic [7:0] CONTROL = 8'h0A;
 
   // ring status bits
   localparam logic [7:0] EXECUTED = 8'h01;
@@ -49,6 +50,8 @@ module hsr_tb;
   localparam int P_FINAL_EVENTS = 6;
   localparam int P_MAX_CYCLES = 7;
   localparam int P_HOLD = 8;
+  localparam int P_CONTROL = 12;
+  localparam int P_CONTROL_DELAY = 13;
   localparam int P_RUN = 16;
 
   // ---------------------------------------------------------------------------
@@ -412,6 +415,10 @@ module hsr_tb;
   // the lanes must keep taking words while a ring reset runs
   bit          watch_ready = 0;
 
+  // CONTROL as last written, and lanes that must stay closed until CONFIGURED is set after a core reset
+  bit          configured = 0;
+  bit          lanes_closed = 1;
+
   always @(posedge clk) begin
     bit offer;
     cycle <= cycle + 1;
@@ -438,6 +445,8 @@ module hsr_tb;
         fail($sformatf("lane %0d dropped its ready while the ring was reset", l));
       if (checking && rst_n && cycle < core_release_cycle + 3 && hit_ready[l])
         fail($sformatf("lane %0d ready while the core reset synchronizer was still releasing", l));
+      if (checking && rst_n && lanes_closed && hit_ready[l])
+        fail($sformatf("lane %0d ready before CONFIGURED was set after the core reset", l));
       offer = 0;
       if (lanes_go && lane_index[l] < lane_count[l] && lane_index[l] < lane_hold[l]) begin
         if (lane_wait[l] > 0) lane_wait[l]--;
@@ -857,6 +866,7 @@ module hsr_tb;
   always @(negedge ring_rst_n) begin
     ring_reset_fall_time = $realtime;
     ring_reset_edges = 0;
+    configured = 0;
   end
 
   // ring outputs are cleared at the first ring edge of a ring reset and stay low
@@ -1081,6 +1091,10 @@ module hsr_tb;
     while (lane_index[lane] < index) clk_wait(1);
   endtask
 
+  task automatic wait_events_ended(input int count);
+    for (int s = 0; s < SECTORS; s++) while (sector_ends[s] < count) clk_wait(1);
+  endtask
+
   // every lane must turn ready within 16 ring cycles of origin_edge, give or take the core clock synchronizer
   task automatic wait_lanes_ready(input int origin_edge, input string after);
     bit seen [LANES];
@@ -1104,10 +1118,27 @@ module hsr_tb;
     end
   endtask
 
+  // write CONTROL; commit_edge is the ring edge at which the node commits it
+  task automatic control_write(input logic [31:0] value, output int commit_edge);
+    logic [31:0] read_data;
+    logic [7:0] status;
+    int start;
+    configured = value[0];
+    if (value[0]) lanes_closed = 0;
+    ring_packet(8'h00, 1'b1, CONTROL, value, 8'h00, read_data, status, start);
+    if (status != EXECUTED) fail($sformatf("write of %h to CONTROL: status %h", value, status));
+    commit_edge = start + 9;
+  endtask
+
   task automatic set_config();
+    int commit_edge;
     if (param(P_ENABLE_MASK) != 32'hFFFF) ring_write(ENABLE_MASK, param(P_ENABLE_MASK));
     if (param(P_ROAD_LIMIT) != 0) ring_write(ROAD_LIMIT, param(P_ROAD_LIMIT));
-    ring_wait(20);
+
+    // the lanes stay closed until CONFIGURED is set
+    ring_wait(int'(param(P_CONTROL_DELAY)));
+    control_write(param(P_CONTROL), commit_edge);
+    wait_lanes_ready(commit_edge, "CONFIGURED was set");
   endtask
 
   // assert a reset between edges, so that it acts asynchronously
@@ -1146,6 +1177,7 @@ module hsr_tb;
     rst_n = 1'b1;
     core_release_cycle = cycle;
     core_release_edge = u_ring.edge_count;
+    lanes_closed = !configured;
     $display("[%0t] core reset released", $time);
   endtask
 
@@ -1263,9 +1295,7 @@ module hsr_tb;
     logic [31:0] data;
     logic [7:0] status;
     int start;
-    bit seen [LANES];
-    bit all_seen;
-    int deadline;
+    int commit_edge;
     junk_sector = int'(param(P_RUN + 21));
     start_traffic();
     for (int l = 1; l < LANES; l++) wait_lane(l, lane_hold[l]);
@@ -1318,18 +1348,7 @@ module hsr_tb;
     core_reset_release();
 
     // ready rises once the first configuration transfer has completed
-    for (int l = 0; l < LANES; l++) seen[l] = 0;
-    deadline = int'(16.0 * RING_PERIOD / period_ns) + 8;
-    all_seen = 0;
-    for (int i = 0; i < deadline && !all_seen; i++) begin
-      clk_wait(1);
-      all_seen = 1;
-      for (int l = 0; l < LANES; l++) begin
-        if (hit_ready[l]) seen[l] = 1;
-        if (!seen[l]) all_seen = 0;
-      end
-    end
-    if (!all_seen) fail("a lane stayed not ready 16 ring cycles after the core reset");
+    wait_lanes_ready(core_release_edge, "the core reset");
     wait_not_busy(TABLE_CMD, request_edge);
     wait_not_busy(SNAPSHOT, snapshot_edge);
     table_check(param(P_RUN + 17), param(P_RUN + 18), param(P_RUN + 19));
@@ -1367,8 +1386,14 @@ module hsr_tb;
     end
     core_reset_now();
     for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
-    clk_wait(20);
+
+    // clear CONFIGURED during the reset: the lanes stay closed until it is set again
+    control_write(32'h0, commit_edge);
     core_reset_release();
+    ring_wait(int'(param(P_RUN + 22)));
+    control_write(32'h1, commit_edge);
+    wait_lanes_ready(commit_edge, "CONFIGURED was set again");
+    $display("[%0t] lanes open after CONFIGURED was set again", $time);
   endtask
 
   // a forwarded run must be the packet sent, or a prefix of it when a reset cut it
@@ -1396,7 +1421,11 @@ module hsr_tb;
     int length;
     int start;
     int target;
+    int held_sector;
+    int commit_edge;
     bit found;
+    held_sector = int'(param(P_RUN + 4));
+    bank_hold[held_sector] = 0;
     start_traffic();
     wait_admitted(1);
     clk_wait(20);
@@ -1414,7 +1443,8 @@ module hsr_tb;
     while (u_ring.edge_count < cut_start + 4) ring_wait(1);
     #(RING_PERIOD * 0.25);
     ring_rst_n = 1'b0;
-    $display("[%0t] ring reset asserted after byte 4 of a packet", $time);
+    bank_hold[held_sector] = 2;
+    $display("[%0t] ring reset asserted after byte 4 of a packet, sector %0d returns its roads", $time, held_sector);
     ring_wait(3);
 
     // packet whose first bytes arrive in reset, then a read right behind it
@@ -1459,8 +1489,39 @@ module hsr_tb;
     if (u_node.executed != 1 || u_node.registers[8'(param(P_RUN))] != param(P_RUN + 1))
       fail($sformatf("next node executed %0d packets, register %h", u_node.executed, u_node.registers[8'(param(P_RUN))]));
     if (u_node.cut_runs != 1) fail($sformatf("next node saw %0d cut runs, expected 1", u_node.cut_runs));
+
+    // event 302 keeps the mask and limit of before the ring reset; new values wait in the ring with CONFIGURED at 0
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 8 + l));
+    wait_events_ended(3);
+    ring_write(ENABLE_MASK, param(P_RUN + 5));
+    ring_write(ROAD_LIMIT, param(P_RUN + 6));
     ring_wait(20);
+    if (out_event != 2) fail($sformatf("event %0d at the merge, expected event 2 held by sector %0d", out_event, held_sector));
+    $display("[%0t] new mask and limit written with CONFIGURED at 0", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 12 + l));
+    bank_hold[held_sector] = 3;
+
+    // event 303 keeps them too; setting CONFIGURED brings the new values to event 304
+    wait_events_ended(4);
+    while (out_event < 3) clk_wait(1);
+    control_write(32'h1, commit_edge);
+    ring_wait(20);
+    if (out_event != 3) fail($sformatf("event %0d at the merge, expected event 3 held by sector %0d", out_event, held_sector));
+    $display("[%0t] CONFIGURED set while event 3 is at the merge", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 16 + l));
+    bank_hold[held_sector] = 4;
+
+    // writing 0 stops the copies, so event 305 keeps the values of event 304
+    wait_events_ended(5);
+    while (out_event < 4) clk_wait(1);
+    control_write(32'h0, commit_edge);
+    ring_write(ENABLE_MASK, param(P_RUN + 7));
+    ring_write(ROAD_LIMIT, 32'h0);
+    ring_wait(20);
+    if (out_event != 4) fail($sformatf("event %0d at the merge, expected event 4 held by sector %0d", out_event, held_sector));
+    $display("[%0t] CONFIGURED cleared and a third mask written", $time);
     for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
+    bank_hold[held_sector] = UNLIMITED;
     wait_done();
 
     // second ring reset on an idle ring; a packet at the first cycle the node may take one
@@ -1841,7 +1902,7 @@ module hsr_tb;
     if (status != 8'h5A) fail($sformatf("status of a passing packet changed to %h", status));
 
     // unknown addresses
-    unknown = '{8'h0A, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'hFF};
+    unknown = '{8'h0B, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'hFF};
     foreach (unknown[i]) begin
       ring_read(unknown[i], data, UNKNOWN);
       if (data != 0) fail($sformatf("unknown register %h reads %h", unknown[i], data));
@@ -1868,6 +1929,11 @@ module hsr_tb;
     if (data != 32'h0000_0ABC) fail($sformatf("ROAD_LIMIT reads %h after a write with spare command bits set", data));
     ring_write(ROAD_LIMIT, 32'h0);
     ring_wait(20);
+
+    // only CONFIGURED is kept in CONTROL
+    ring_write(CONTROL, 32'hFFFF_FFFF);
+    ring_read(CONTROL, data);
+    if (data != 32'h1) fail($sformatf("CONTROL reads %h after a write of all ones", data));
 
     // a lost trailer, then a lost header, with the counters read before and after each
     for (int l = 0; l < LANES; l++) wait_lane(l, lane_hold[l]);
