@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -268,10 +268,12 @@ vectors that give a hit the mask of the header that closed its event fail
 Coverage and mutants
 --------------------
 
-On the RTL of commit 14af93e, signoff's coverage reached 100% of lines (687 of
-687) and 99.6% of branches (236 of 237; the test-mode arm of the reset
-synchronizer is not reached, because every run keeps ``test_mode`` at 0). The
-mutant draws caught 28 of 30 over all modules and 20 of 20 in control logic.
+On the RTL of commit 5173bcf, which clocks the lane reset and adds
+``CONTROL``, signoff's coverage reached 100% of lines (701 of 701) and 99.6%
+of branches (241 of 242; the test-mode arm of the reset synchronizer is not
+reached, because every run keeps ``test_mode`` at 0). The mutant draws caught
+28 of 30 over all modules and 20 of 20 in control logic. Two draws were set
+aside by signoff's rule for idle RAM pins and scan mode and drawn again.
 
 Two mutants survive, both in the crossbar's room prediction, and no test
 catches them yet. The reasoning that they cannot be seen at the ports at a

@@ -1626,6 +1626,7 @@ module hsr_tb;
     int length_back;
     int back_start;
     bit found;
+    bit met;
     sweeps = int'(param(P_RUN + 15));
     length = int'(param(P_RUN + 16));
     in_write = 0;
@@ -1654,11 +1655,12 @@ module hsr_tb;
         if (lane_index[l] >= lane_hold[l] - 1) fail($sformatf("lane %0d ran out of hits before the reset", l));
         correction += lane_hold[l] - lane_index[l];
       end
-      if (hsr_sram_watch::writes_up > 0) in_write++;
+      met = hsr_sram_watch::writes_up > 0;
+      if (met) in_write++;
       core_reset_now();
       discard_correction = correction;
       $display("[%0t] core reset %0d clk edges after the table write command, %0s", $time, offset,
-               hsr_sram_watch::writes_up > 0 ? "in its SRAM write cycle" : "outside its SRAM write cycle");
+               met ? "in its SRAM write cycle" : "outside its SRAM write cycle");
       u_ring.receive(16, back, length_back, back_start, found);
       if (!found || length_back != 8 || back[63:56] != EXECUTED)
         fail($sformatf("table command in the core reset: run of %0d bytes, status %h", length_back, back[63:56]));
