@@ -8,7 +8,9 @@ expected outputs into ``tests/cases/<run>/``. The testbench (``tb/hsr_tb.sv``)
 drives the four lanes, models the sixteen pattern banks with their credits and
 terminate handling (``tb/hsr_bank_model.sv``), drives the register ring
 (``tb/hsr_ring_driver.sv``) and models the next chip's ring node
-(``tb/hsr_ring_node_model.sv``).
+(``tb/hsr_ring_node_model.sv``). Its own model of the table SRAM macro
+(``tb/hsr_sram_model.sv``) stands in for the kit's model in every simulation,
+because the bench may not reach inside the design to watch the macro pins.
 
 To run the testbench on the RTL, you use the sign-off command::
 
@@ -35,6 +37,14 @@ Checks in every run
 * The status counters, read over the ring after a snapshot, against the model.
 * Outputs change only just after a clock edge, and a watchdog ends a run that
   stops making progress.
+* Every run programs ``ENABLE_MASK`` and ``ROAD_LIMIT`` and then sets
+  ``CONFIGURED`` in ``CONTROL``. After every core reset release with
+  ``CONFIGURED`` at 0, power-up included, no ``hit<L>_ready`` may rise before
+  the bench sets it. Every lane must then be ready within 16 ``ring_clk``
+  cycles of the later of the release and the ``CONTROL`` write.
+* The inputs of every table SRAM (``A_MEN``, ``A_WEN``, ``A_REN``,
+  ``A_ADDR``, ``A_DIN`` and ``A_BM``) change only at a rising edge of
+  ``clk``, while the core reset is asserted too. The SRAM model checks this.
 
 Runs
 ----
@@ -60,29 +70,50 @@ Runs
      - Core reset with the lanes one event apart and a header waiting at
        release, ring writes, a pending table command and rejected staging
        writes during the reset, junk on a road return, and two more resets
-       while an end-of-event and a burst of credits are on the buses.
+       while an end-of-event and a burst of credits are on the buses. The
+       last reset clears ``CONFIGURED``, and the lanes must stay closed until
+       it is set again 30 ``ring_clk`` cycles after the release.
    * - ``test=ring_reset``
-     - Ring reset asserted after byte 4 of a packet and released after byte 2
-       of the next, with the downstream node model watching, and a packet in
-       the first cycle that the node may take one. Hit and road traffic
-       continues.
+     - The enable mask 0x00FF and a road limit of 40 are programmed, and
+       ``CONFIGURED`` is set only 60 ``ring_clk`` cycles later, while the
+       lanes must stay closed. A ring reset is asserted after byte 4 of a
+       packet and released after byte 2 of the next, with the downstream node
+       model watching, and a packet in the first cycle that the node may take
+       one. Hit and road traffic continues. Events 302 and 303 must still be
+       filtered with 0x00FF and cut at 40 roads, although 0xFF00 and 10 are
+       written with ``CONFIGURED`` at 0 before 303 is admitted. Setting
+       ``CONFIGURED`` brings 0xFF00 and 10 to event 304. Clearing it and
+       writing a third mask leaves event 305 on 0xFF00 and 10.
    * - ``test=mask_change``
      - The enable mask changed twice while the lanes are skewed.
    * - ``test=table``
      - Shift 15, overflowing sums, table writes and read-backs during lookups
-       of the same entry, and unused ``TABLE_CMD`` values.
+       of the same entry, and unused ``TABLE_CMD`` values. Then twelve table
+       writes, each cut by a core reset that is asserted 1 ns before a
+       ``clk`` edge while all four lanes look up, from the 8th to the 19th
+       edge after the node commits the write. At least one reset must meet
+       the write in its SRAM cycle. After the last release every entry,
+       those at address 0 of each bank included, is read back and looked up.
    * - ``test=road_limit``
      - A terminate that crosses a last word while the bank has moved on, a
        limit changed during an event, an event with exactly the limit's
-       number of roads, and dropped roads.
+       number of roads, and dropped roads. Then ``ROAD_LIMIT`` is set to 100
+       and the core reset, and the first event after it returns 150 roads.
+       Its trailer must be flagged with a count of 100, and 50 roads must be
+       dropped and counted. The same follows a second core reset during
+       which the ring writes a limit of 120.
    * - ``test=backpressure``
      - All lanes on one FIFO, every FIFO full at once, each FIFO as the only
        bottleneck in turn, and ``road_ready`` low for 3,000 cycles.
    * - ``test=framing``
      - Words before the first header, an empty event, a missing trailer and
        header, tag mismatch, tag wrap, tags 8192 apart, reserved words, and
-       ring runs of 5 and 9 bytes, packets for another node and unknown
-       addresses.
+       ring runs of 5 and 9 bytes, packets for another node, unknown
+       addresses and all ones written to ``CONTROL``. Then lane 0 loses trailer 5 while every lane is inside
+       event 5, and events 5 and 6 must both end on every sector within 1,000
+       cycles. Last, lane 0 loses header 7, so its hits and trailer of event 7
+       are discarded and lanes 1 to 3 discard event 7 when header 8 meets
+       them. The counters are read before and after each of the two cases.
    * - ``test=road_return``
      - The road model's counterexamples. With event 1 three roads short of
        its limit of 6, sectors 0 and 5 start together, and sector 0 sends
@@ -123,6 +154,19 @@ reading.
   is ignored as a whole.
 * After a mask or limit write the testbench waits 20 ``ring_clk`` cycles
   before it counts on the new value.
+* The 16 ``ring_clk`` cycles after a ``CONTROL`` write are counted from the
+  edge at which the node samples ``ring_in_frame`` low after the eighth byte,
+  and 8 ``clk`` cycles more are allowed for the synchronizer. Between the
+  first byte of that packet and this edge, ``hit<L>_ready`` is not checked.
+* After a ring reset alone, the bench writes new values and sets
+  ``CONFIGURED`` only while the event before the one that must use them is
+  held at the merge by a bank, so that the limit is sampled after the
+  transfer.
+* The ports do not show when a table write reaches the SRAM, so the table run
+  moves its core resets one ``clk`` edge at a time over twelve edges, and the
+  SRAM model tells whether the write pins were up when the reset fell. A table
+  write cut by a core reset must hold its new value after the release, because
+  a pending request completes then or is performed a second time.
 * ``STALL_CYCLES`` is checked as zero without contention and non-zero with
   it, because its exact count depends on the grant order, which is free.
 * Under continuous contention of four lanes for one FIFO, every other lane
@@ -130,6 +174,10 @@ reading.
 * The trailer barrier can stop a lane anywhere inside the next event, so the
   core reset run corrects the expected ``DISCARD_WORDS`` from where the lane
   stopped.
+* To make the number of dropped roads exact, the road limit run holds
+  ``road_ready`` low ten roads short of the limit until every bank has sent
+  its last word of the event. The roads past the limit are then all taken and
+  dropped, and none is held back in a bank by the terminate.
 * The road return run counts on the stages of the credit loop that the
   interface lists: a road that the block samples at edge E is taken by the
   merge at edge E + 2 at the earliest. Three roads are then needed to reach
@@ -220,10 +268,12 @@ vectors that give a hit the mask of the header that closed its event fail
 Coverage and mutants
 --------------------
 
-On the RTL of commit 14af93e, signoff's coverage reached 100% of lines (687 of
-687) and 99.6% of branches (236 of 237; the test-mode arm of the reset
-synchronizer is not reached, because every run keeps ``test_mode`` at 0). The
-mutant draws caught 28 of 30 over all modules and 20 of 20 in control logic.
+On the RTL of commit 5173bcf, which clocks the lane reset and adds
+``CONTROL``, signoff's coverage reached 100% of lines (701 of 701) and 99.6%
+of branches (241 of 242; the test-mode arm of the reset synchronizer is not
+reached, because every run keeps ``test_mode`` at 0). The mutant draws caught
+28 of 30 over all modules and 20 of 20 in control logic. Two draws were set
+aside by signoff's rule for idle RAM pins and scan mode and drawn again.
 
 Two mutants survive, both in the crossbar's room prediction, and no test
 catches them yet. The reasoning that they cannot be seen at the ports at a

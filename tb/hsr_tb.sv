@@ -21,6 +21,7 @@ module hsr_tb;
   localparam logic [7:0] READ_HI = 8'h07;
   localparam logic [7:0] READ_LO = 8'h08;
   localparam logic [7:0] SNAPSHOT = 8'h09;
+  localparam logic [7:0] CONTROL = 8'h0A;
 
   // ring status bits
   localparam logic [7:0] EXECUTED = 8'h01;
@@ -49,6 +50,8 @@ module hsr_tb;
   localparam int P_FINAL_EVENTS = 6;
   localparam int P_MAX_CYCLES = 7;
   localparam int P_HOLD = 8;
+  localparam int P_CONTROL = 12;
+  localparam int P_CONTROL_DELAY = 13;
   localparam int P_RUN = 16;
 
   // ---------------------------------------------------------------------------
@@ -412,10 +415,15 @@ module hsr_tb;
   // the lanes must keep taking words while a ring reset runs
   bit          watch_ready = 0;
 
+  // CONTROL as last written, and lanes that must stay closed until CONFIGURED is set after a core reset
+  bit          configured = 0;
+  bit          lanes_closed = 1;
+
   always @(posedge clk) begin
     bit offer;
     cycle <= cycle + 1;
     clk_edge_time = $realtime;
+    hsr_sram_watch::clock_edge = $realtime;
     lane_junk = {lane_junk[30:0], lane_junk[31] ^ lane_junk[21] ^ lane_junk[1] ^ lane_junk[0]};
     for (int l = 0; l < LANES; l++) begin
       if (hit_valid[l] && hit_ready[l] && rst_n) begin
@@ -437,6 +445,8 @@ module hsr_tb;
         fail($sformatf("lane %0d dropped its ready while the ring was reset", l));
       if (checking && rst_n && cycle < core_release_cycle + 3 && hit_ready[l])
         fail($sformatf("lane %0d ready while the core reset synchronizer was still releasing", l));
+      if (checking && rst_n && lanes_closed && hit_ready[l])
+        fail($sformatf("lane %0d ready before CONFIGURED was set after the core reset", l));
       offer = 0;
       if (lanes_go && lane_index[l] < lane_count[l] && lane_index[l] < lane_hold[l]) begin
         if (lane_wait[l] > 0) lane_wait[l]--;
@@ -856,6 +866,7 @@ module hsr_tb;
   always @(negedge ring_rst_n) begin
     ring_reset_fall_time = $realtime;
     ring_reset_edges = 0;
+    configured = 0;
   end
 
   // ring outputs are cleared at the first ring edge of a ring reset and stay low
@@ -1080,10 +1091,54 @@ module hsr_tb;
     while (lane_index[lane] < index) clk_wait(1);
   endtask
 
+  task automatic wait_events_ended(input int count);
+    for (int s = 0; s < SECTORS; s++) while (sector_ends[s] < count) clk_wait(1);
+  endtask
+
+  // every lane must turn ready within 16 ring cycles of origin_edge, give or take the core clock synchronizer
+  task automatic wait_lanes_ready(input int origin_edge, input string after);
+    bit seen [LANES];
+    bit all_seen;
+    int late;
+    for (int l = 0; l < LANES; l++) seen[l] = 0;
+    all_seen = 0;
+    late = 0;
+    while (!all_seen) begin
+      clk_wait(1);
+      all_seen = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if (hit_ready[l]) seen[l] = 1;
+        if (!seen[l]) all_seen = 0;
+      end
+      if (u_ring.edge_count > origin_edge + 16) late++;
+      if (!all_seen && late > 8) begin
+        fail($sformatf("a lane stayed not ready 16 ring cycles after %s", after));
+        return;
+      end
+    end
+  endtask
+
+  // write CONTROL; commit_edge is the ring edge at which the node commits it
+  task automatic control_write(input logic [31:0] value, output int commit_edge);
+    logic [31:0] read_data;
+    logic [7:0] status;
+    int start;
+    configured = value[0];
+    if (value[0]) lanes_closed = 0;
+    ring_packet(8'h00, 1'b1, CONTROL, value, 8'h00, read_data, status, start);
+    if (status != EXECUTED) fail($sformatf("write of %h to CONTROL: status %h", value, status));
+    commit_edge = start + 9;
+  endtask
+
   task automatic set_config();
+    int commit_edge;
     if (param(P_ENABLE_MASK) != 32'hFFFF) ring_write(ENABLE_MASK, param(P_ENABLE_MASK));
     if (param(P_ROAD_LIMIT) != 0) ring_write(ROAD_LIMIT, param(P_ROAD_LIMIT));
-    ring_wait(20);
+
+    // the lanes stay closed until CONFIGURED is set
+    ring_wait(int'(param(P_CONTROL_DELAY)));
+    control_write(param(P_CONTROL), commit_edge);
+    wait_lanes_ready(commit_edge, "CONFIGURED was set");
   endtask
 
   // assert a reset between edges, so that it acts asynchronously
@@ -1122,6 +1177,7 @@ module hsr_tb;
     rst_n = 1'b1;
     core_release_cycle = cycle;
     core_release_edge = u_ring.edge_count;
+    lanes_closed = !configured;
     $display("[%0t] core reset released", $time);
   endtask
 
@@ -1158,6 +1214,10 @@ module hsr_tb;
       $display("ERROR the downstream ring node reported errors");
     end
     if (u_ring.received_length.size() != 0) fail("ring returned runs that no packet explains");
+    if (hsr_sram_watch::errors != 0) begin
+      errors += hsr_sram_watch::errors;
+      $display("ERROR %0d table SRAM input changes between clk edges", hsr_sram_watch::errors);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in run %s", errors, test);
@@ -1235,9 +1295,7 @@ module hsr_tb;
     logic [31:0] data;
     logic [7:0] status;
     int start;
-    bit seen [LANES];
-    bit all_seen;
-    int deadline;
+    int commit_edge;
     junk_sector = int'(param(P_RUN + 21));
     start_traffic();
     for (int l = 1; l < LANES; l++) wait_lane(l, lane_hold[l]);
@@ -1290,18 +1348,7 @@ module hsr_tb;
     core_reset_release();
 
     // ready rises once the first configuration transfer has completed
-    for (int l = 0; l < LANES; l++) seen[l] = 0;
-    deadline = int'(16.0 * RING_PERIOD / period_ns) + 8;
-    all_seen = 0;
-    for (int i = 0; i < deadline && !all_seen; i++) begin
-      clk_wait(1);
-      all_seen = 1;
-      for (int l = 0; l < LANES; l++) begin
-        if (hit_ready[l]) seen[l] = 1;
-        if (!seen[l]) all_seen = 0;
-      end
-    end
-    if (!all_seen) fail("a lane stayed not ready 16 ring cycles after the core reset");
+    wait_lanes_ready(core_release_edge, "the core reset");
     wait_not_busy(TABLE_CMD, request_edge);
     wait_not_busy(SNAPSHOT, snapshot_edge);
     table_check(param(P_RUN + 17), param(P_RUN + 18), param(P_RUN + 19));
@@ -1339,8 +1386,14 @@ module hsr_tb;
     end
     core_reset_now();
     for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
-    clk_wait(20);
+
+    // clear CONFIGURED during the reset: the lanes stay closed until it is set again
+    control_write(32'h0, commit_edge);
     core_reset_release();
+    ring_wait(int'(param(P_RUN + 22)));
+    control_write(32'h1, commit_edge);
+    wait_lanes_ready(commit_edge, "CONFIGURED was set again");
+    $display("[%0t] lanes open after CONFIGURED was set again", $time);
   endtask
 
   // a forwarded run must be the packet sent, or a prefix of it when a reset cut it
@@ -1368,7 +1421,11 @@ module hsr_tb;
     int length;
     int start;
     int target;
+    int held_sector;
+    int commit_edge;
     bit found;
+    held_sector = int'(param(P_RUN + 4));
+    bank_hold[held_sector] = 0;
     start_traffic();
     wait_admitted(1);
     clk_wait(20);
@@ -1386,7 +1443,8 @@ module hsr_tb;
     while (u_ring.edge_count < cut_start + 4) ring_wait(1);
     #(RING_PERIOD * 0.25);
     ring_rst_n = 1'b0;
-    $display("[%0t] ring reset asserted after byte 4 of a packet", $time);
+    bank_hold[held_sector] = 2;
+    $display("[%0t] ring reset asserted after byte 4 of a packet, sector %0d returns its roads", $time, held_sector);
     ring_wait(3);
 
     // packet whose first bytes arrive in reset, then a read right behind it
@@ -1431,8 +1489,39 @@ module hsr_tb;
     if (u_node.executed != 1 || u_node.registers[8'(param(P_RUN))] != param(P_RUN + 1))
       fail($sformatf("next node executed %0d packets, register %h", u_node.executed, u_node.registers[8'(param(P_RUN))]));
     if (u_node.cut_runs != 1) fail($sformatf("next node saw %0d cut runs, expected 1", u_node.cut_runs));
+
+    // event 302 keeps the mask and limit of before the ring reset; new values wait in the ring with CONFIGURED at 0
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 8 + l));
+    wait_events_ended(3);
+    ring_write(ENABLE_MASK, param(P_RUN + 5));
+    ring_write(ROAD_LIMIT, param(P_RUN + 6));
     ring_wait(20);
+    if (out_event != 2) fail($sformatf("event %0d at the merge, expected event 2 held by sector %0d", out_event, held_sector));
+    $display("[%0t] new mask and limit written with CONFIGURED at 0", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 12 + l));
+    bank_hold[held_sector] = 3;
+
+    // event 303 keeps them too; setting CONFIGURED brings the new values to event 304
+    wait_events_ended(4);
+    while (out_event < 3) clk_wait(1);
+    control_write(32'h1, commit_edge);
+    ring_wait(20);
+    if (out_event != 3) fail($sformatf("event %0d at the merge, expected event 3 held by sector %0d", out_event, held_sector));
+    $display("[%0t] CONFIGURED set while event 3 is at the merge", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 16 + l));
+    bank_hold[held_sector] = 4;
+
+    // writing 0 stops the copies, so event 305 keeps the values of event 304
+    wait_events_ended(5);
+    while (out_event < 4) clk_wait(1);
+    control_write(32'h0, commit_edge);
+    ring_write(ENABLE_MASK, param(P_RUN + 7));
+    ring_write(ROAD_LIMIT, 32'h0);
+    ring_wait(20);
+    if (out_event != 4) fail($sformatf("event %0d at the merge, expected event 4 held by sector %0d", out_event, held_sector));
+    $display("[%0t] CONFIGURED cleared and a third mask written", $time);
     for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
+    bank_hold[held_sector] = UNLIMITED;
     wait_done();
 
     // second ring reset on an idle ring; a packet at the first cycle the node may take one
@@ -1515,11 +1604,79 @@ module hsr_tb;
     table_check(param(P_RUN + 3), param(P_RUN + 4), param(P_RUN + 5));
     $display("[%0t] table accesses done, lanes at %0d %0d %0d %0d", $time,
              lane_index[0], lane_index[1], lane_index[2], lane_index[3]);
-    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
-    wait_done();
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 18 + l));
+    while (out_event < epoch_events[0]) clk_wait(1);
     for (int l = 1; l <= 2; l++)
       if (last_old[l] < 0 || first_new[l] == UNLIMITED)
         fail($sformatf("lane %0d did not see both the old and the new entry", l));
+    run_table_resets();
+  endtask
+
+  // core resets during table writes and lookups; afterwards every entry must read back and look up as written
+  task automatic run_table_resets();
+    int sweeps;
+    int length;
+    int offset;
+    int request_edge;
+    int correction;
+    int in_write;
+    logic [127:0] bytes;
+    logic [127:0] back;
+    int target;
+    int length_back;
+    int back_start;
+    bit found;
+    bit met;
+    sweeps = int'(param(P_RUN + 15));
+    length = int'(param(P_RUN + 16));
+    in_write = 0;
+    for (int k = 0; k < sweeps; k++) begin
+      ring_write(TABLE_ADDR, param(P_RUN + 26 + 3 * k));
+      ring_write(TABLE_DATA_HI, param(P_RUN + 27 + 3 * k));
+      ring_write(TABLE_DATA_LO, param(P_RUN + 28 + 3 * k));
+
+      // send the write command and let the lanes start looking up a few cycles before the node commits it
+      bytes = packet_bytes(8'h00, 1'b1, TABLE_CMD, 32'h1, 8'h00);
+      target = u_ring.runs_driven + 1;
+      u_ring.push(bytes, 8, 1);
+      while (u_ring.runs_driven < target) ring_wait(1);
+      request_edge = u_ring.first_edge + 9;
+      while (u_ring.edge_count < request_edge - 3) ring_wait(1);
+      for (int l = 0; l < LANES; l++)
+        lane_hold[l] = k + 1 < sweeps ? int'(param(P_RUN + 18 + l)) + (k + 1) * length : int'(param(P_RUN + 22 + l));
+      while (u_ring.edge_count < request_edge) ring_wait(1);
+
+      // assert the reset 1 ns before a core clock edge, one edge later in each pass
+      offset = int'(param(P_RUN + 17)) + k;
+      repeat (offset) @(posedge clk);
+      #(period_ns - 1.0);
+      correction = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_index[l] >= lane_hold[l] - 1) fail($sformatf("lane %0d ran out of hits before the reset", l));
+        correction += lane_hold[l] - lane_index[l];
+      end
+      met = hsr_sram_watch::writes_up > 0;
+      if (met) in_write++;
+      core_reset_now();
+      discard_correction = correction;
+      $display("[%0t] core reset %0d clk edges after the table write command, %0s", $time, offset,
+               met ? "in its SRAM write cycle" : "outside its SRAM write cycle");
+      u_ring.receive(16, back, length_back, back_start, found);
+      if (!found || length_back != 8 || back[63:56] != EXECUTED)
+        fail($sformatf("table command in the core reset: run of %0d bytes, status %h", length_back, back[63:56]));
+      clk_wait(6);
+      core_reset_release();
+      wait_lanes_ready(core_release_edge, "the core reset");
+      wait_not_busy(TABLE_CMD, request_edge);
+      for (int l = 0; l < LANES; l++) wait_lane(l, lane_hold[l]);
+    end
+    if (in_write == 0) fail("no core reset met a table write in its SRAM cycle");
+
+    // read back every entry, then look each up
+    for (int i = 0; i < int'(param(P_RUN + 62)); i++)
+      table_check(param(P_RUN + 63 + 3 * i), param(P_RUN + 64 + 3 * i), param(P_RUN + 65 + 3 * i));
+    $display("[%0t] %0d of %0d core resets met a table write, every entry read back", $time, in_write, sweeps);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
   endtask
 
   // road limit reached while a last word is in flight, limits changed between events
@@ -1547,9 +1704,46 @@ module hsr_tb;
     ring_write(ROAD_LIMIT, param(P_RUN + 1));
     ring_wait(20);
     bank_hold[hold_sector] = UNLIMITED;
-    wait_done();
+    while (out_event < epoch_events[0]) clk_wait(1);
     if (crossings == 0) fail("no terminate crossed a bank that had moved on to the next event");
     $display("[%0t] %0d terminates crossed a closed event", $time, crossings);
+
+    // a limit written before a core reset applies to the first event after it
+    ring_write(ROAD_LIMIT, param(P_RUN + 3));
+    ring_wait(20);
+    core_reset_assert();
+    clk_wait(8);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 5 + l));
+    core_reset_release();
+    wait_lanes_ready(core_release_edge, "the core reset");
+    stall_short_of_limit(int'(param(P_RUN + 3)));
+    while (out_event < 1) clk_wait(1);
+    clk_wait(30);
+    snapshot();
+    check_registers(2);
+
+    // so does a limit written while the core is in reset
+    core_reset_assert();
+    ring_write(ROAD_LIMIT, param(P_RUN + 4));
+    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
+    core_reset_release();
+    wait_lanes_ready(core_release_edge, "the core reset");
+    stall_short_of_limit(int'(param(P_RUN + 4)));
+  endtask
+
+  // Hold the road output ten roads short of the limit until every bank has sent its last word of the event. The
+  // roads past the limit are then all taken and dropped, where a terminate would otherwise stop some in the banks.
+  task automatic stall_short_of_limit(input int limit);
+    int deadline;
+    while (event_roads < limit - 10) clk_wait(1);
+    ready_force_low = 1;
+    deadline = int'(cycle) + 500;
+    for (int s = 0; s < SECTORS; s++)
+      while (bank_events[s] <= out_event && int'(cycle) < deadline) clk_wait(1);
+    for (int s = 0; s < SECTORS; s++)
+      if (bank_events[s] <= out_event) fail($sformatf("sector %0d kept roads back with the road output stalled", s));
+    ready_force_low = 0;
+    $display("[%0t] every sector has sent its roads of event %0d, %0d emitted", $time, out_event, event_roads);
   endtask
 
   // the road model's counterexamples: a terminate that reaches a bank three events late, then one that
@@ -1690,6 +1884,7 @@ module hsr_tb;
     int start;
     int length;
     int back_start;
+    int deadline;
     bit found;
     node_strict = 0;
     start_traffic();
@@ -1709,7 +1904,7 @@ module hsr_tb;
     if (status != 8'h5A) fail($sformatf("status of a passing packet changed to %h", status));
 
     // unknown addresses
-    unknown = '{8'h0A, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'hFF};
+    unknown = '{8'h0B, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'hFF};
     foreach (unknown[i]) begin
       ring_read(unknown[i], data, UNKNOWN);
       if (data != 0) fail($sformatf("unknown register %h reads %h", unknown[i], data));
@@ -1736,6 +1931,29 @@ module hsr_tb;
     if (data != 32'h0000_0ABC) fail($sformatf("ROAD_LIMIT reads %h after a write with spare command bits set", data));
     ring_write(ROAD_LIMIT, 32'h0);
     ring_wait(20);
+
+    // only CONFIGURED is kept in CONTROL
+    ring_write(CONTROL, 32'hFFFF_FFFF);
+    ring_read(CONTROL, data);
+    if (data != 32'h1) fail($sformatf("CONTROL reads %h after a write of all ones", data));
+
+    // a lost trailer, then a lost header, with the counters read before and after each
+    for (int l = 0; l < LANES; l++) wait_lane(l, lane_hold[l]);
+    while (out_event < int'(param(P_RUN + 2))) clk_wait(1);
+    clk_wait(30);
+    snapshot();
+    check_registers(2);
+    $display("[%0t] lane 0 loses trailer 5", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = int'(param(P_RUN + 4 + l));
+    deadline = int'(cycle) + 1000;
+    while (out_event < int'(param(P_RUN + 3)) && int'(cycle) < deadline) clk_wait(1);
+    if (out_event < int'(param(P_RUN + 3)))
+      fail($sformatf("%0d events closed 1000 cycles after the lost trailer, expected %0d", out_event, param(P_RUN + 3)));
+    clk_wait(30);
+    snapshot();
+    check_registers(3);
+    $display("[%0t] lane 0 loses header 7", $time);
+    for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
   endtask
 
   task automatic run_sequence();
@@ -1799,6 +2017,7 @@ module hsr_tb;
     ring_wait(3);
     clk_wait(4);
     checking = 1;
+    hsr_sram_watch::enabled = 1;
     #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b1;
     ring_wait(3);
