@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, before any design
 work, by working concrete cases through it and recomputing its budgets. Each
 finding below was shown with a failing case, and the plan was changed as
-stated. The last column names the test or run that covers the fix. Bench runs
+stated. Rows R10 and R11 come from a second reading of the plan after the
+RTL was written, and their fixes changed the RTL and the specification. The
+last column names the test or run that covers the fix. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
 .. list-table::
@@ -116,6 +118,36 @@ are named by their plusargs (see :doc:`verification`).
      - floorplan check in CI (keep-outs, orientation); run record
        :doc:`../runs/route_first` shows overflow still at the channel
        mouths, so this row is open
+   * - R10
+     - A core reset could corrupt the tables. The lane registers that drive
+       the SRAM enables and address cleared asynchronously, so when
+       ``rst_n`` fell just before an SRAM clock edge the pins changed inside
+       the macro's setup and hold window. A lookup could disturb stored rows
+       and a write could land at another address, and nothing reloads the
+       tables after a core reset.
+     - high
+     - The lanes, the crossbar and the core side of the handshakes take a
+       reset whose assertion passes a two-flop synchronizer, so the SRAM
+       inputs change only just after ``clk`` edges. ``hit<L>_ready`` still
+       falls at once.
+     - the bench's SRAM model fails on any input change between ``clk``
+       edges; bench run ``test=table`` cuts twelve table writes with core
+       resets 1 ns before an edge and reads back and looks up every entry,
+       and ``test=core_reset``. Both failed on the earlier RTL with the
+       monitor's error and pass now.
+   * - R11
+     - A ring reset alone replaced the running core's configuration. The
+       free-running transfer copied the reset values of ``ENABLE_MASK`` and
+       ``ROAD_LIMIT`` into the core, so hits were filtered with the reset
+       mask without any error, and at power-up the first transfer opened
+       the lanes before anything was programmed.
+     - high
+     - Register ``CONTROL`` with bit ``CONFIGURED``, cleared by the ring
+       reset and set by software after programming. Transfers start only
+       while it is set, so the core keeps its last values.
+     - bench run ``test=ring_reset`` (mask 0x00FF and limit 40 kept over a
+       ring reset, values written while ``CONFIGURED`` is 0 not applied) and
+       a check in every run that no lane opens before ``CONFIGURED`` is set
 
 The review also worked these cases through the plan and found them sound: an
 event with region mask 0x0005 and a boundary module of mask 0x0007 (6-cycle
@@ -124,3 +156,14 @@ module and bank select, the 3-bit layer, the FIFO drain (at most 12 copies
 against 16 reads a cycle), no deadlock with all lanes on one sector and
 ``road_ready`` held low, the SRAM read path and input hold, the macro area
 (0.745 mm2), the 1.4 mm lane-to-row wire and the unit cell sum.
+
+Two further cases were worked through and found already handled by the
+specification and the RTL, and each now has a directed test. A trailer lost
+on one lane inside an event is closed by that lane's next header, counted as
+a missing trailer, so the trailer barrier completes and both events end
+(bench run ``test=framing``, which also loses a header and sees the other
+lanes discard that event at the next header). The first event after a core
+reset uses the ring's road limit, because the lanes stay closed until a
+configuration transfer after the release has completed and the merge samples
+the limit when the event starts (bench run ``test=road_limit``, with the
+limit written before the reset and during it).
