@@ -598,7 +598,7 @@ Core reset alone (``rst_n`` low while the ring runs):
 * The table SRAM inputs change only at rising ``clk`` edges, also while the
   core reset is asserted. The lane logic that drives them takes the core
   reset synchronously. Its assertion passes a two-flop synchronizer, so it
-  clears at the second or third ``clk`` edge after ``rst_n`` falls, and its
+  clears at the third or fourth ``clk`` edge after ``rst_n`` falls, and its
   release follows the core reset synchronizer. A core reset at any moment,
   also during a table write or a lookup, leaves every table entry as it was.
 * After release, each lane discards words up to its next header.

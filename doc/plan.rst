@@ -171,11 +171,18 @@ write enable or address changes between clock edges can disturb a stored row
 or write to a wrong address, and the tables are not reloaded after a core
 reset. The table SRAM inputs therefore change only at rising ``clk`` edges,
 also while the core reset is asserted. The lanes take the core reset
-synchronously, from a second synchronizer (``u_lane_reset``, with
-``SYNC_ASSERT``) whose first stage samples ``rst_n`` as data. Its assertion
-passes both stages, so the lane logic clears at the second or third ``clk``
-edge after ``rst_n`` falls. Its release takes the same two stages as the core
-reset synchronizer, two or three edges after ``rst_n`` rises. A core reset at
+from a second synchronizer (``u_lane_reset``, with ``SYNC_ASSERT``) whose
+first stage samples ``rst_n`` as data. Its assertion passes both stages, and
+the lane registers behind the SRAM inputs (the input valid and close flags,
+the table cycle and the credit count) take it as a synchronous clear, so
+they clear at the third or fourth ``clk`` edge after ``rst_n`` falls and the
+SRAM inputs change only on paths that timing analysis checks. Its release
+takes the same two stages as the core reset synchronizer. An asynchronous
+clear from the same synchronizer was tried first. It reaches the SRAM pins
+through the reset buffer tree and the flops' clear-to-output arcs, which
+static timing does not follow by default, and with those arcs enabled the
+clock-tree database showed the SRAM inputs changing between 7.2 and 12.3 ns
+after the launching edge, across the next SRAM edge at 10.3 ns. A core reset at
 any moment, also during a table write or a lookup, leaves every table entry as
 it was. ``rst_n`` must stay low for at least 2 ``clk`` cycles, with the clock
 running, so that the lane synchronizer is sure to see it.
@@ -191,9 +198,10 @@ reset. A word that this copy takes after ``rst_n`` falls is cleared with the
 lane and never reaches a sector bus. The crossbar still reads the FIFOs and the
 merge, which clear asynchronously. A crossbar register that samples such a
 change can go metastable, but it has a whole ``clk`` cycle to settle before a
-lane register reads it. The lane reset reaches its flops as a path timed on
-``clk``, with recovery and removal checks, and in ``test_mode`` it is
-bypassed like the other synchronizers.
+lane register reads it. The other lane registers, the crossbar and the handshakes take the lane
+reset as an asynchronous clear, a path timed on ``clk`` with recovery and
+removal checks. In ``test_mode`` it is bypassed like the other
+synchronizers.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 40 ns. Scan is full, with nine chains

@@ -148,7 +148,10 @@ module hsr_lane (
     end
   end
 
-  always_ff @(posedge clk or negedge lane_rst_n) begin
+  // Clear the registers behind the SRAM inputs synchronously
+  // An asynchronous clear reaches the SRAM pins through the reset tree and the clear-to-output arcs,
+  // which timing analysis does not follow, and can land at an SRAM clock edge.
+  always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       accept <= 1'b0;
       in_event <= 1'b0;
