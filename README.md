@@ -38,8 +38,8 @@ table, on the RTL of commit 14af93e unless the row says otherwise.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with `read_slang`),
   Verilator, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`,
   and the IHP SG13G2 kit in `$PDK_ROOT`.
-- `rumur` from Debian's packages for the protocol models (`make model`, not
-  part of CI).
+- `rumur` from Debian's packages for the protocol models (`make model`), which
+  `scripts/install_deps.sh` installs.
 
 ## Test command
 
@@ -48,9 +48,11 @@ make ci
 ```
 
 It runs `signoff run signoff/hsr.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, `signoff run --early` on the placed
-database, and the project's own checks of the floorplan, the scan chains and
-the withdrawn 512x64 SRAM. `.ci/run` calls it on a clean checkout.
+the protocol models (and the two that must fail), the flow through global
+placement, `signoff run --early` on the placed database, the project's own
+checks of the floorplan, the scan chains and the withdrawn 512x64 SRAM, and
+the scan shift and four-state reset simulations on the placed netlist, each
+with a selftest that must fail. `.ci/run` calls it on a clean checkout.
 
 ## Layout of the repository
 
