@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG := signoff/hsr.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: vectors bench function ci ci-function ci-model ci-flow ci-early ci-checks signoff signoff-own
@@ -61,7 +62,8 @@ ci-checks:
 SIGNOFF_FLOW := $(patsubst $(ROOT)/%,%,$(FLOW_DIR))
 signoff: gds pictures-routed
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(SIGNOFF_FLOW) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(SIGNOFF_FLOW) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
