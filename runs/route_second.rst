@@ -69,9 +69,42 @@ removed. The congestion at the channel mouths that the first routing
 attempts met (:doc:`route_first`) is now taken by the per-layer reserves of
 commit 5064fb4.
 
-Not checked
------------
+Detailed routing of the free placement
+--------------------------------------
 
-The trial database was taken through detailed routing to see pin access at
-the SRAMs before the final RTL reached that stage. Its result is in
-:doc:`route_final`. Neither placement was judged for power.
+The freely placed trial database was taken into detailed routing at 6
+threads, with the global reserves of commit 5064fb4 (0.5 on Metal2, 0.1 on
+Metal3 and Metal4, none above). Pin access found an access point for every
+SRAM pin (``macroNoAp = 0``) despite the off-grid warnings. The violations
+fell slowly and then stalled, and the run was stopped in its fourth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (min)
+   * - 0
+     - 31,886
+     - 28.7
+   * - 1
+     - 12,279
+     - 23.4
+   * - 2
+     - 11,906
+     - 25.2
+
+After the third pass the violations were shorts and spacing on Metal2
+(7,429), Metal3 (1,324), Metal4 (1,518), Metal5 (603) and TopMetal1 (1,025)::
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..a1 To..l1
+   Metal Spacing     3413    154    331    219      0    673
+   Short             4016   1170   1187    384      7    352
+
+Global routing had left Metal2 at 41% and Metal3 at 36% of their derated
+tracks. The likely cause, not shown in a report, is that with so small a
+reserve global routing packs the lower layers up to their gcell capacity
+in the dense spots, more than the detailed router can place around the cell
+pins. The reserves were raised to 0.65 on Metal2, 0.5 on Metal3 and 0.15
+above (commit 8dd0be6), which the free placement can afford at a fifth of
+the tracks in use. Neither placement was judged for power.
