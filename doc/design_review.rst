@@ -115,9 +115,12 @@ are named by their plusargs (see :doc:`verification`).
      - Channel of 110 um with 10 um keep-outs. The post-lookup queue and
        staging move east of the sandwich. Sandwiches meet at their pin-less
        edges, 10 um apart, so four fit in the 1.51 mm height.
-     - floorplan check in CI (keep-outs, orientation); run record
-       :doc:`../runs/route_first` shows overflow still at the channel
-       mouths, so this row is open
+     - floorplan check in CI (keep-outs, orientation); global routing of
+       the final database ends with no overflow (run record
+       :doc:`../runs/route_final`), with the lane logic placed freely
+       rather than held in the channel (:doc:`../runs/route_second`).
+       Detailed routing still leaves violations (see that record), so this
+       row stays open
    * - R10
      - A core reset could corrupt the tables. The lane registers that drive
        the SRAM enables and address cleared asynchronously, so when

@@ -304,9 +304,12 @@ margin, is 2568.5 um by 1614.1 um.
 Each lane is a sandwich on the west edge. Bank 0 is placed R0 with its pin
 edge facing down, and bank 1 is placed MX below it with its pin edge facing
 up. The channel between them is 110 um wide, with 10 um keep-outs at both pin
-edges, and holds the lane logic, so both banks' ``A_DOUT[i]`` pins sit at the
-same x with the mux register bit between them. The post-lookup queue and the
-table staging sit at the channel's east end. A sandwich is 784 um by 348 um
+edges, so both banks' ``A_DOUT[i]`` pins sit at the same x and face each
+other across it. The placer is left free to put the lane logic in the channel
+or east of it. Holding every lane cell in its channel was tried and dropped,
+because the channel cannot take the whole lane and the cells that did not fit
+piled up at the channel mouth (see the run record of the lane logic held or
+placed freely). A sandwich is 784 um by 348 um
 (two 118.8 um macros and the channel). Sandwiches meet at their pin-less
 edges, 10 um apart, and four of them, lane 0 at the north, fill 1.42 mm of
 the 1.51 mm west edge. Each lane's hit pins sit at the west end of its own

@@ -28,13 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Resets in shift
-# The crossings of the functional mode are listed in signoff/hsr_crossings.toml.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives each reset straight to its flops; both are held released while the chains shift"
+# Constant output bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["road_data[30]"]
+reason = "bit 30 of every road output word is 1: road words carry type 01 and trailers type 11 in bits 31 and 30"
 
 [decks]
 extra_rules = false
