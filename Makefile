@@ -84,8 +84,9 @@ route: grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: route
-	$(STAGE) gds --after route --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
-	  $(ORFS) do-finish do-gds
+	$(STAGE) gds --after route --inputs flow/final_report.tcl \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
+	  $(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 	$(MAKE) --no-print-directory check-withdrawn
 
 # Timing and size of the placed design at both corners
