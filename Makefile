@@ -108,6 +108,12 @@ pictures-routed: gds
 	  env PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DIR=$(FLOW_DIR)/pictures \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=routed_picture
 
+# Smaller copies of the routed and congestion pictures for the run records (ImageMagick)
+.PHONY: runs-pictures
+runs-pictures: pictures-routed
+	convert $(FLOW_DIR)/pictures/routed.png -resize 900x -colors 64 runs/route_final.png
+	convert $(FLOW_DIR)/pictures/global_route_congestion.png -resize 900x -colors 64 runs/route_final_congestion.png
+
 # Feed points of the chip grid for the sign-off drop analysis, from the block's straps
 .PHONY: power-sources
 power-sources: floorplan

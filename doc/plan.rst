@@ -301,6 +301,16 @@ repair 1.000 mm2, so the notched core is 3.489 mm2. The core is 2548.3 um by
 1591.4 um with a notch of 891.8 um by 635.0 um, and the die, with a 10 um
 margin, is 2568.5 um by 1614.1 um.
 
+The routed layout (see the run record of the final routing) holds
+1,195,804 um2 of standard cells without fill and taps, 19.6% more than the
+1.000 mm2 that the outline allowed for after the tree and repair, so
+utilization over the notched core is 55.6%, above the 50% target. The outline that gives 50% on this netlist,
+from the same generator with the routed area, is a core of 2687.5 um by
+1678.3 um with a notch of 940.8 um by 672.8 um, and a die of 2707.7 um by
+1701.0 um, 3.973 mm2 less the notch. That die area is frozen as a goal in the
+sign-off configuration. The layout routed so far still uses the smaller
+outline (3.579 mm2), and the next floorplan takes the larger one.
+
 Each lane is a sandwich on the west edge. Bank 0 is placed R0 with its pin
 edge facing down, and bank 1 is placed MX below it with its pin edge facing
 up. The channel between them is 110 um wide, with 10 um keep-outs at both pin

@@ -382,8 +382,14 @@ Selftests
      - ``SCE`` of the middle flop of chain 0 tied low
      - the trace passes, and chain 0 shows unknown bits in simulation
    * - ``reset-sim-selftest``
-     - reset of ``u_lane_0.input_valid`` tied off
-     - ``hit0_ready`` unknown once the configuration transfer completes
+     - reset of ``u_cdc.cfg_loaded`` tied off
+     - ``hit0_ready`` unknown after the release, since no configuration
+       transfer sets the flag in this simulation
+
+The reset selftest first tied off ``u_lane_0.input_valid``. Once the lane
+registers behind the SRAM inputs took a synchronous clear, that flop's reset
+pin was tied and the selftest passed where it must fail (CI on commit
+0b802b4), so it now targets the configuration flag.
 
 Results
 ~~~~~~~

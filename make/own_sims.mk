@@ -9,7 +9,7 @@ SHELL := /usr/bin/env bash
 OWN_SIMS_DIR := $(ROOT)/build/own_sims
 NETLIST ?= $(RESULTS)/6_final.v
 NETLIST_ODB ?= $(RESULTS)/6_final.odb
-RESET_SELFTEST_REGISTER := u_lane_0.input_valid
+RESET_SELFTEST_REGISTER := u_cdc.cfg_loaded
 
 .PHONY: scan-shift-sim scan-shift-sim-selftest reset-sim reset-sim-selftest own-sims-netlist
 
@@ -39,7 +39,7 @@ scan-shift-sim-selftest:
 	grep -q "^FAIL chain 0:" $(OWN_SIMS_DIR)/selftest/scan_enable.log
 	@echo "scan-shift-sim-selftest: a flop held out of shift failed in simulation as it must"
 
-# Tie off the reset of a lane state flop behind hit0_ready and expect an unknown hit0_ready
+# Tie off the reset of the core configuration flag behind every ready and expect an unknown hit0_ready
 reset-sim-selftest:
 	mkdir -p $(OWN_SIMS_DIR)/selftest
 	@if $(PYTHON_EXE) $(ROOT)/scripts/reset_sim.py --netlist $(NETLIST) --out $(OWN_SIMS_DIR)/selftest/reset \

@@ -1,0 +1,20 @@
+name,figure,value
+hsr,bench_cycles,25299
+hsr,bench_hits_per_cycle,4
+hsr,bench_latency_cycles,6
+hsr,bench_roads_per_cycle,1
+hsr,bench_traffic_end_ns,181730
+hsr,bench_traffic_start_ns,135530
+hsr,cell_area_um2,1.1958e+06
+hsr,core_area_um2,4.05535e+06
+hsr,die_area_um2,4.14568e+06
+hsr,excepted_endpoints,2124
+hsr,exceptions,12
+hsr,hold_slack_ns,-0.174011
+hsr,max_delays_ns,7.5
+hsr,period_ns,7.5
+hsr,power_mw,73.45
+hsr,setup_slack_ns,-1.7012
+hsr,synth_cells,43077
+hsr,timed_endpoints,45398
+hsr,wire_length_um,4.33054e+06
