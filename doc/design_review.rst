@@ -64,8 +64,10 @@ are named by their plusargs (see :doc:`verification`).
        2.42 mm by 1.51 mm, notch about 0.85 mm by 0.60 mm, fixed again from
        the first synthesis.
      - run records :doc:`../runs/synth_first` and
-       :doc:`../runs/place_second` (about 56% over the notched core after
-       the tree, above the 50% target); floorplan check in CI
+       :doc:`../runs/route_final` (55.6% over the notched core in the
+       routed layout, above the 50% target, so this row stays open); the
+       50% outline for the routed netlist is in :doc:`plan`; floorplan
+       check in CI
    * - R5
      - Core reset with the ring running. After ``rst_n`` ends,
        ``hit<L>_ready`` rose about 20 core cycles before the first

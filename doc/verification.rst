@@ -394,8 +394,12 @@ pin was tied and the selftest passed where it must fail (CI on commit
 Results
 ~~~~~~~
 
-The final netlist has not been simulated yet. The runs so far used netlists
-written from the flow's databases with ``make own-sims-netlist``.
+Both pass on the final netlist of the routed layout of commit 0b802b4
+(``make signoff``, see the run record of the first full sign-off): eight
+chains of 1,196 or 1,197 flops on ``clk`` and one of 648 on ``ring_clk`` hold all
+10,222 scan flops and shift their patterns, and no control output is unknown
+in 600 core cycles after reset. The earlier rows below used netlists written
+from the flow's databases with ``make own-sims-netlist``.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +420,25 @@ written from the flow's databases with ``make own-sims-netlist``.
 
 On the clock tree netlist the scan shift takes about 50 s and the reset
 simulation about 22 s. Each selftest failed as listed above.
+
+Open weaknesses
+---------------
+
+These are known and not yet closed. Each failing sign-off item also stands
+in ``signoff/pending``.
+
+* Every simulation uses the bench's own model of the 256x64 SRAM
+  (``tb/hsr_sram_model.sv``), which carries the monitor of the SRAM inputs,
+  in place of the kit's model, because signoff refuses a monitor bound into
+  the design. The two models were not compared against each other.
+* The two crossbar mutants above survive.
+* The RTL's clocked assertions run only in a separate build, not in
+  signoff's bench.
+* The scan chains hold 1,196 or 1,197 flops each against the 900 of the
+  plan, so a shift takes about a third longer than planned.
+* signoff searches only the functional mode for crossings, so the resets in
+  shift mode, where the synchronizers are bypassed, are not checked by it.
+* The synchronous clear of the lane registers behind the SRAM inputs was
+  checked against the clear-to-output timing only on the clock-tree database
+  of the earlier RTL, where the asynchronous clear failed; the routed layout
+  was not analysed with those arcs enabled.

@@ -81,3 +81,40 @@ Each run has its record beside this page.
      - 158
      - not run
      - not read
+   * - :doc:`route_second` (held in channels)
+     - 5064fb4
+     - global route, stopped
+     - -1.423
+     - -100.3
+     - +0.027
+     - 2,581 at the tenth extra pass
+     - not run
+     - not read
+   * - :doc:`route_second` (placed freely)
+     - 5064fb4
+     - detailed route, stopped in the fourth pass
+     - -0.051 at global route
+     - -5.5 at global route
+     - +0.011 at global route
+     - 0
+     - 11,906 router violations after three passes
+     - not read
+   * - :doc:`route_final`
+     - c2ed024
+     - GDS
+     - +0.003 at global route
+     - 0.0 at global route
+     - -0.007 at global route
+     - 0
+     - 3,103 router violations after four passes
+     - 1,195,804
+   * - :doc:`signoff_first` (extracted, both modes, three corners)
+     - c2ed024 (flow 0b802b4)
+     - full sign-off
+     - -1.701
+     - -20.9
+     - -0.174
+     - 0
+     - 642 DRC, 24 LVS shorts
+     - 1,195,804
+

@@ -1,0 +1,84 @@
+First full sign-off
+===================
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` was run on the GDS of
+commit 0b802b4 (RTL of commit c2ed024), routed as described in
+:doc:`route_final`. It ran every check of ``signoff run signoff/hsr.toml``
+in both modes at the slow, typical and fast corners with parasitics
+extracted from the layout, then the project's own scripts. The run took
+about 25 minutes, most of it in DRC and LVS. Its figures are in
+``runs/signoff.csv``.
+
+Verdict
+-------
+
+Every check passed except the six below, which the run left open and which
+stand in ``signoff/pending`` with their figures. The run itself ended with
+``SIGNOFF FAIL`` only because 14 rows of the earlier pending list no longer
+failed, and those rows were then removed::
+
+   OPEN  routing      4 of 15 items passed
+   OPEN  antenna      0 of 1 items passed
+   OPEN  drc          3 of 11 items passed
+   OPEN  lvs          9 of 10 items passed
+   OPEN  slack        29 of 36 items passed
+   OPEN  electrical   11 of 19 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, slow / typical / fast (ns)
+     - -1.701 / +1.675 / +2.451
+   * - Setup slack, shift, slow (ns)
+     - +5.412
+   * - Hold slack, func, slow / typical / fast (ns)
+     - -0.174 / -0.106 / -0.114
+   * - Worst setup path
+     - ``u_merge.pop[11]`` to ``u_merge.skid_first[10]``, 107 endpoints
+       miss, -20.9 ns in all
+   * - Clock latency and skew, ``clk`` at the slow corner (ns)
+     - 3.085 and 0.687
+   * - Port skew (ns)
+     - 0.422
+   * - Power on the workload (mW)
+     - 73.5 (clock tree 34.4, macros 8.2)
+   * - Static IR drop
+     - 1.6 mV, 0.13%, against 3%
+   * - Router violations, DRC violations
+     - 3,269 and 642
+   * - LVS
+     - 24 shorts, from the routing shorts
+   * - Antenna
+     - 22 nets, worst ratio 435 on Metal4 against 200
+   * - Cells, registers
+     - 35,961 logic cells (43,077 with ABC's buffers), 10,222 registers
+   * - Coverage, mutants
+     - 100% of lines, 99.6% of branches; 90% of mutants, 100% in control
+       logic
+
+Setup at the slow corner was +0.003 ns after repair at global routing. The
+detailed route left detours and shorts around the violations over the SRAM
+stack, and the flow has no repair after it, so the extracted paths come out
+1.7 ns worse. The hold misses are on table read-back data and on one SRAM
+address, both paths that cross the SRAM stack.
+
+Own scripts
+-----------
+
+The project's own checks ran on the same layout:
+
+* Utilization over the notched core is 55.6% against 50% +- 5% (listed as
+  ``utilization`` in ``signoff/pending``).
+* The SRAM clocks of lanes 1 to 3 are 0.24 to 0.28 ns ahead of their lane
+  registers at the slow corner, against the planned 0.35 to 0.65 ns, and
+  lane 0 is 0.49 ns ahead (listed as ``sram_clock_offset``). At the fast
+  corner the advance is 0.13 to 0.24 ns.
+* Skew at the port registers of ``clk`` is 0.11 to 0.19 ns within each
+  interface at the fast corner, and 0.27 ns for the sector registers at the
+  slow corner.
+* The withdrawn-macro check found no view of the 512x64 SRAM in 152 files.
+
+The scan shift and reset simulations of the final netlist are reported in
+:doc:`../doc/verification`.

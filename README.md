@@ -9,27 +9,30 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Placed layout of the first placement](runs/place_first.png)
+![Routed layout of the first full pass](runs/route_final.png)
 
-The block is **not signed off**. It has been placed and taken through the
-clock tree, but global routing has not converged yet, so no GDS, extracted
-timing, power, IR drop, DRC or LVS result exists. Every open check is listed
-in `signoff/pending`. The figures below come from the runs named in the
-table, on the RTL of commit 14af93e unless the row says otherwise.
+The block is **not signed off**. It has been taken to a routed GDS with
+`make gds`, and the full sign-off has been run on it once
+([first full sign-off](runs/signoff_first.rst)). Routing, antenna, DRC, LVS,
+slack and electrical checks are open: detailed routing stopped after four
+passes with 3,103 violations, nearly all over the SRAM stack, and the
+extracted timing misses setup by 1.7 ns. Every open item stands in
+`signoff/pending` with its figure and cause. The figures below come from the
+runs named in the table, on the RTL of commit c2ed024.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns | WNS -0.010 ns after the clock tree and repair (placed, estimated wires) | [second placement](runs/place_second.rst) |
-| Ring clock | 40 ns | +20.2 ns setup slack, placed | [first placement](runs/place_first.rst) |
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.701 ns in `func` (+0.003 ns at global route); +5.4 ns in `shift` | [first full sign-off](runs/signoff_first.rst) |
+| Hold, every corner, extracted | no violation | -0.174 ns slow, -0.114 ns fast, in both modes | [first full sign-off](runs/signoff_first.rst) |
+| Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` | [first full sign-off](runs/signoff_first.rst) |
 | Hit-to-sector latency | at most 8 cycles | 6 cycles | bench `test=latency` |
 | Sustained hit rate | 4 per cycle | 4.0 | bench `test=workload` |
 | Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | bench `test=workload`, `test=one_sector` |
-| Cells | 31,000 planned | 33,425 without ABC buffers (commit 884988f) | [first synthesis](runs/synth_first.rst) |
-| Utilization over the notched core | 50% | about 56% after the tree | [second placement](runs/place_second.rst) |
-| Setup and hold, both modes, slow and fast, extracted | no violation | not run: no routed database | [first routing attempts](runs/route_first.rst) |
-| Static IR drop per rail | 3% | not run: no routed database | |
-| DRC and LVS | clean | not run: no GDS | |
-| Bench, coverage and mutants through signoff | pass | pass | CI (`make ci`) |
+| Cells | 31,000 planned | 35,961 logic cells, 10,222 registers | [first full sign-off](runs/signoff_first.rst) |
+| Utilization over the notched core | 50% | 55.6% routed | [final routing](runs/route_final.rst) |
+| Static IR drop per rail | 3% | 0.13% on the workload (73.5 mW) | [first full sign-off](runs/signoff_first.rst) |
+| DRC and LVS | clean | 642 DRC violations, 24 LVS shorts | [first full sign-off](runs/signoff_first.rst) |
+| Bench, coverage and mutants through signoff | pass | pass: 100% of lines, 99.6% of branches, 90% of mutants | CI (`make ci`) |
 
 ## What you need
 
