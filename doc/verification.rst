@@ -439,6 +439,8 @@ in ``signoff/pending``.
 * signoff searches only the functional mode for crossings, so the resets in
   shift mode, where the synchronizers are bypassed, are not checked by it.
 * The synchronous clear of the lane registers behind the SRAM inputs was
-  checked against the clear-to-output timing only on the clock-tree database
-  of the earlier RTL, where the asynchronous clear failed; the routed layout
-  was not analysed with those arcs enabled.
+  checked by hand, not by a script of the project: an OpenSTA session on the
+  routed layout of commit 0b802b4, with its parasitics and the clear-to-output
+  arcs enabled, found no path from either core reset synchronizer to any of
+  the 3,061 SRAM input pins. The same session on the clock-tree database of
+  the earlier RTL, with the asynchronous clear, had found such paths.

@@ -58,6 +58,52 @@ failed, and those rows were then removed::
      - 100% of lines, 99.6% of branches; 90% of mutants, 100% in control
        logic
 
+Worst paths by mode and corner, from the run's timing reports (slack in ns;
+the hold path of the ``shift`` mode at the slow and typical corners is the
+same as in ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - func, slow
+     - -1.701
+     - ``u_merge.pop[11]`` to ``u_merge.skid_first[10]``
+     - -0.174
+     - ``u_cdc.ring_table_rdata[53]`` to ``u_lane_2.stage1_table`` (scan
+       data pin)
+   * - func, typical
+     - +1.675
+     - ``u_merge.terminate_event[1]`` to ``sector11_terminate_event[1]``
+     - -0.106
+     - as at the slow corner
+   * - func, fast
+     - +2.451
+     - as at the typical corner
+     - -0.114
+     - ``u_lane_1.input_word[25]`` to ``A_ADDR[5]`` of
+       ``u_lane_1.u_bank_1.u_macro``
+   * - shift, slow
+     - +5.412
+     - ``u_cdc.ring_table_rdata[3]`` to ``u_ring.read_back[3]`` (+5.524 in
+       its group)
+     - -0.174
+     - as in ``func``
+   * - shift, typical
+     - +6.314
+     - as at the slow corner
+     - -0.106
+     - as in ``func``
+   * - shift, fast
+     - +6.792
+     - ``u_cdc.ring_table_rdata[2]`` to ``u_ring.read_back[2]``
+     - -0.114
+     - as in ``func``
+
 Setup at the slow corner was +0.003 ns after repair at global routing. The
 detailed route left detours and shorts around the violations over the SRAM
 stack, and the flow has no repair after it, so the extracted paths come out
