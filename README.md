@@ -43,6 +43,8 @@ runs named in the table, on the RTL of commit c2ed024.
   and the IHP SG13G2 kit in `$PDK_ROOT`.
 - `rumur` from Debian's packages for the protocol models (`make model`), which
   `scripts/install_deps.sh` installs.
+- ImageMagick's `convert` only for `make runs-pictures`, which reduces the
+  routed and congestion pictures for the run records.
 
 ## Test command
 
