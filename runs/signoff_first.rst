@@ -15,7 +15,14 @@ Verdict
 Every check passed except the six below, which the run left open and which
 stand in ``signoff/pending`` with their figures. The run itself ended with
 ``SIGNOFF FAIL`` only because 14 rows of the earlier pending list no longer
-failed, and those rows were then removed::
+failed. Those rows were removed, and a second full run on the same layout
+(``signoff run signoff/hsr.toml -j 12``, without the own scripts) ended::
+
+   SIGNOFF OPEN hsr (not signed off): 24 passed; open: routing, antenna, drc,
+   lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+with the goals (the die area among them) and the record within their bounds.
+The open checks of both runs were::
 
    OPEN  routing      4 of 15 items passed
    OPEN  antenna      0 of 1 items passed
