@@ -409,3 +409,24 @@ def run(command, log, limit, prefix):
         print("\n".join(lines[-20:]))
         fail(f"{command[0]} ended with status {process.returncode}, see {log}")
     return lines
+
+
+def open_netlist(path, out):
+    """Check the tools and the netlist, and read it with the kit's cell directions"""
+    require_tools("iverilog", "vvp")
+    if not os.path.isfile(path):
+        fail(f"netlist {path} is missing")
+    os.makedirs(out, exist_ok=True)
+    models = kit_models()
+    directions = cell_directions([models["cells"], models["sram"]])
+    return models, directions, Netlist(path, directions)
+
+
+def simulate(bench, top, netlist_path, models, out, limit, prefix, options=()):
+    """Compile a bench on the netlist with the adapted cell models in Icarus and run it"""
+    cells = write_cell_models(models, os.path.join(out, "cells"))
+    simulation = os.path.join(out, top.replace("_tb", "") + ".vvp")
+    run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", simulation, "-I", out, *options, "-s", top, bench,
+         netlist_path] + cells, os.path.join(out, "compile.log"), 240, prefix)
+    return run(["vvp", "-n", simulation], os.path.join(out, "simulation.log"), limit, prefix)
+

@@ -79,13 +79,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=600)
     options = parser.parse_args()
 
-    gate_netlist.require_tools("iverilog", "vvp")
-    if not os.path.isfile(options.netlist):
-        fail(f"netlist {options.netlist} is missing")
-    os.makedirs(options.out, exist_ok=True)
-    models = gate_netlist.kit_models()
-    directions = gate_netlist.cell_directions([models["cells"], models["sram"]])
-    netlist = gate_netlist.Netlist(options.netlist, directions)
+    models, _, netlist = gate_netlist.open_netlist(options.netlist, options.out)
     path = options.netlist
 
     # Break one flop's reset for the selftest
@@ -105,14 +99,10 @@ def main():
     # Write the bench's includes
     gate_netlist.port_include(netlist, os.path.join(options.out, "hsr_ports.vh"))
     write_controls(os.path.join(options.out, "reset_controls.vh"), core, ring)
-    cells = gate_netlist.write_cell_models(models, os.path.join(options.out, "cells"))
 
     # Compile and run
-    simulation = os.path.join(options.out, "hsr_reset.vvp")
-    gate_netlist.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", simulation, "-I", options.out,
-         f"-Phsr_reset_tb.CHECK_CYCLES={options.cycles}", "-s", "hsr_reset_tb", BENCH, path] + cells,
-        os.path.join(options.out, "compile.log"), 240, "reset_sim:")
-    lines = gate_netlist.run(["vvp", "-n", simulation], os.path.join(options.out, "simulation.log"), 240, "reset_sim:")
+    lines = gate_netlist.simulate(BENCH, "hsr_reset_tb", path, models, options.out, 240, "reset_sim:",
+                                  [f"-Phsr_reset_tb.CHECK_CYCLES={options.cycles}"])
 
     if any(line.startswith("PASS reset") for line in lines):
         return 0

@@ -203,13 +203,7 @@ def main():
                         help="simulate a copy with scan_in[0] and [1] swapped, or one flop's SCE tied low")
     options = parser.parse_args()
 
-    gate_netlist.require_tools("iverilog", "vvp")
-    if not os.path.isfile(options.netlist):
-        fail(f"netlist {options.netlist} is missing")
-    os.makedirs(options.out, exist_ok=True)
-    models = gate_netlist.kit_models()
-    directions = gate_netlist.cell_directions([models["cells"], models["sram"]])
-    netlist = gate_netlist.Netlist(options.netlist, directions)
+    models, directions, netlist = gate_netlist.open_netlist(options.netlist, options.out)
     path = options.netlist
 
     # Break one chain for the selftest
@@ -229,15 +223,9 @@ def main():
     # Write the bench's includes
     gate_netlist.port_include(netlist, os.path.join(options.out, "hsr_ports.vh"))
     write_chains(os.path.join(options.out, "scan_chains.vh"), chains)
-    cells = gate_netlist.write_cell_models(models, os.path.join(options.out, "cells"))
 
     # Compile and shift
-    simulation = os.path.join(options.out, "hsr_scan.vvp")
-    gate_netlist.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", simulation, "-I", options.out,
-                      "-s", "hsr_scan_tb", BENCH, path] + cells,
-                     os.path.join(options.out, "compile.log"), 240, "scan_shift_sim:")
-    lines = gate_netlist.run(["vvp", "-n", simulation], os.path.join(options.out, "simulation.log"), 270,
-                             "scan_shift_sim:")
+    lines = gate_netlist.simulate(BENCH, "hsr_scan_tb", path, models, options.out, 270, "scan_shift_sim:")
 
     if not any(line.startswith(("PASS shift", "FAIL shift")) for line in lines):
         fail("scan: the simulation ended without a result")
