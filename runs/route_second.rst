@@ -64,6 +64,16 @@ each lane from its channel mouth toward the die centre.
      - not reached
      - 0 (242 before)
 
+The placement density after the tree, held in the channels (first) and
+placed freely (second), drawn by ``flow/pictures.tcl`` from each clock-tree
+database and reduced to 900 pixels with ImageMagick as ``make
+runs-pictures`` does. The solid blocks at the mouths of lanes 2 and 3 in the
+first are the cells that the channels could not take:
+
+.. image:: route_second_held.png
+
+.. image:: route_second_free.png
+
 The free placement was kept (commit 6353c97), and the gathering script was
 removed. The congestion at the channel mouths that the first routing
 attempts met (:doc:`route_first`) is now taken by the per-layer reserves of

@@ -9,6 +9,10 @@ extracted from the layout, then the project's own scripts. The run took
 about 25 minutes, most of it in DRC and LVS. Its figures are in
 ``runs/signoff.csv``.
 
+The layout is the one pictured in :doc:`route_final`:
+
+.. image:: route_final.png
+
 Verdict
 -------
 

@@ -18,21 +18,26 @@ slack and electrical checks are open: detailed routing stopped after four
 passes with 3,103 violations, nearly all over the SRAM stack, and the
 extracted timing misses setup by 1.7 ns. Every open item stands in
 `signoff/pending` with its figure and cause. The figures below come from the
-runs named in the table, on the RTL of commit c2ed024.
+runs named in the table: the layout of commit 0b802b4, built from the RTL of
+commit c2ed024, which is still the RTL of the repository.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.701 ns in `func` (+0.003 ns at global route); +5.4 ns in `shift` | [first full sign-off](runs/signoff_first.rst) |
-| Hold, every corner, extracted | no violation | -0.174 ns slow, -0.114 ns fast, in both modes | [first full sign-off](runs/signoff_first.rst) |
-| Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` | [first full sign-off](runs/signoff_first.rst) |
-| Hit-to-sector latency | at most 8 cycles | 6 cycles | bench `test=latency` |
-| Sustained hit rate | 4 per cycle | 4.0 | bench `test=workload` |
-| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | bench `test=workload`, `test=one_sector` |
-| Cells | 31,000 planned | 35,961 logic cells, 10,222 registers | [first full sign-off](runs/signoff_first.rst) |
-| Utilization over the notched core | 50% | 55.6% routed | [final routing](runs/route_final.rst) |
-| Static IR drop per rail | 3% | 0.13% on the workload (73.5 mW) | [first full sign-off](runs/signoff_first.rst) |
-| DRC and LVS | clean | 642 DRC violations, 24 LVS shorts | [first full sign-off](runs/signoff_first.rst) |
-| Bench, coverage and mutants through signoff | pass | pass: 100% of lines, 99.6% of branches, 90% of mutants | CI (`make ci`) |
+| Target | Specification | Measured | Status | Run |
+|---|---|---|---|---|
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.701 ns in `func` (+0.003 ns at global route); +5.4 ns in `shift` | open | [first full sign-off](runs/signoff_first.rst) |
+| Hold, every corner, extracted | no violation | -0.174 ns slow, -0.114 ns fast, in both modes | open | [first full sign-off](runs/signoff_first.rst) |
+| Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` | met | [first full sign-off](runs/signoff_first.rst) |
+| Slew and capacitance | Liberty and SDC limits | 39 slew and 5 capacitance pins over | open | [first full sign-off](runs/signoff_first.rst) |
+| Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, same sign-off run |
+| Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, same sign-off run |
+| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, same sign-off run |
+| Cells | 31,000 planned | 35,961 logic cells, 10,222 registers | within signoff's size bar, above the plan | [first full sign-off](runs/signoff_first.rst) |
+| Utilization over the notched core | 50% | 55.6% routed | open | [final routing](runs/route_final.rst) |
+| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.49 ns lane 0, 0.24 to 0.28 ns lanes 1 to 3 | open | [first full sign-off](runs/signoff_first.rst) |
+| Static IR drop per rail | 3% | 0.13% on the workload (73.5 mW) | met | [first full sign-off](runs/signoff_first.rst) |
+| Routing, antenna | clean | 3,103 router violations, 22 antenna nets | open | [final routing](runs/route_final.rst) |
+| DRC and LVS | clean | 642 DRC violations, 24 LVS shorts | open | [first full sign-off](runs/signoff_first.rst) |
+| Equivalence, crossings, gate-level bench, scan shift, reset | pass | pass | met | [first full sign-off](runs/signoff_first.rst) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants | met | [first full sign-off](runs/signoff_first.rst), and CI (`make ci`) |
 
 ## What you need
 
