@@ -73,14 +73,15 @@ grt: cts
 	  --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
-# Detailed routing stops after a fixed number of passes, with what is left listed in its DRC report
-# Its violations stalled at about 12,000 after the third pass on the trial database, and each pass
-# takes over 20 minutes at this size, so a run can end with open violations rather than not end.
-# Antenna repair after it would route the whole block again, and global routing has repaired them.
-ROUTE_PASSES ?= 3
+# Detailed routing stops after a fixed last pass, with what is left listed in its DRC report
+# The passes are counted from 0, so a last pass of 3 gives four. On the trial database the violations
+# stalled at about 12,000 after the third pass, at over 20 minutes a pass, so a run ends with its open
+# violations listed rather than running on. Antenna repair after it would route the whole block again,
+# and global routing has repaired them.
+ROUTE_LAST_PASS ?= 3
 route: grt
 	$(STAGE) route --after grt --outputs $(RESULTS)/5_route.odb -- \
-	  $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: route

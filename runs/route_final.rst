@@ -43,8 +43,8 @@ router.
 Detailed routing
 ----------------
 
-Detailed routing ran four passes (``ROUTE_PASSES`` = 3, the last pass
-index) in 46 minutes at 8 threads and stopped with violations left, as the
+Detailed routing ran four passes (``ROUTE_LAST_PASS`` = 3, counted from 0)
+in 46 minutes at 8 threads and stopped with violations left, as the
 flow now allows:
 
 .. list-table::
