@@ -87,3 +87,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 8
+
+# outline frozen at RTL freeze: the 1.6:1 die with its notch that gives 50% utilization
+# over the notched core on the routed netlist, 2707.68 um by 1701.00 um before the notch
+[[goal]]
+figure = "die_area_um2"
+min = 4560000
+max = 4606000

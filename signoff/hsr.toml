@@ -41,9 +41,3 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-
-# Die area frozen at the outline that gives 50% utilization on the routed netlist (doc/plan.rst):
-# 2707.68 um by 1701.00 um before the notch
-[[goal]]
-figure = "die_area_um2"
-max = 4605800
