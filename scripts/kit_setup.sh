@@ -58,6 +58,19 @@ sed -i 's/^export FILL_CELLS ?=.*/export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill
 grep -q '^export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8$' "$staging/config.mk" \
   || { echo "kit: FILL_CELLS line not found in config.mk" >&2; exit 1; }
 
+# Give the vias the kit's resistance per cut
+# The platform's setRC.tcl gives them a tenth of the technology LEF's value, so the flow's estimates and
+# its own extraction saw via-heavy nets as faster than the extracted layout is.
+for via in Via1 Via2 Via3 Via4 TopVia1 TopVia2; do
+  ohms=$(awk -v layer="$via" '$1 == "LAYER" && $2 == layer {inside = 1} inside && $1 == "RESISTANCE" {print $2; exit}' \
+    "$staging/lef/sg13g2_tech.lef")
+  [[ -n $ohms ]] || { echo "kit: no resistance for $via in the technology LEF" >&2; exit 1; }
+  kilohms=$(awk -v ohms="$ohms" 'BEGIN {printf "%.4g", ohms / 1000}')
+  grep -q "^set_layer_rc -via $via -resistance " "$staging/setRC.tcl" \
+    || { echo "kit: no set_layer_rc line for $via in setRC.tcl" >&2; exit 1; }
+  sed -i "s/^set_layer_rc -via $via -resistance .*/set_layer_rc -via $via -resistance $kilohms/" "$staging/setRC.tcl"
+done
+
 # Prove that no view of the withdrawn macro is left
 "$root/scripts/check_withdrawn_macro.py" "$staging"
 
