@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
-set channel 110.0
 set sandwich_gap 10.0
 set keepout 10.0
 
@@ -32,6 +31,9 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($units)}]
 set core_bottom [expr {[$core yMin] / double($units)}]
 set core_top [expr {[$core yMax] / double($units)}]
+
+# Give the lane channels whatever height the four sandwiches leave
+set channel [expr {$row_height * floor(($core_top - $core_bottom - 8 * $macro_height - 3 * $sandwich_gap) / 4 / $row_height)}]
 
 # Snap both macros of a sandwich and the sandwiches themselves to whole rows
 set bank_step [expr {$row_height * round(($macro_height + $channel) / $row_height)}]
@@ -65,6 +67,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
     create_blockage -region [list $core_left $next_top $macro_right $lower_bottom]
   }
 }
+
+# Keep cells off the east edge of the stack
+# A cell's n-well reaches 0.24 um past its outline and the SRAM's n-well fills its own, and the two must
+# stand 1.8 um apart (rule NW.b1), so the halo is five sites.
+set halo [expr {5 * $site_width}]
+create_blockage -region [list $macro_right $core_bottom [expr {$macro_right + $halo}] $core_top]
+puts "macro_place: [format %.2f $halo] um halo east of the SRAMs"
 
 # Fill the strip under the lowest sandwich
 # Logic placed there talks to lane 3 across its lower SRAM, where only TopMetal1 runs north and south,

@@ -105,7 +105,8 @@ set south_groups [lmap entry $groups {expr {[lindex $entry 0] eq "south" ? $entr
 set north_groups [lmap entry $groups {expr {[lindex $entry 0] eq "north" ? $entry : [continue]}}]
 set south_start [expr {$macro_right + $corner_clearance}]
 set south_slot [expr {($die_right - $corner_clearance - $south_start) / [llength $south_groups]}]
-set north_start [expr {$die_left + $corner_clearance}]
+# Keep the north pins east of the SRAM stack, since nets from pins above it cross the macros
+set north_start [expr {$macro_right + $corner_clearance}]
 set north_slot [expr {($notch_left - $corner_clearance - $north_start) / [llength $north_groups]}]
 
 set south_index 0

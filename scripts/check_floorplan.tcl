@@ -4,7 +4,7 @@ set odb_file $::env(CHECK_ODB)
 set target 50.0
 set tolerance 5.0
 set keepout 10.0
-set channel_range {100.0 120.0}
+set channel_range {165.0 180.0}
 set core_chains 8
 set failures 0
 
@@ -288,6 +288,9 @@ foreach {pins edge group} $groups {
       north {
         set on_edge [expr {[$box yMax] == [$die yMax]}]
         set along $x
+        if {$x <= $macro_right} {
+          lappend problems "$pin at x [microns $x] is above the lane sandwiches"
+        }
       }
       notch {
         set on_edge [expr {[$box xMax] == $notch_left && $y > $notch_bottom && $y < $notch_top}]
