@@ -19,9 +19,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
-# The kit's SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 stripes only, so Metal5 stripes cross
-# every macro closely enough to meet the periphery and the array supplies of either orientation.
+# The kit's SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 stripes only. The periphery's VDD! pins
+# span 38.8 um of the macro's height, so a pitch of 30.24 um puts a whole 2.2 um stripe across them in
+# either orientation, and the array's pins get two or three.
 define_pdn_grid -name sram -macro -cells $::env(TABLE_MACRO) -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 15.12 -offset 3.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 30.24 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

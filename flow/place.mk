@@ -6,5 +6,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSR_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(HSR_ROOT)/flow/pins.tcl
 export HSR_PIN_ORDER = $(HSR_ROOT)/flow/pin_order.cfg
-export POST_GLOBAL_PLACE_TCL = $(HSR_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(HSR_ROOT)/flow/lane_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(HSR_ROOT)/flow/connect_supplies.tcl
