@@ -24,7 +24,7 @@ STAMPS := $(FLOW_DIR)/stamps
 STAGE = $(PYTHON_EXE) scripts/flow_stage.py --stamps $(STAMPS)
 RTL = $(if $(wildcard $(FILE_LIST)),$(shell sed -e 's/\#.*//' $(FILE_LIST)))
 
-.PHONY: kit synth outline floorplan gpl place cts grt route gds pictures
+.PHONY: kit synth outline floorplan gpl place cts grt route repair gds pictures
 
 kit:
 	scripts/kit_setup.sh $(KIT_DIR)
@@ -34,9 +34,14 @@ synth: kit
 	$(STAGE) synth --inputs $(FILE_LIST) $(RTL) $(KIT_DIR)/.inputs.sha256 flow/config.mk flow/synth.mk \
 	  --outputs $(RESULTS)/1_2_yosys.v -- $(ORFS) do-yosys-canonicalize do-yosys
 
-# Derive the outline from the synthesized area, once for the plan
+# Derive the outline once for the plan, from the synthesized area or from a measured cell area
+# The frozen outline comes from the routed cells of commit 0b802b4 (1,195,804 um2 after the tree and
+# repair), so that area less the 17.5% allowance is the placed area given here.
+OUTLINE_CELL_AREA ?= 1017705
+OUTLINE_SOURCE ?= the routed cell area of commit 0b802b4
 outline: synth
-	$(PYTHON_EXE) flow/floorplan.py --stat $(REPORTS)/synth_stat.txt \
+	$(PYTHON_EXE) flow/floorplan.py $(if $(OUTLINE_CELL_AREA),--cell-area $(OUTLINE_CELL_AREA) \
+	  --source "$(OUTLINE_SOURCE)",--stat $(REPORTS)/synth_stat.txt) \
 	  --liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lef $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --output flow/outline.mk
 
@@ -54,7 +59,7 @@ floorplan: synth
 
 gpl: floorplan
 	$(STAGE) gpl --after floorplan --inputs flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.cfg \
-	  flow/connect_supplies.tcl --outputs $(RESULTS)/3_3_place_gp.odb -- \
+	  flow/connect_supplies.tcl flow/lane_channels.tcl --outputs $(RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
@@ -69,23 +74,25 @@ cts: place
 
 # Global routing stops on any overflow, ahead of detailed routing
 grt: cts
-	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/congestion_picture.tcl \
-	  --outputs $(RESULTS)/5_1_grt.odb -- \
+	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/port_diodes.tcl \
+	  flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
-# Detailed routing stops after a fixed last pass, with what is left listed in its DRC report
-# The passes are counted from 0, so a last pass of 3 gives four. On the trial database the violations
-# stalled at about 12,000 after the third pass, at over 20 minutes a pass, so a run ends with its open
-# violations listed rather than running on. Antenna repair after it would route the whole block again,
-# and global routing has repaired them.
-ROUTE_LAST_PASS ?= 3
+# Detailed routing runs to the router's own end, with antenna repair after it
+# ROUTE_LAST_PASS caps the passes for a trial route (counted from 0, so 3 gives four).
+ROUTE_LAST_PASS ?=
 route: grt
-	$(STAGE) route --after grt --outputs $(RESULTS)/5_route.odb -- \
-	  $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route --after grt --outputs $(RESULTS)/5_2_route.odb -- \
+	  $(ORFS) $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS)) do-5_2_route
 
-gds: route
-	$(STAGE) gds --after route --inputs flow/final_report.tcl \
+# Timing and electrical repair on the routed database, then incremental routing and fill
+repair: route
+	$(STAGE) repair --after route --inputs flow/post_route_repair.tcl --outputs $(RESULTS)/5_route.odb \
+	  $(RESULTS)/5_route.sdc -- \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair
+
+gds: repair
+	$(STAGE) gds --after repair --inputs flow/final_report.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 	$(MAKE) --no-print-directory check-withdrawn
