@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+"""Signal nets routed over the table SRAMs"""
+
+import argparse
+import collections
+import re
+import sys
+
+import odb
+
+UNITS = [
+    (r"^u_lane_(\d)\.", "lane {}"),
+    (r"^u_crossbar\.", "crossbar"),
+    (r"^u_fifo_\d+\.", "sector FIFOs"),
+    (r"^u_road_\d+\.", "road buffers"),
+    (r"^u_merge\.", "merge"),
+    (r"^u_ring\.", "ring"),
+    (r"^u_status\.", "status"),
+    (r"^u_cdc\.", "CDC"),
+    (r"^u_\w*reset", "reset"),
+]
+
+# Wiring this close to a macro's edge is pin access, not a crossing
+PIN_EDGE_UM = 2.0
+
+
+def unit_of(name):
+    for pattern, label in UNITS:
+        match = re.match(pattern, name)
+        if match:
+            return label.format(*match.groups())
+    return None
+
+
+def named_units(net):
+    units = collections.Counter()
+    for iterm in net.getITerms():
+        unit = unit_of(iterm.getInst().getName())
+        if unit:
+            units[unit] += 1
+    for bterm in net.getBTerms():
+        units["port " + re.sub(r"\[\d+\]$", "", bterm.getName())] += 1
+    return units
+
+
+def net_unit(net):
+    units = named_units(net)
+    if not units:
+        unit = unit_of(net.getName().replace("\\", ""))
+        if unit:
+            units[unit] += 1
+    if not units:
+        # Look one cell further on each side for a named register or port
+        for iterm in net.getITerms():
+            for other in iterm.getInst().getITerms():
+                neighbour = other.getNet()
+                if neighbour is not None and neighbour != net and other.getSigType() == "SIGNAL":
+                    units.update(named_units(neighbour))
+    if not units:
+        return "unnamed"
+    return "/".join(sorted(units))
+
+
+def sram_lanes(net):
+    lanes = set()
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().getType() == "BLOCK":
+            match = re.match(r"u_lane_(\d)\.", iterm.getInst().getName())
+            lanes.add(match.group(1) if match else "?")
+    return "".join(sorted(lanes)) or "-"
+
+
+def read_reasons(path):
+    reasons = {}
+    if not path:
+        return reasons
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[1].strip():
+                sys.exit(f"FAIL macro crossings: {path}:{number} is not a net and a reason separated by a tab")
+            reasons[fields[0]] = fields[1]
+    return reasons
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("odb")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--reasons", help="nets allowed to cross, each with its reason")
+    args = parser.parse_args()
+    reasons = read_reasons(args.reasons)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+    edge = int(PIN_EDGE_UM * units)
+
+    # Collect the SRAM outlines, less their pin-access margin
+    macros = []
+    for inst in block.getInsts():
+        if inst.getMaster().getType() == "BLOCK":
+            box = inst.getBBox()
+            macros.append((box.xMin() + edge, box.yMin() + edge, box.xMax() - edge, box.yMax() - edge))
+    if not macros:
+        sys.exit("FAIL macro crossings: no macros in the database")
+    print(f"macro crossings: {len(macros)} macros in {args.odb}")
+
+    # Walk every routed signal net's wires
+    rows = []
+    routed = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        hits = collections.defaultdict(float)
+        path_itr = odb.dbWirePathItr()
+        path_itr.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while path_itr.getNextPath(path):
+            while path_itr.getNextShape(shape):
+                box = shape.shape
+                for mx0, my0, mx1, my1 in macros:
+                    across = min(box.xMax(), mx1) - max(box.xMin(), mx0)
+                    along = min(box.yMax(), my1) - max(box.yMin(), my0)
+                    if across > 0 and along > 0:
+                        hits[shape.layer.getName()] += max(across, along) / units
+        if hits:
+            rows.append((net.getName(), net_unit(net), sram_lanes(net), hits))
+    if routed == 0:
+        sys.exit("FAIL macro crossings: no routed signal nets in the database")
+
+    # Write one row a net, longest first
+    rows.sort(key=lambda row: -sum(row[3].values()))
+    unexplained = [row for row in rows if row[0] not in reasons]
+    with open(args.output, "w") as handle:
+        handle.write("# Signal nets routed over the table SRAMs, more than 2 um inside a macro's outline\n")
+        handle.write(f"# Generated by scripts/macro_crossings.py from {args.odb}\n")
+        handle.write(f"# {len(rows)} of {routed} routed nets cross an SRAM\n")
+        handle.write("net\tunit\tsram_lanes\tlength_um_by_layer\treason\n")
+        for name, unit, lanes, hits in rows:
+            layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(hits.items()))
+            handle.write(f"{name}\t{unit}\t{lanes}\t{layers}\t{reasons.get(name, 'none given')}\n")
+    by_unit = collections.Counter(row[1] for row in rows)
+    for unit, count in by_unit.most_common():
+        print(f"macro crossings:   {unit}: {count} nets")
+    print(f"macro crossings: {len(rows)} of {routed} routed nets cross an SRAM, written to {args.output}")
+    if unexplained:
+        names = ", ".join(row[0] for row in unexplained[:5])
+        print(f"FAIL macro crossings: {len(unexplained)} nets cross an SRAM with no reason given ({names})")
+        sys.exit(1)
+    print("PASS macro crossings: every net over an SRAM has its reason")
+
+
+if __name__ == "__main__":
+    main()
