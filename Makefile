@@ -129,7 +129,7 @@ CHECK_ODB ?= $(RESULTS)/3_place.odb
 MODES := flow func shift
 
 .PHONY: check-placed check-placed-selftest check-floorplan check-floorplan-selftest check-withdrawn \
-  check-withdrawn-selftest clock-report clock-report-selftest
+  check-withdrawn-selftest clock-report clock-report-selftest reset-paths reset-paths-selftest
 
 # Constraints in every mode, macros and supplies
 check-placed:
@@ -183,6 +183,34 @@ clock-report-selftest:
 	fi
 	grep -q "^FAIL SRAM clock offset" $(FLOW_DIR)/selftest/clock_report.log
 	@echo "clock-report-selftest: a design without a clock tree failed as it must"
+
+# Reset paths into the table SRAMs, with the clear and preset arcs enabled, at each corner
+RESET_PATHS_ODB ?= $(RESULTS)/6_final.odb
+RESET_PATHS_SPEF ?= $(RESULTS)/6_final.spef
+reset-paths:
+	status=0; \
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=reset_paths_$$corner \
+	    CHECK_ODB=$(RESET_PATHS_ODB) CHECK_SPEF=$(RESET_PATHS_SPEF) REPORT_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+# Connect an address pin of lane 0's first SRAM to a flop that the raw reset clears, in a copy of the
+# placed database
+reset-paths-selftest:
+	mkdir -p $(FLOW_DIR)/selftest
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/reset_to_sram.tcl RUN_LOG_NAME_STEM=reset_paths_selftest_edit \
+	  SOURCE_ODB=$(RESULTS)/3_3_place_gp.odb OUTPUT_ODB=$(FLOW_DIR)/selftest/reset_to_sram.odb
+	@if $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=reset_paths_selftest \
+	    CHECK_ODB=$(FLOW_DIR)/selftest/reset_to_sram.odb CHECK_SPEF= REPORT_CORNER=slow \
+	    | tee $(FLOW_DIR)/selftest/reset_paths.log; then \
+	  echo "reset-paths-selftest: an SRAM address driven by a flop on the raw reset passed"; exit 1; \
+	fi
+	grep -q "^FAIL SRAM inputs: u_lane_0.u_bank_0.u_macro/A_ADDR\[0\] is reached from the reset input rst_n" \
+	  $(FLOW_DIR)/selftest/reset_paths.log
+	grep -q "^FAIL SRAM inputs: u_lane_0.u_bank_0.u_macro/A_ADDR\[0\] is reached through a clear or set pin" \
+	  $(FLOW_DIR)/selftest/reset_paths.log
+	@echo "reset-paths-selftest: an SRAM address driven by a flop on the raw reset failed as it must"
 
 # No view of the withdrawn SRAM in the kit, the netlists, the DEF or the GDS
 check-withdrawn:

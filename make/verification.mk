@@ -48,10 +48,11 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/ci_early
 
 ci-checks:
-	@echo "ci: own checks of the floorplan, scan and the withdrawn macro"
+	@echo "ci: own checks of the floorplan, scan, the withdrawn macro and the reset paths into the SRAMs"
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory check-withdrawn
-	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest
+	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest \
+	  reset-paths-selftest
 	@echo "ci: scan shift and reset simulations on the placed netlist"
 	$(MAKE) --no-print-directory own-sims-netlist NETLIST_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory scan-shift-sim reset-sim scan-shift-sim-selftest reset-sim-selftest \
@@ -74,6 +75,7 @@ signoff-own:
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
 	  || status=1; \
+	$(MAKE) --no-print-directory reset-paths || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status
