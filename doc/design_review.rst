@@ -139,7 +139,13 @@ are named by their plusargs (see :doc:`verification`).
        edges; bench run ``test=table`` cuts twelve table writes with core
        resets 1 ns before an edge and reads back and looks up every entry,
        and ``test=core_reset``. Both failed on the earlier RTL with the
-       monitor's error and pass now.
+       monitor's error and pass now. ``make reset-paths`` on the routed
+       layout of commit 0b802b4, with the clear-to-output arcs enabled, finds
+       none of the 2,248 SRAM inputs reached from a reset input or through a
+       clear pin at the slow and fast corners. It also finds the lane
+       reset's clear path into the enable of the table capture clock gate
+       0.842 ns late for setup at the slow corner, so this row stays open
+       (see :doc:`verification`).
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and

@@ -421,6 +421,75 @@ from the flow's databases with ``make own-sims-netlist``.
 On the clock tree netlist the scan shift takes about 50 s and the reset
 simulation about 22 s. Each selftest failed as listed above.
 
+Reset paths into the table SRAMs
+--------------------------------
+
+The table SRAM inputs must change only on timed paths, also when ``rst_n``
+falls (:doc:`plan`, section Clocks, resets and modes). Static timing leaves
+the flops' clear-to-output arcs out by default, so neither the sign-off
+timing nor the flow's repair sees a path that runs through a clear pin. To
+check these paths on the routed layout, you run::
+
+   make reset-paths
+
+It reads the final database and its SPEF in ``func`` at the slow and the
+fast corner, with OpenSTA's clear and preset arcs enabled. You give another
+database with ``RESET_PATHS_ODB`` and ``RESET_PATHS_SPEF``. With an empty
+``RESET_PATHS_SPEF`` the parasitics are estimated from placement and the
+clocks are ideal. The ``shift`` mode is not read, because it holds both
+resets by case analysis. The check fails when:
+
+* no path continues past a clear pin, which means that the arcs are not on
+* any input of the eight SRAMs other than ``A_CLK`` is reached from
+  ``rst_n`` or ``ring_rst_n``, or through a clear or set pin
+* the enable of a clock gate that clocks a register behind the SRAM inputs
+  is reached from a reset input, or through a clear pin from any start but
+  ``u_lane_reset``
+* a path from ``u_lane_reset`` through a clear pin to such an enable misses
+  setup or hold
+
+A glitch on one of these enables can clock the registers behind the SRAM
+inputs between edges, so the enables follow the rule of the SRAM inputs.
+The lane reset synchronizer is asserted on a ``clk`` edge, so its clear
+paths are timed from that edge. For each SRAM the check prints the number of
+inputs checked, how many of them lie on timed paths, and the start of the
+worst setup path. Any file or section that cannot be read fails the check.
+
+The selftest ``make reset-paths-selftest`` copies the placed database and
+moves ``A_ADDR[0]`` of ``u_lane_0.u_bank_0.u_macro`` onto the output of
+``u_core_reset.stage1``, whose clear takes ``rst_n``. The check must then
+report that input as reached from ``rst_n`` and through a clear pin. It
+runs in CI and takes about 30 s.
+
+On the routed layout of commit 0b802b4 the check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM inputs reached from a reset or through a clear pin
+     - Lane reset to the table capture gate enable, setup / hold (ns)
+   * - slow
+     - none of 2,248
+     - -0.842 / +5.903
+   * - fast
+     - none of 2,248
+     - +4.078 / +2.243
+
+Of the 281 inputs of each SRAM, 75 lie on timed paths and the others are
+tied off. The worst setup path into every SRAM starts at its lane's
+``table_cycle`` register. Five clock gates clock the 150 registers behind
+the SRAM inputs: the four lanes' input gates and the table capture gate in
+``u_cdc``. Only the lane reset reaches an enable through a clear pin.
+
+The failing path starts at ``u_lane_reset.stage2`` and passes the lane reset
+buffer tree (about 4.7 ns at the slow corner), the clear of ``u_cdc.table_active``
+and two hold delay cells to the enable of ``u_cdc.u_table_capture_gate``.
+When a core reset meets a table access, that enable can change inside the
+gate's setup window, and the registers that hold the table address, data and
+write command can be clocked off an edge while a table cycle is at the
+SRAMs. The miss stands in ``signoff/pending``.
+
 Open weaknesses
 ---------------
 
@@ -438,9 +507,7 @@ in ``signoff/pending``.
   plan, so a shift takes about a third longer than planned.
 * signoff searches only the functional mode for crossings, so the resets in
   shift mode, where the synchronizers are bypassed, are not checked by it.
-* The synchronous clear of the lane registers behind the SRAM inputs was
-  checked by hand, not by a script of the project: an OpenSTA session on the
-  routed layout of commit 0b802b4, with its parasitics and the clear-to-output
-  arcs enabled, found no path from either core reset synchronizer to any of
-  the 3,061 SRAM input pins. The same session on the clock-tree database of
-  the earlier RTL, with the asynchronous clear, had found such paths.
+* The clear paths of the lane reset are timed only by ``make reset-paths``,
+  not by the sign-off timing or by the flow's repair. The one into the table
+  capture gate misses setup at the slow corner (see Reset paths into the
+  table SRAMs above).

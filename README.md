@@ -62,7 +62,9 @@ the protocol models (and the two that must fail), the flow through global
 placement, `signoff run --early` on the placed database, the project's own
 checks of the floorplan, the scan chains and the withdrawn 512x64 SRAM, and
 the scan shift and four-state reset simulations on the placed netlist, each
-with a selftest that must fail. `.ci/run` calls it on a clean checkout.
+with a selftest that must fail. The check of the reset paths into the SRAMs
+reads the routed layout, so CI runs only its selftest. `.ci/run` calls it on
+a clean checkout.
 
 ## Layout of the repository
 
