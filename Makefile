@@ -102,6 +102,13 @@ pictures: place
 	  env PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DIR=$(FLOW_DIR)/pictures \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/pictures.tcl RUN_LOG_NAME_STEM=pictures
 
+# Placement picture with the cells coloured by unit, with each unit's box, centre and area beside it
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: unit-picture
+unit-picture:
+	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_DIR=$(FLOW_DIR)/pictures \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/unit_picture.tcl RUN_LOG_NAME_STEM=unit_picture
+
 # Picture of the routed design; the global route stage saves the congestion picture beside it
 .PHONY: pictures-routed
 pictures-routed: gds
