@@ -7,6 +7,8 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set keepout 10.0
+set halo 2.4
+set fold 0.25
 
 proc lane_of {name} {
   if {[regexp {^u_lane_([0-9]+)\.} $name -> lane]} {
@@ -89,6 +91,7 @@ proc channel_at {x y} {
 }
 
 # Move each lane's cells out of the other lanes' channels
+set members {}
 set moved {}
 set total {}
 foreach inst [$block getInsts] {
@@ -103,6 +106,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr total $lane
+  dict set members $inst $lane
   lassign [$inst getLocation] x y
   set channel [channel_at $x $y]
   if {$channel eq "" || $channel == $lane} {
@@ -115,6 +119,26 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   dict incr moved $lane
 }
+
+# Move every other cell out of the channels, to just east of the SRAM stack
+# The channels serve their lanes, and other units placed there crowd the lane logic moved back above.
+# The channel's depth is folded into a band east of the halo, so the cells keep their order.
+set stack_right [dict get $channels 0 x2]
+set band_left [expr {$stack_right + round($halo * $units)}]
+set evicted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $members $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[channel_at $x $y] eq ""} {
+    continue
+  }
+  $inst setLocation [expr {$band_left + round(($stack_right - $x) * $fold)}] $y
+  incr evicted
+}
+puts "lane_channels: $evicted cells of other units moved out of the channels"
+
 foreach lane [lsort [dict keys $total]] {
   set count [expr {[dict exists $moved $lane] ? [dict get $moved $lane] : 0}]
   puts "lane_channels: lane $lane, $count of its [dict get $total $lane] cells moved back from another lane's channel"

@@ -1,6 +1,6 @@
 # Placement settings
 
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSR_ROOT)/flow/scan_stitch.tcl

@@ -18,6 +18,9 @@ repair_timing_helper
 source $::env(HSR_ROOT)/flow/rebuffer_chains.tcl
 repair_without_rebuffer_chains
 
+# Size the reset trees for delay
+source $::env(HSR_ROOT)/flow/reset_trees.tcl
+
 # Legalize and report
 detailed_placement
 check_placement -verbose
