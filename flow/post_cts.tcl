@@ -4,6 +4,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 
+# Estimate clock wires with Metal3's resistance and capacitance, where most of the routed tree runs
+# The platform's clock wire estimate made the lane registers' deep leaf nets about 0.15 ns slower
+# against the SRAM clock paths than extraction of the routed layout showed, so the advance chosen here
+# shrank from about 0.45 ns to 0.25 ns after routing.
+set_wire_rc -clock -layer Metal3
+
 # Hang the table SRAM clocks ahead of their lanes
 source $::env(HSR_ROOT)/flow/sram_clock.tcl
 detailed_placement
