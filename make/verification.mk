@@ -6,7 +6,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: vectors bench function ci ci-function ci-model ci-flow ci-early ci-checks signoff signoff-own
+.PHONY: vectors bench function sram-model-compare sram-model-compare-selftest ci ci-function ci-model ci-flow ci-early \
+  ci-checks signoff signoff-own
 
 # Regenerate the bench vectors from the reference model
 vectors:
@@ -20,6 +21,27 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/function
+
+# The bench's SRAM model against the kit's, in the kit's functional and timing views
+SRAM_COMPARE_DIR := build/sram_compare
+sram-model-compare:
+	scripts/sram_model_compare.sh $(SRAM_COMPARE_DIR)/compare
+
+# Drop the bit mask, then invert one read data bit, in copies of the bench model, and expect both to fail
+sram-model-compare-selftest:
+	mkdir -p $(SRAM_COMPARE_DIR)
+	@if scripts/sram_model_compare.sh $(SRAM_COMPARE_DIR)/mask mask functional | tee $(SRAM_COMPARE_DIR)/mask.log; then \
+	  echo "sram-model-compare-selftest: a model that ignores A_BM passed"; exit 1; \
+	fi
+	grep -q "phase A_BM partial writes done, [1-9][0-9]* mismatches" $(SRAM_COMPARE_DIR)/mask.log
+	grep -q "^FAIL functional view" $(SRAM_COMPARE_DIR)/mask.log
+	@echo "sram-model-compare-selftest: a model that ignores A_BM failed as it must"
+	@if scripts/sram_model_compare.sh $(SRAM_COMPARE_DIR)/data data functional | tee $(SRAM_COMPARE_DIR)/data.log; then \
+	  echo "sram-model-compare-selftest: a model with an inverted data bit passed"; exit 1; \
+	fi
+	grep -q "phase read every row done, [1-9][0-9]* mismatches" $(SRAM_COMPARE_DIR)/data.log
+	grep -q "^FAIL functional view" $(SRAM_COMPARE_DIR)/data.log
+	@echo "sram-model-compare-selftest: a model with an inverted data bit failed as it must"
 
 # What CI runs on every landing
 ci: ci-function ci-model ci-flow ci-early ci-checks
@@ -48,7 +70,8 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/ci_early
 
 ci-checks:
-	@echo "ci: own checks of the floorplan, scan and the withdrawn macro"
+	@echo "ci: own checks of the floorplan, scan, the withdrawn macro and the bench's SRAM model"
+	$(MAKE) --no-print-directory sram-model-compare sram-model-compare-selftest
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest
