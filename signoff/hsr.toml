@@ -41,3 +41,28 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Faults of this design, each planted in a copy of the project
+[[fault]]
+name = "withdrawn_macro_in_netlist"
+build = "python3 tests/faults/plant_netlist_fault.py withdrawn $flow/results/ihp-sg13g2/hsr/base/6_final.v"
+command = "python3 scripts/check_withdrawn_macro.py $flow/results/ihp-sg13g2/hsr/base/6_final.v"
+says = "names RM_IHPSG13_1P_512x64_c2_bm_bist"
+needs = ["$flow/results/ihp-sg13g2/hsr/base/6_final.v"]
+
+[[fault]]
+name = "bank_select_bit"
+patch = "tests/faults/bank_select_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "terminate_without_event"
+patch = "tests/faults/terminate_event.patch"
+fails = "bench"
+
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/plant_netlist_fault.py scan $flow/results/ihp-sg13g2/hsr/base/6_final.v"
+command = "make --no-print-directory scan-shift-sim NETLIST=$flow/results/ihp-sg13g2/hsr/base/6_final.v"
+says = "nothing takes its output"
+needs = ["$flow/results/ihp-sg13g2/hsr/base/6_final.v"]
