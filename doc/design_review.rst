@@ -30,7 +30,9 @@ are named by their plusargs (see :doc:`verification`).
      - road-return model (``make model-road-return`` passes, ``make
        model-r1`` without the event number fails); bench runs
        ``test=road_limit`` and ``test=road_return`` (the model's
-       counterexample and a late terminate three events back)
+       counterexample and a late terminate three events back); fault
+       ``terminate_without_event``, whose RTL without the event number fails
+       four bench runs
    * - R2
      - A core reset alone left the lanes one event apart. Lane 0 is in N+1
        and lane 3 in N when ``rst_n`` falls. The sources are not reset, and a
@@ -136,10 +138,11 @@ are named by their plusargs (see :doc:`verification`).
        inputs change only just after ``clk`` edges. ``hit<L>_ready`` still
        falls at once.
      - the bench's SRAM model fails on any input change between ``clk``
-       edges; bench run ``test=table`` cuts twelve table writes with core
-       resets 1 ns before an edge and reads back and looks up every entry,
-       and ``test=core_reset``. Both failed on the earlier RTL with the
-       monitor's error and pass now.
+       edges, and agrees with the kit's model in every stored and read word
+       (``make sram-model-compare``); bench run ``test=table`` cuts twelve
+       table writes with core resets 1 ns before an edge and reads back and
+       looks up every entry, and ``test=core_reset``. Both failed on the
+       earlier RTL with the monitor's error and pass now.
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and
@@ -160,7 +163,10 @@ latency, end-of-event one cycle later), event order in every FIFO, the 9-bit
 module and bank select, the 3-bit layer, the FIFO drain (at most 12 copies
 against 16 reads a cycle), no deadlock with all lanes on one sector and
 ``road_ready`` held low, the SRAM read path and input hold, the macro area
-(0.745 mm2), the 1.4 mm lane-to-row wire and the unit cell sum.
+(0.745 mm2), the 1.4 mm lane-to-row wire and the unit cell sum. The bank
+select is also a fault entry: taken from module bit 7 in place of bit 8, it
+fails every bench run. A netlist that holds the withdrawn 512x64 macro fails
+the project's withdrawn-macro check, which is a fault entry too.
 
 Two further cases were worked through and found already handled by the
 specification and the RTL, and each now has a directed test. A trailer lost

@@ -189,6 +189,112 @@ reading.
   front of the barrier has room for them. It fails when lanes 1 to 3 have not
   taken all three words within 2,000 cycles.
 
+Table SRAM model
+----------------
+
+The bench's model of ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+(``tb/hsr_sram_model.sv``) is compared with the kit's behavioural model by a
+directed testbench of its own (``tb/sram_compare/hsr_sram_compare_tb.sv``).
+Both models sit on the same pins, and ``A_DOUT`` of the two is compared 0.25 ns
+before every rising edge of the 7.5 ns clock and 1.5 ns after it. You run it
+with::
+
+   make sram-model-compare
+
+``scripts/sram_model_compare.sh`` renames a copy of the bench model, so that
+it can stand beside the kit's model of the same name, and compiles both in
+Verilator, the simulator of signoff's bench. The kit's model is read from the
+PDK (``libs.ref/sg13g2_sram/verilog``) and is not copied. The testbench runs
+twice, on the kit's functional view (``FUNCTIONAL`` defined) and on its timing
+view. Everything is written into ``build/sram_compare/``. The run takes about
+15 s, most of it in the two builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+   * - write every row, read every row
+     - All 256 rows written with ``A_BM`` all ones, read back in order and 200
+       times at random, with random ``A_DIN`` and ``A_BM`` during the reads
+   * - read after write
+     - A row written and read in the next cycle, written again under a random
+       mask, then its neighbour and the row read
+   * - write with read enable
+     - ``A_WEN`` and ``A_REN`` high together under random masks (write-through)
+   * - ``A_MEN`` low
+     - 128 cycles of random ``A_WEN``, ``A_REN``, address, data and mask, then
+       every row read
+   * - ``A_MEN`` high, no read or write
+     - 64 cycles with both enables low, then every fourth row read
+   * - ``A_BM`` partial writes
+     - Random, byte, single-bit and empty masks, each row read after its write,
+       then every row read
+   * - BIST port
+     - ``A_BIST_EN`` high with writes and reads on the BIST pins while the
+       functional pins toggle, ``A_DLY`` low, then 32 rows read
+   * - changes at the edge
+     - Random accesses whose pins change only at the rising edge, as the
+       block's registers drive them
+   * - write set up just before the edge, write moved just after the edge
+     - A write whose pins change 0.2 ns before the edge that takes it, or 0.2 ns
+       after the edge before it, then the row read
+   * - write enable pulse inside the cycle
+     - ``A_WEN`` high for a quarter of a cycle between two edges, then the row
+       read
+
+The testbench fails on any difference in ``A_DOUT``, when the bench model
+reports a change made at the edge or misses one made between edges, and when
+fewer than half of the compared words are non-zero, so that two models stuck at
+zero cannot pass.
+
+On commit 669a098 both views passed: 5,094 words compared in each, 4,572 of
+them non-zero, with no difference. Near the edge the bench model reported 16,
+16 and 32 pin changes in the three cases away from the edge, and none at the
+edge. The differences between the two models, from that run and from their
+text, are these:
+
+* Pin changes between clock edges. The bench model reports every change of
+  ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN`` or ``A_BM`` at a time
+  other than the last ``clk`` edge, and the block's testbench fails on any
+  report. It is stricter than the macro on purpose, because the interface
+  lets the table SRAM inputs change only at rising ``clk`` edges. The kit's
+  timing view has ``$setuphold`` checks of 1.0 ns setup and hold on these pins,
+  taken only during an access, and their notifier is connected to nothing.
+  Verilator ignores the specify block, so the kit's model gave no message in
+  any of the three cases and took the pins as they stood at the edge, exactly
+  as the bench model did. By the model's text, a simulator that evaluates the
+  checks would print a violation for the changes 0.2 ns from the edge and
+  nothing for the pulse inside the cycle, and would still store the same data.
+* Clock to output. The kit's timing view gives ``A_DOUT`` a delay of 1.0 ns
+  after ``A_CLK`` in its specify block, and the bench model changes it at the
+  edge. Verilator ignores the delay, so the comparison 1.5 ns after the edge
+  does not show it.
+* Write count. The bench model counts the macros whose ``A_MEN`` and
+  ``A_WEN`` are both high, for the table run's core resets. It changes no data.
+* Unknown values. Verilator simulates two states, so the behaviour of the two
+  models for unknown enables, addresses and data was not compared.
+
+No difference in stored or read data was found, so the bench model was left
+as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy of the bench model
+     - Failure that must be seen
+   * - ``sram-model-compare-selftest``
+     - the write ignores ``A_BM``
+     - differences in the ``A_BM`` phase, and the functional view fails
+   * - ``sram-model-compare-selftest``
+     - bit 17 of ``A_DOUT`` inverted
+     - differences in the phase that reads every row, and the functional view
+       fails
+
+Both selftests failed as listed on commit 669a098, the first with 616
+differences in the ``A_BM`` phase and the second with 912 in the read phase.
+
 Protocol models
 ---------------
 
@@ -268,27 +374,66 @@ vectors that give a hit the mask of the header that closed its event fail
 Coverage and mutants
 --------------------
 
-On the RTL of commit 5173bcf, which clocks the lane reset and adds
-``CONTROL``, signoff's coverage reached 100% of lines (701 of 701) and 99.6%
-of branches (241 of 242; the test-mode arm of the reset synchronizer is not
-reached, because every run keeps ``test_mode`` at 0). The mutant draws caught
-28 of 30 over all modules and 20 of 20 in control logic. Two draws were set
-aside by signoff's rule for idle RAM pins and scan mode and drawn again.
+On commit 84fe521, whose RTL is that of commit c2ed024, ``make function``
+(``SIGNOFF_CORES=4``) gave these figures. Coverage reached 100% of lines (701
+of 701) and 99.6% of branches (241 of 242). The branch left out is the
+test-mode arm of the reset synchronizer, because every run keeps
+``test_mode`` at 0. The mutant draws caught 27 of 30 over all modules (90%,
+against the bar of 85%) and 20 of 20 in control logic. One draw was proved
+equivalent, and two (2 and 10) were set aside by signoff's rule for idle RAM
+pins and scan mode and drawn again.
 
-Two mutants survive, both in the crossbar's room prediction, and no test
-catches them yet. The reasoning that they cannot be seen at the ports at a
-depth of 8 is given here, but it is not a proof:
-
-* Forcing the "FIFO will pop" term to 1 changes the predicted free count of
-  an empty FIFO with no writes from 8 to 9. At most four copies ask for one
-  FIFO in a cycle, so the room bits compare against at most 8, where 8 and 9
-  give the same result.
-* Forcing bit 4 of the room difference to 0 matters only for a negative
-  difference, where bit 5 already clears the room bit.
-
-signoff's prover cuts the FIFO instances out and treats their free and empty
-outputs as free inputs, so it cannot use these facts and leaves both
+Three mutants survive. None of them changes a port in any run that keeps to
+:doc:`interface`, so no bench test can catch them, and the reasons are given
+here. signoff's prover cuts the FIFO instances out, treats their ``free`` and
+``empty`` outputs as free inputs, and takes ``rst_n`` as an input that may fall
+for a single cycle, so it cannot use these facts and leaves all three
 undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - 32
+     - ``~fifo_empty[sector] | (writes != 3'd0)`` stuck at 1 in the crossbar's
+       room prediction (``rtl/hsr_crossbar.sv`` line 172)
+     - It adds a read to a FIFO that is empty and gets no write, so the
+       predicted free count becomes 9 in place of 8, since an empty FIFO has
+       exactly 8 free entries (FIFO assertion ``a_empty_flag``). At most four
+       copies ask for one FIFO in a cycle, and the close asks only when every
+       head holds a trailer and so no hit asks, so the room left is at least 4
+       in both cases and all four room bits are set.
+   * - 5
+     - bit 4 of ``room_left`` stuck at 0 (line 173)
+     - The writes in flight never exceed the free count (crossbar assertion
+       ``a_room_kept``), so the predicted free count lies in 0 to 8 and the room
+       left in -4 to 8. Bit 4 is 0 from 0 to 8, and from -4 to -1 bit 5 already
+       clears every room bit. While the FIFOs are in reset and the crossbar is
+       not yet, the free count is 8 and the same holds.
+   * - 27
+     - the lane reset of ``u_lane_2.input_valid`` lost (``rtl/hsr_lane.sv``
+       line 155)
+     - The lane reset is ``rst_n`` delayed by two ``clk`` edges, so a core
+       reset of at least 2 cycles, as the interface requires, clears the lane
+       at two edges or more. After the first, the credits are full and the
+       input register is free to issue, so a word left in it moves at the
+       second into stage 1, which is still held in reset, and ``input_valid``
+       is 0 at the release as without the mutant. All that remains is one SRAM
+       read during the reset, whose data no register takes.
+
+For mutant 27 a copy of the bench, not kept in the repository, was built from
+signoff's mutated netlist with a core reset 60 cycles into the first event of
+``test=backpressure``, where all four lanes send every hit to one FIFO and
+stall. With a reset of one cycle, shorter than the interface allows, the
+mutant's stale word stopped lane 2 once the lanes had opened again, and every
+``hit<L>_ready`` stayed low from 305 cycles after the release on. With resets
+of 2 and 3 cycles, the sector buses, ``hit<L>_ready`` and the lane positions
+were the same with and without the mutant for the 400 cycles that followed.
+
+The configuration's ``mutants.keep`` is not used for them, because it would
+take all of ``hsr_crossbar`` or ``hsr_lane`` out of the draw.
 
 The RTL's own clocked assertions are not evaluated by signoff's bench build,
 which compiles without assertions. A separate build with assertions enabled
@@ -421,19 +566,91 @@ from the flow's databases with ``make own-sims-netlist``.
 On the clock tree netlist the scan shift takes about 50 s and the reset
 simulation about 22 s. Each selftest failed as listed above.
 
+Faults
+------
+
+The configuration lists four faults of this design under ``[[fault]]``.
+signoff's faults check plants each in a copy of the project and its build, and
+the check or command named must pass on a clean copy and fail on the faulty
+one. The two RTL faults are patches in ``tests/faults/``. The two netlist
+faults are planted in the final netlist
+(``build/flow/results/ihp-sg13g2/hsr/base/6_final.v``) by
+``tests/faults/plant_netlist_fault.py``, and name that netlist under
+``needs``, so that it is copied from a build of several gigabytes. They run in
+the full sign-off (``make signoff``) and not in CI, where the bench faults
+alone would add two bench builds and runs. To run them alone after the final
+netlist has been built::
+
+   make faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Caught by
+   * - ``withdrawn_macro_in_netlist``
+     - the first ``RM_IHPSG13_1P_256x64_c2_bm_bist`` instance of the final
+       netlist given the withdrawn ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``scripts/check_withdrawn_macro.py`` on that netlist
+   * - ``bank_select_bit``
+     - the lookup takes its bank from hit bit 27 (module bit 7) in place of
+       bit 28 (``tests/faults/bank_select_bit.patch``)
+     - the bench
+   * - ``terminate_without_event``
+     - ``sector<S>_terminate_event`` tied to 0, so every terminate names event
+       0 modulo 4 (``tests/faults/terminate_event.patch``)
+     - the bench
+   * - ``broken_scan_chain``
+     - ``SCD`` of the 1,001st scan flop of the final netlist tied low
+     - ``make scan-shift-sim`` on that netlist
+
+``signoff run signoff/hsr.toml --only faults`` on commit 669a098 caught all
+four in 344 s with 4 cores. The final netlist in that run was the one of the
+routed layout of commit 0b802b4, copied into the build. The findings were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``withdrawn_macro_in_netlist``
+     - ``FAIL .../6_final.v: names RM_IHPSG13_1P_512x64_c2_bm_bist (line
+       202929)``
+   * - ``bank_select_bit``
+     - all 12 bench runs failed, ``test=workload`` first with ``sector 4:
+       layer 7, expected 6``
+   * - ``terminate_without_event``
+     - ``test=core_reset``, ``test=ring_reset``, ``test=road_limit`` and
+       ``test=road_return`` failed, the first with ``sector 0: terminate for
+       event 4 while event 2 is at the merge``
+   * - ``broken_scan_chain``
+     - ``FAIL trace: chain 4 breaks after
+       \u_fifo_0.g_entry[5].word[6]$_DFF_P_: nothing takes its output``,
+       1,070 scan flops on no chain, and chain 4 wrong in simulation
+
 Open weaknesses
 ---------------
 
 These are known and not yet closed. Each failing sign-off item also stands
 in ``signoff/pending``.
 
-* Every simulation uses the bench's own model of the 256x64 SRAM
+* Every simulation of signoff uses the bench's own model of the 256x64 SRAM
   (``tb/hsr_sram_model.sv``), which carries the monitor of the SRAM inputs,
   in place of the kit's model, because signoff refuses a monitor bound into
-  the design. The two models were not compared against each other.
-* The two crossbar mutants above survive.
+  the design. The comparison with the kit's model runs in Verilator, which
+  has two states and ignores the kit's timing checks and output delay, so
+  unknown values and the kit's ``$setuphold`` messages were not compared.
+* Three mutants survive, two in the crossbar's room prediction and one on
+  the lane reset of lane 2. They are argued above to change no port under
+  the interface's rules. The argument rests on FIFO and crossbar assertions
+  that run only in the separate assertion build, and on the minimum length of
+  a core reset, and it is not a formal proof.
 * The RTL's clocked assertions run only in a separate build, not in
   signoff's bench.
+* The four fault entries run in the full sign-off and with ``make faults``,
+  not in CI, and the two netlist faults need the final netlist. Their run on
+  commit 669a098 used the routed netlist of commit 0b802b4.
 * The scan chains hold 1,196 or 1,197 flops each against the 900 of the
   plan, so a shift takes about a third longer than planned.
 * signoff searches only the functional mode for crossings, so the resets in

@@ -6,8 +6,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: vectors bench function sram-model-compare sram-model-compare-selftest ci ci-function ci-model ci-flow ci-early \
-  ci-checks signoff signoff-own
+.PHONY: vectors bench function faults sram-model-compare sram-model-compare-selftest ci ci-function ci-model ci-flow \
+  ci-early ci-checks signoff signoff-own
 
 # Regenerate the bench vectors from the reference model
 vectors:
@@ -21,6 +21,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/function
+
+# The faults of the configuration; the netlist faults need the final netlist
+faults:
+	signoff run $(SIGNOFF_CONFIG) --only faults -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/faults
 
 # The bench's SRAM model against the kit's, in the kit's functional and timing views
 SRAM_COMPARE_DIR := build/sram_compare

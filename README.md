@@ -60,18 +60,25 @@ make ci
 It runs `signoff run signoff/hsr.toml --only lock,design,bench,coverage,mutants`,
 the protocol models (and the two that must fail), the flow through global
 placement, `signoff run --early` on the placed database, the project's own
-checks of the floorplan, the scan chains and the withdrawn 512x64 SRAM, and
-the scan shift and four-state reset simulations on the placed netlist, each
+checks of the floorplan, the scan chains and the withdrawn 512x64 SRAM, the
+comparison of the bench's SRAM model with the kit's (`make sram-model-compare`),
+and the scan shift and four-state reset simulations on the placed netlist, each
 with a selftest that must fail. `.ci/run` calls it on a clean checkout.
+
+The fault entries of the sign-off configuration (a withdrawn SRAM in the
+netlist, a wrong bank select bit, a terminate without its event number and a
+broken scan chain) run in the full sign-off, or alone with `make faults` once
+the final netlist has been built.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | self-checking top-level testbench and its bank and ring models |
+| `tb/` | self-checking top-level testbench, its bank, ring and SRAM models, and the SRAM model comparison |
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/cases/` | bench vectors written by the reference model, and inputs of the project's own checks |
+| `tests/faults/` | patches and the netlist script of the sign-off fault entries |
 | `constraints/` | timing constraints for the modes `func` and `shift` and the flow |
 | `flow/` | ORFS settings and Tcl hooks, floorplan generator, pin order, power grid, scan stitching |
 | `scripts/` | kit set-up and the project's own checks |
