@@ -207,7 +207,7 @@ Verilator, the simulator of signoff's bench. The kit's model is read from the
 PDK (``libs.ref/sg13g2_sram/verilog``) and is not copied. The testbench runs
 twice, on the kit's functional view (``FUNCTIONAL`` defined) and on its timing
 view. Everything is written into ``build/sram_compare/``. The run takes about
-15 s, most of it in the two builds.
+17 s, most of it in the two builds.
 
 .. list-table::
    :header-rows: 1
