@@ -4,7 +4,7 @@ VIEWS_DIR := $(ROOT)/build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 
-.PHONY: views write-views
+.PHONY: views write-views check-views check-views-selftest
 
 views: gds
 	$(MAKE) --no-print-directory write-views
@@ -26,3 +26,29 @@ write-views:
 	cp flow/pin_order.cfg $(VIEWS_DIR)/hsr_pin_order.cfg
 	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(VIEWS_DIR)/hsr.gds $(VIEWS_DIR)/hsr.v
 	@echo "views: written to $(VIEWS_DIR)"
+
+# Read-back check of the views
+VIEW_CHECK_DIR := $(ROOT)/build/views_check
+VIEW_LIBRARIES = slow=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
+  fast=$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+VIEW_CHECK = $(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --database $(RESULTS)/6_final.odb \
+  --constraints constraints/hsr.sdc --pin-order flow/pin_order.cfg --tech-lef $(KIT_DIR)/lef/sg13g2_tech.lef \
+  --libraries slow "$$slow" --libraries fast "$$fast"
+
+check-views:
+	$(VIEW_LIBRARIES); $(VIEW_CHECK) --out $(VIEW_CHECK_DIR)
+
+# Move a pin to the wrong edge, scale a clock-to-output and slow the clock, and expect each to fail
+check-views-selftest:
+	mkdir -p $(VIEW_CHECK_DIR)/selftest
+	@$(VIEW_LIBRARIES); \
+	for damage in lef liberty sdc; do \
+	  if $(VIEW_CHECK) --break $$damage --out $(VIEW_CHECK_DIR)/selftest/$$damage \
+	      | tee $(VIEW_CHECK_DIR)/selftest/$$damage.log; then \
+	    echo "check-views-selftest: a damaged $$damage view passed"; exit 1; \
+	  fi; \
+	done
+	grep -q "^FAIL lef: west lane0: 1 pins off the west edge: hit0_data\[0\] on north" $(VIEW_CHECK_DIR)/selftest/lef.log
+	grep -q "^FAIL liberty slow: sector0_valid setup slack" $(VIEW_CHECK_DIR)/selftest/liberty.log
+	grep -q "^FAIL sdc func slow: worst setup slack" $(VIEW_CHECK_DIR)/selftest/sdc.log
+	@echo "check-views-selftest: the moved pin, the scaled arc and the slowed clock failed as they must"

@@ -76,4 +76,6 @@ signoff-own:
 	  || status=1; \
 	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory write-views || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	exit $$status
