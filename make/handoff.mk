@@ -3,8 +3,10 @@
 VIEWS_DIR := $(ROOT)/build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
+VIEWS_SOURCE ?= the layout of commit $(shell git -C $(ROOT) rev-parse --short HEAD)
+SIGNOFF_REPORT ?= $(ROOT)/$(SIGNOFF_OUT)/full/report.json
 
-.PHONY: views write-views check-views check-views-selftest
+.PHONY: views write-views integration-figures check-views check-views-selftest
 
 views: gds
 	$(MAKE) --no-print-directory write-views
@@ -25,7 +27,24 @@ write-views:
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/hsr.gds
 	cp flow/pin_order.cfg $(VIEWS_DIR)/hsr_pin_order.cfg
 	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(VIEWS_DIR)/hsr.gds $(VIEWS_DIR)/hsr.v
+	$(MAKE) --no-print-directory integration-figures
 	@echo "views: written to $(VIEWS_DIR)"
+
+# Figures of the integration notes from the views
+# The clock report fails while the SRAM clock advance is short of its plan, which the notes then show,
+# so only a report that stops before its last line stops the figures.
+integration-figures:
+	for corner in $(VIEW_CORNERS); do \
+	  SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_clock.tcl RUN_LOG_NAME_STEM=views_clock_$$corner \
+	    CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS_DIR)/hsr_$$corner.spef REPORT_CORNER=$$corner \
+	    > $(VIEWS_DIR)/reports/clock_$$corner.log; \
+	  grep "^report_clock: [0-9]* failed" $(VIEWS_DIR)/reports/clock_$$corner.log \
+	    || { echo "views: the clock report of the $$corner corner did not finish"; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/integration_figures.py --views $(VIEWS_DIR) --pin-order flow/pin_order.cfg \
+	  --power signoff/hsr_power.toml --signoff-report $(SIGNOFF_REPORT) --database $(RESULTS)/6_final.odb \
+	  --source "$(VIEWS_SOURCE)" \
+	  --output doc/integration_figures.inc
 
 # Read-back check of the views
 VIEW_CHECK_DIR := $(ROOT)/build/views_check

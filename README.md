@@ -76,9 +76,11 @@ with a selftest that must fail. `.ci/run` calls it on a clean checkout.
 | `flow/` | ORFS settings and Tcl hooks, floorplan generator, pin order, power grid, scan stitching |
 | `scripts/` | kit set-up and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | [specification](doc/plan.rst), [interface](doc/interface.rst), [verification](doc/verification.rst), [design review](doc/design_review.rst) |
+| `doc/` | [specification](doc/plan.rst), [interface](doc/interface.rst), [verification](doc/verification.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst) |
 | `runs/` | [table of runs](runs/index.rst) and their records |
 
 `build/` holds every generated file. `make` rebuilds each result from the
 committed files: `make place` for the placed database, `make gds` for the
-layout, and `make signoff` for the full sign-off run.
+layout, `make views` for the hand-off views of the
+[integration notes](doc/integration.rst) (`make check-views` reads them back),
+and `make signoff` for the full sign-off run.
