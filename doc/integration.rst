@@ -320,7 +320,8 @@ What the views leave out
        Hold uses the same clock-to-output table as setup. The resets carry
        only a setup arc, without recovery and removal. ``test_mode`` and
        ``scan_en`` have no arcs, since the models are of the ``func`` mode.
-       There is no model of ``shift`` and no power data.
+       There is no model of ``shift`` and no power data, and ``VDD`` and
+       ``VSS`` appear as plain pins without arcs rather than as supply pins.
    * - ``hsr_slow.spef``, ``hsr_fast.spef``
      - The corners are estimates: the kit's nominal rules with the
        capacitance scaled by 1.12 and 0.88. The kit's own corner rules also
