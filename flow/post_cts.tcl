@@ -12,6 +12,9 @@ set_wire_rc -clock -layer Metal3
 
 # Hang the table SRAM clocks ahead of their lanes
 source $::env(HSR_ROOT)/flow/sram_clock.tcl
+
+# Size the reset trees for delay, ahead of repair
+source $::env(HSR_ROOT)/flow/reset_trees.tcl
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
@@ -23,9 +26,6 @@ repair_timing_helper
 # Take out the rebuffer chains that repair strings on side paths, and repair again
 source $::env(HSR_ROOT)/flow/rebuffer_chains.tcl
 repair_without_rebuffer_chains
-
-# Size the reset trees for delay
-source $::env(HSR_ROOT)/flow/reset_trees.tcl
 
 # Legalize and report
 detailed_placement
