@@ -48,7 +48,7 @@ proc net_signatures {} {
 
 extract_and_report before
 
-# Take out the SRAM obstructions only at the end, so that new wiring keeps off the stack too
+# Take out the routing obstructions only at the end, so that new wiring keeps off the stack and the straps too
 set before [net_signatures]
 global_route -start_incremental
 repair_design -verbose
@@ -98,23 +98,16 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Remove the SRAM obstructions, which belong to routing only
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TABLE_MACRO)} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+# Remove the routing obstructions over the SRAMs and the TopMetal1 straps, which belong to routing only
 set removed 0
 foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $macro_boxes} {
+  set layer [[$obstruction getBBox] getTechLayer]
+  if {$layer ne "NULL" && [$layer getName] in {Metal4 Metal5 TopMetal1}} {
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
 }
-puts "post_route_repair: $removed SRAM obstructions removed"
+puts "post_route_repair: $removed routing obstructions removed"
 
 extract_and_report after
 report_design_area
