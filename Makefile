@@ -227,6 +227,22 @@ reset-paths-selftest:
 	  $(FLOW_DIR)/selftest/reset_paths.log
 	@echo "reset-paths-selftest: an SRAM address driven by a flop on the raw reset failed as it must"
 
+# Signal nets routed over the SRAMs, each with its reason
+CROSSINGS_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: macro-crossings macro-crossings-selftest
+macro-crossings:
+	openroad -python -exit scripts/macro_crossings.py $(CROSSINGS_ODB) --output $(REPORTS)/macro_crossings.tsv
+
+macro-crossings-selftest:
+	mkdir -p $(FLOW_DIR)/selftest
+	openroad -python -exit tests/plant_crossing.py $(CROSSINGS_ODB) $(FLOW_DIR)/selftest/planted_crossing.odb
+	@if openroad -python -exit scripts/macro_crossings.py $(FLOW_DIR)/selftest/planted_crossing.odb \
+	    --output $(FLOW_DIR)/selftest/macro_crossings.tsv | tee $(FLOW_DIR)/selftest/macro_crossings.log; then \
+	  echo "macro-crossings-selftest: a net routed straight across an SRAM passed"; exit 1; \
+	fi
+	grep -q "^FAIL macro crossings: .*selftest_crossing" $(FLOW_DIR)/selftest/macro_crossings.log
+	@echo "macro-crossings-selftest: a net routed straight across an SRAM failed as it must"
+
 # No view of the withdrawn SRAM in the kit, the netlists, the DEF or the GDS
 check-withdrawn:
 	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(KIT_DIR) $(wildcard $(RESULTS)/1_2_yosys.v $(RESULTS)/*.def \

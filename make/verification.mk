@@ -100,6 +100,7 @@ signoff-own:
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
+	$(MAKE) --no-print-directory macro-crossings macro-crossings-selftest || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
 	  || status=1; \
 	$(MAKE) --no-print-directory reset-paths || status=1; \
