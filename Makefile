@@ -70,7 +70,8 @@ place: gpl
 
 cts: place
 	$(STAGE) cts --after place --inputs flow/cts.mk flow/sram_clock_detach.tcl flow/sram_clock.tcl \
-	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl --outputs $(RESULTS)/4_cts.odb -- \
+	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl \
+	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
 
 # Global routing stops on any overflow, ahead of detailed routing

@@ -13,8 +13,9 @@ set_wire_rc -clock -layer Metal3
 # Hang the table SRAM clocks ahead of their lanes
 source $::env(HSR_ROOT)/flow/sram_clock.tcl
 
-# Size the reset trees for delay, ahead of repair
+# Size the reset trees for delay, and move the cells that combine lanes out of the channels, ahead of repair
 source $::env(HSR_ROOT)/flow/reset_trees.tcl
+source $::env(HSR_ROOT)/flow/channel_strays.tcl
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
