@@ -1,68 +1,19 @@
-# Cells that combine lanes out of the lane channels
+# Cells that join lanes out of the lane channels
 
-# The table read-back selects among the four lanes' registers, and the placer put its gates in a lane's
-# channel, from where their nets must cross an SRAM to reach the other lanes. Global routing could not
-# find room over the SRAMs for them. Every combinational cell in a channel that feeds anything but that
-# lane's own registers is moved to just east of the stack at the same height, with the channel's depth
-# folded into a narrow band, and legalization follows.
+# The table read-back selection and the table write data buffers join several lanes, and the placer put
+# some of their gates in a lane's channel, from where their nets must cross an SRAM to reach the other
+# lanes. Global routing found too little room over the SRAMs for them. Each combinational cell in a
+# channel whose nets reach another lane's channel is moved to the mirror of its place east of the stack,
+# and legalization follows.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set keepout 0.0
 set halo 2.4
-set fold 0.3
-
-proc lane_of {name} {
-  if {[regexp {^u_lane_([0-9]+)\.} $name -> lane]} {
-    return $lane
-  }
-  return other
-}
+set fold 1.0
 
 proc is_sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]}]
-}
-
-# Mark every combinational cell with the lanes of the registers and macros that it feeds
-set owners {}
-set visited {}
-proc mark_fanin {start owner} {
-  upvar owners owners visited visited
-  set stack [list $start]
-  while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {$net eq "NULL" || [dict exists $visited "$net $owner"]} {
-      continue
-    }
-    dict set visited "$net $owner" 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[is_sequential $inst]} {
-      continue
-    }
-    dict set owners $inst $owner 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend stack [$iterm getNet]
-      }
-    }
-  }
-}
-
-foreach inst [$block getInsts] {
-  if {![is_sequential $inst]} {
-    continue
-  }
-  set owner [lane_of [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      mark_fanin [$iterm getNet] $owner
-    }
-  }
 }
 
 # Find each lane's channel between its SRAMs, inside the keep-outs
@@ -101,7 +52,27 @@ proc channel_at {x y} {
   return ""
 }
 
-# Move them out
+# Return the channels, other than its own, that a cell's nets reach
+proc other_channels {inst lane} {
+  set reached {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      set channel [uplevel 1 [list channel_at $x $y]]
+      if {$channel ne "" && $channel != $lane} {
+        dict set reached $channel 1
+      }
+    }
+  }
+  return [dict keys $reached]
+}
+
+# Move every combinational cell in a channel whose nets reach another lane's channel to the mirror of its
+# place east of the stack, where its wires can run to both channels through their mouths
 set stack_right [dict get $channels 0 x2]
 set band_left [expr {$stack_right + round($halo * $units)}]
 set moved {}
@@ -111,15 +82,12 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set lane [channel_at $x $y]
-  if {$lane eq "" || ![dict exists $owners $inst]} {
-    continue
-  }
-  if {[dict keys [dict get $owners $inst]] eq [list $lane]} {
+  if {$lane eq "" || ![llength [other_channels $inst $lane]]} {
     continue
   }
   $inst setLocation [expr {$band_left + round(($stack_right - $x) * $fold)}] $y
   dict incr moved $lane
 }
 dict for {lane count} $moved {
-  puts "channel_strays: $count cells that combine lanes moved out of lane $lane's channel"
+  puts "channel_strays: $count cells moved out of lane $lane's channel, whose nets reach another lane's channel"
 }

@@ -73,6 +73,42 @@ dict for {name pins} $after {
 puts "post_route_repair: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
+# Reroute any net whose wire repair left with a diagonal segment
+# A trial on an earlier layout stopped the router with DRT-1010 on such segments, on nets whose cells had
+# not been moved.
+set diagonal 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set bad 0
+  while {!$bad} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && [lindex $previous 0] != [lindex $point 0] && [lindex $previous 1] != [lindex $point 1]} {
+        set bad 1
+      }
+      set previous $point
+    }
+  }
+  if {$bad} {
+    odb::dbWire_destroy $wire
+    incr diagonal
+  }
+}
+puts "post_route_repair: $diagonal nets with a diagonal segment to reroute"
+
 # Route them with the stage's settings, then repair antennas as the stage does
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
