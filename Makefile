@@ -165,7 +165,8 @@ check-placed-selftest:
 
 # Floorplan and scan targets of the placed design
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB) \
+	  CELL_GROWTH=$(CELL_GROWTH)
 
 check-floorplan-selftest:
 	mkdir -p $(FLOW_DIR)/selftest

@@ -109,9 +109,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# Judge a database from before the tree and repair with the plan's allowance for their cells
+set growth [expr {[info exists ::env(CELL_GROWTH)] && $::env(CELL_GROWTH) ne "" ? $::env(CELL_GROWTH) : 0.0}]
+set cell_area [expr {$cell_area * (1 + $growth)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set detail "[format %.1f $utilization]% ([format %.0f $cell_area] um2 cells + [format %.0f $macro_area] um2 macros\
   over [format %.0f $core_area] um2), target $target +- $tolerance"
+if {$growth > 0} {
+  append detail ", cells counted [format %.1f [expr {100 * $growth}]]% larger for the tree and repair to come"
+}
 if {abs($utilization - $target) <= $tolerance} {
   pass utilization $detail
 } else {
