@@ -74,7 +74,7 @@ cts: place
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
 
-# Global routing stops on any overflow, ahead of detailed routing
+# Global routing, with the overflow that it leaves reported for the detailed router
 grt: cts
 	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/port_diodes.tcl \
 	  flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
