@@ -51,5 +51,17 @@ foreach net [$block getNets] {
 }
 puts "global_route: $columns TopMetal1 strap columns kept clear"
 
+# Take the clock tree's non-default rules off its nets
+# Global routing turned them off one net at a time where it met congestion and started its iterations
+# again each time, so that it did not finish.
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+puts "global_route: non-default rules taken off $rules nets"
+
 # Put a diode at every input port ahead of global routing
 source $::env(HSR_ROOT)/flow/port_diodes.tcl
