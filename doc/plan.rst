@@ -207,7 +207,9 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 40 ns. Scan is full, with nine chains
 of one clock domain each (``scan_in[8:0]``, ``scan_out[8:0]``). Chains 0 to 7
 are on ``clk`` and chain 8 on ``ring_clk``. No chain ends on the first stage of
-a synchronizer.
+a synchronizer. The design has 10,222 flops, so the eight ``clk`` chains hold
+1,196 or 1,197 flops each and the ``ring_clk`` chain 648. A shift of the
+longest chain takes 1,197 cycles of 40 ns, about 48 us.
 
 Every register group that has an enable is clock gated through
 ``hsr_clock_gate``, a wrapper of ``sg13g2_slgcp_1`` whose test enable is
@@ -279,6 +281,11 @@ gave 33,425 cells without the buffers that ABC leaves, 9,911 of them flops,
 and 0.851 mm2 of placed cells once the flops are scan flops. The FIFOs and
 road buffers hold most of the extra flops.
 
+At ``SECTOR_FIFO_DEPTH`` 8 the design measures 35,961 logic cells (buffers
+and ties aside) and 10,222 flops in sign-off's count of the synthesized
+netlist, and that is the planned size from here on. The design is neither
+padded nor cut to meet the first estimate of 31,000 cells.
+
 ``SECTOR_FIFO_DEPTH`` is the legal depth (6 to 12) that comes nearest 31,000
 cells. The sector FIFO holds exactly its depth in entries. A depth that is not
 a multiple of 4 needs a write mux per entry, so depth 6 comes out about 200
@@ -301,29 +308,64 @@ repair 1.000 mm2, so the notched core is 3.489 mm2. The core is 2548.3 um by
 1591.4 um with a notch of 891.8 um by 635.0 um, and the die, with a 10 um
 margin, is 2568.5 um by 1614.1 um.
 
-The routed layout (see the run record of the final routing) holds
+The first routed layout (see the run record of the final routing) held
 1,195,804 um2 of standard cells without fill and taps, 19.6% more than the
 1.000 mm2 that the outline allowed for after the tree and repair, so
-utilization over the notched core is 55.6%, above the 50% target. The outline that gives 50% on this netlist,
-from the same generator with the routed area, is a core of 2687.5 um by
-1678.3 um with a notch of 940.8 um by 672.8 um, and a die of 2707.7 um by
-1701.0 um, 3.973 mm2 less the notch. That die area is frozen as a goal in the
-sign-off configuration. The layout routed so far still uses the smaller
-outline (3.579 mm2), and the next floorplan takes the larger one.
+utilization over the notched core was 55.6%. The outline was then taken again
+from the same generator with that routed area (``make outline``, which gives
+``--cell-area 1017705``, the routed area less the 17.5% allowance). The core
+is 2687.5 um by 1678.3 um with a notch of 940.8 um by 672.8 um, and the die is
+2707.7 um by 1701.0 um, 3.878 mm2 of notched core. The die area is frozen
+with the outline (4.560 to 4.606 mm2 of bounding box in the sign-off limits).
 
 Each lane is a sandwich on the west edge. Bank 0 is placed R0 with its pin
 edge facing down, and bank 1 is placed MX below it with its pin edge facing
-up. The channel between them is 110 um wide, with 10 um keep-outs at both pin
-edges, so both banks' ``A_DOUT[i]`` pins sit at the same x and face each
-other across it. The placer is left free to put the lane logic in the channel
-or east of it. Holding every lane cell in its channel was tried and dropped,
-because the channel cannot take the whole lane and the cells that did not fit
-piled up at the channel mouth (see the run record of the lane logic held or
-placed freely). A sandwich is 784 um by 348 um
-(two 118.8 um macros and the channel). Sandwiches meet at their pin-less
-edges, 10 um apart, and four of them, lane 0 at the north, fill 1.42 mm of
-the 1.51 mm west edge. Each lane's hit pins sit at the west end of its own
-channel.
+up, so both banks' ``A_DOUT[i]`` pins sit at the same x and face each other
+across the channel between them. The four sandwiches fill the west edge from
+the core's top to its bottom, 9.7 um apart, and the channels take the height
+that the macros leave, 172.3 um each (``flow/macro_place.tcl`` derives it
+from the core). Both pin edges have 10 um keep-outs. The first outline had
+110 um channels and a blocked strip of 170 um under lane 3, and the channel
+could not take the whole lane, so cells that did not fit were placed in other
+lanes' channels or piled up at the channel mouth (see the run record of the
+lane logic held or placed freely). A sandwich is 784 um by 410 um. Each
+lane's hit pins sit at the west end of its own channel.
+
+Global placement pulls the outer lanes toward the die centre, into the next
+lane's channel, because it does not know that no wire may cross an SRAM.
+After the first global placement, ``flow/lane_registers.tcl`` therefore
+spreads each lane's 355 registers and clock gates over its own channel, in
+ten columns about 77 um apart, in the order of x and y that the first
+placement gave them, and holds them there while the second global placement
+places the rest. The lane's logic then gathers around its registers in the
+channel. The registers are released for legalization afterwards. Moving the
+lane's cells after global placement was tried first and packed the channel
+mouths to full rows, where global routing did not converge (see the run
+record of closure placement). The placement density is 0.42, below the 0.55
+of the first layout, which packed the south-east at the placer's density and
+left more of the core empty.
+
+The SRAMs have a halo of 2.4 um (five sites) on their east edge. A cell's
+n-well reaches 0.24 um past its outline, the SRAM's n-well fills its own, and
+the kit's rule NW.b1 keeps n-wells on different nets 1.8 um apart. The other
+pin-less edges lie on the core edge or on the blocked gaps between
+sandwiches.
+
+Signal routing over the SRAMs is limited to nets that join two lanes'
+channels. The macros obstruct Metal1 to Metal3 and most of Metal4, and the
+flow adds routing obstructions on Metal4 and Metal5 over each macro for global
+and detailed routing, so a lane reaches its SRAM pins through its channel's
+east mouth. Nets that join cells in two channels cross on TopMetal1 alone,
+between the straps, each of which is kept one spacing (1.64 um) clear of
+signal wires. These are the table write data, which one register drives into
+all eight SRAMs, and scan links between the lanes' registers. The
+obstructions are taken out before the final database is written. After the
+clock tree, ``flow/channel_strays.tcl`` moves each combinational cell in a
+channel whose nets reach another lane's channel, such as the gates of the
+table read-back selection, to the mirror of its place east of the stack.
+The first layout let 404 nets cross the stack on Metal4, Metal5 and
+TopMetal1, where the router could not clear the spacing to the SRAM grid, and
+95% of its violations sat there (see the run record of closure placement).
 
 East of the sandwiches, the sixteen FIFO slices and road buffers form a row
 along the south edge, each about 100 um wide under its own sector's 51 pins
@@ -345,15 +387,48 @@ pins. The clock root is near the die centre.
      - sector buses and road returns, sector 0 at the west end
    * - notch, inner vertical edge
      - road output
-   * - north
+   * - north, east of the SRAM stack
      - ring in and out, clocks, resets, test and scan
 
-The macros block Metal1 to Metal4, so only Metal5 and TopMetal1 cross them.
+Power grid
+----------
+
 Signals and supplies use Metal1 to TopMetal1. TopMetal2 belongs to the chip
-grid. The grid has Metal1 rails, Metal5 stripes that also cross the macros'
-Metal4 supply pins, and TopMetal1 straps, which the chip's TopMetal2 grid feeds
-where they cross. The static drop is at most 3% on each rail, a share of the
-chip's budget, since the drops of the levels add.
+grid. The grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um
+pitch, which the chip's TopMetal2 grid feeds where they cross, and Metal5
+stripes over the SRAMs. The static drop is at most 3% on each rail, a share of
+the chip's budget, since the drops of the levels add.
+
+The SRAMs bring their supplies up only on Metal4: 68 ``VSS!`` pins and four
+``VDD!`` pins over the macro's full height, 64 ``VDD!`` pins over the
+38.8 um of the periphery, and 64 ``VDDARRAY!`` pins over the 73.3 um of the
+array. Horizontal Metal5 stripes cross them and meet the TopMetal1 straps. The
+stripes' pitch is set by the pins, not by the drop. A whole 2.2 um stripe
+must cross the periphery band in either orientation, so the pitch is at most
+38.8 - 2.2 = 36.6 um, and 30.24 um (eight rows) is taken. That puts four
+stripes across each macro, 7% of Metal5 over it, where the first grid used
+15.12 um and 15%.
+
+The drop in this grid is small. The eight SRAMs drew 8.2 mW together on the
+workload at the typical corner (see the run record of the first full
+sign-off), about 0.86 mA each at 1.2 V. A 2.2 um Metal5 stripe (0.103 ohm per
+square) fed from TopMetal1 straps 75.6 um apart has 0.103 x 37.8 / 2.2 / 2 =
+0.9 ohm from the strap to its middle. Even if one stripe carried a whole
+macro's current, it would drop 0.8 mV, 0.06% of the supply and 2% of the 3%
+budget. With four stripes and the straps feeding both ends, the grid's share
+is far smaller, so the pitch is left to the pin geometry.
+
+Antennas
+--------
+
+The SRAM's LEF gives every signal input an antenna gate area (0.20 um2 on
+Metal2) and the outputs a diffusion area, so the router's antenna check sees
+the nets into the macros, and the flow's antenna repair protects them like any
+cell input. The block's own inputs are another matter. The chip's nets reach
+them from outside on any layer, and an abstract carries no antenna figures, so
+an ``sg13g2_antennanp`` diode is placed beside every input port ahead of
+global routing (``flow/port_diodes.tcl``). Antenna repair runs again after
+detailed routing and after the repair on the routed database.
 
 Technology change
 -----------------

@@ -720,8 +720,6 @@ in ``signoff/pending``.
 * The four fault entries run in the full sign-off and with ``make faults``,
   not in CI, and the two netlist faults need the final netlist. Their run on
   commit 669a098 used the routed netlist of commit 0b802b4.
-* The scan chains hold 1,196 or 1,197 flops each against the 900 of the
-  plan, so a shift takes about a third longer than planned.
 * signoff searches only the functional mode for crossings, so the resets in
   shift mode, where the synchronizers are bypassed, are not checked by it.
 * The clear paths of the lane reset are timed only by ``make reset-paths``,
