@@ -3,5 +3,8 @@
 export PRE_GLOBAL_ROUTE_TCL = $(HSR_ROOT)/flow/global_route.tcl
 # Pass on what overflow twenty extra iterations leave, at the lanes' channel mouths, to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Repair after detailed routing rather than here, where each incremental global route met the congestion
+# at the channel mouths and ran for over twenty minutes on one thread
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HSR_ROOT)/flow/congestion_picture.tcl
 export HSR_PICTURE_DIR = $(WORK_HOME)/pictures
