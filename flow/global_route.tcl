@@ -63,5 +63,18 @@ foreach net [$block getNets] {
 }
 puts "global_route: non-default rules taken off $rules nets"
 
+# Let the stage's later incremental global routes pass congestion on too
+# The first global route takes -allow_congestion from GLOBAL_ROUTE_ARGS, but the incremental routes after
+# it take no arguments from the flow's settings and stop on the overflow that the first one passed on.
+if {[llength [info commands ::hsr_global_route]] == 0} {
+  rename ::global_route ::hsr_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::hsr_global_route {*}$args]
+  }
+}
+
 # Put a diode at every input port ahead of global routing
 source $::env(HSR_ROOT)/flow/port_diodes.tcl
