@@ -71,7 +71,7 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "post_route_repair: $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # Reroute any net whose wire repair left with a diagonal segment
 # A trial on an earlier layout stopped the router with DRT-1010 on such segments, on nets whose cells had
