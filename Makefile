@@ -142,6 +142,7 @@ power-sources: floorplan
 # ---------------------------------------------------------------------------
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
+CELL_GROWTH ?=
 MODES := flow func shift
 
 .PHONY: check-placed check-placed-selftest check-floorplan check-floorplan-selftest check-withdrawn \

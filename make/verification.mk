@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 # The plan's allowance for the clock tree and repair, with which the outline was sized
-CELL_GROWTH := 0.175
+PLACED_CELL_GROWTH := 0.175
 
 .PHONY: vectors bench function faults sram-model-compare sram-model-compare-selftest ci ci-function ci-model ci-flow \
   ci-early ci-checks signoff signoff-own
@@ -78,7 +78,7 @@ ci-early:
 ci-checks:
 	@echo "ci: own checks of the floorplan, scan, the withdrawn macro, the reset paths and the bench's SRAM model"
 	$(MAKE) --no-print-directory sram-model-compare sram-model-compare-selftest
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB) CELL_GROWTH=$(CELL_GROWTH)
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB) CELL_GROWTH=$(PLACED_CELL_GROWTH)
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest \
 	  reset-paths-selftest
