@@ -67,9 +67,10 @@ are named by their plusargs (see :doc:`verification`).
        the first synthesis.
      - run records :doc:`../runs/synth_first` and
        :doc:`../runs/route_final` (55.6% over the notched core in the
-       routed layout, above the 50% target, so this row stays open); the
-       50% outline for the routed netlist is in :doc:`plan`; floorplan
-       check in CI
+       first routed layout); the outline was taken again for 50% on the
+       routed netlist and frozen (:doc:`plan`), and the clock tree database
+       of :doc:`../runs/route_closure` is at 50.3%; the row stays open until
+       that layout is routed; floorplan check in CI
    * - R5
      - Core reset with the ring running. After ``rst_n`` ends,
        ``hit<L>_ready`` rose about 20 core cycles before the first

@@ -9,35 +9,43 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of the first full pass](runs/route_final.png)
+![Placement of the 50% outline by unit, lanes in their own channels](runs/closure_units_held.png)
 
-The block is **not signed off**. It has been taken to a routed GDS with
-`make gds`, and the full sign-off has been run on it once
-([first full sign-off](runs/signoff_first.rst)). Routing, antenna, DRC, LVS,
-slack and electrical checks are open: detailed routing stopped after four
-passes with 3,103 violations, nearly all over the SRAM stack, and the
-extracted timing misses setup by 1.7 ns. Every open item stands in
-`signoff/pending` with its figure and cause. The figures below come from the
-runs named in the table: the layout of commit 0b802b4, built from the RTL of
-commit c2ed024, which is still the RTL of the repository.
+The block is **not signed off**, and no release has been made. The full
+sign-off was last run on the layout of commit 0b802b4
+([first full sign-off](runs/signoff_first.rst)), which ended SIGNOFF OPEN
+with routing, antenna, DRC, LVS, slack and electrical checks open. That
+layout let 404 signal nets cross the SRAM stack, where 95% of its 3,103
+router violations sat. The layout was then taken again on the frozen 50%
+outline, with the lane logic held in its own channels, routing kept off the
+SRAMs but for the nets that join two lanes, a repair stage after detailed
+routing and the other fixes recorded in
+[closure placement](runs/closure_placement.rst) and
+[closure routing](runs/route_closure.rst). That layout has not been routed in
+detail yet: global routing leaves 67 overflowed edges at the mouth of lane 2's
+channel, and the full sign-off has not been run on it. Every open item stands in `signoff/pending` with its
+figure, the run that measured it, and its cause. The RTL is that of commit
+c2ed024.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.701 ns in `func` (+0.003 ns at global route); +5.4 ns in `shift` | open | [first full sign-off](runs/signoff_first.rst) |
-| Hold, every corner, extracted | no violation | -0.174 ns slow, -0.114 ns fast, in both modes | open | [first full sign-off](runs/signoff_first.rst) |
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.701 ns in `func` on the layout of 0b802b4; -0.100 ns after the tree and repair on the 50% outline (flow estimate, not routed) | open | [first full sign-off](runs/signoff_first.rst), [closure routing](runs/route_closure.rst) |
+| Hold, every corner, extracted | no violation | -0.174 ns slow, -0.114 ns fast on the layout of 0b802b4; +0.027 ns after the tree on the 50% outline (flow estimate, not routed) | open | [first full sign-off](runs/signoff_first.rst), [closure routing](runs/route_closure.rst) |
 | Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` | met | [first full sign-off](runs/signoff_first.rst) |
-| Slew and capacitance | Liberty and SDC limits | 39 slew and 5 capacitance pins over | open | [first full sign-off](runs/signoff_first.rst) |
-| Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, same sign-off run |
-| Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, same sign-off run |
-| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, same sign-off run |
-| Cells | 31,000 planned | 35,961 logic cells, 10,222 registers | within signoff's size bar, above the plan | [first full sign-off](runs/signoff_first.rst) |
-| Utilization over the notched core | 50% | 55.6% routed | open | [final routing](runs/route_final.rst) |
-| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.49 ns lane 0, 0.24 to 0.28 ns lanes 1 to 3 | open | [first full sign-off](runs/signoff_first.rst) |
-| Static IR drop per rail | 3% | 0.13% on the workload (73.5 mW) | met | [first full sign-off](runs/signoff_first.rst) |
-| Routing, antenna | clean | 3,103 router violations, 22 antenna nets | open | [final routing](runs/route_final.rst) |
-| DRC and LVS | clean | 642 DRC violations, 24 LVS shorts | open | [first full sign-off](runs/signoff_first.rst) |
-| Equivalence, crossings, gate-level bench, scan shift, reset | pass | pass | met | [first full sign-off](runs/signoff_first.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants | met | [first full sign-off](runs/signoff_first.rst), and CI (`make ci`) |
+| Slew and capacitance | Liberty and SDC limits | 39 slew and 5 capacitance pins over on the layout of 0b802b4; not measured on the 50% outline | open | [first full sign-off](runs/signoff_first.rst), [closure routing](runs/route_closure.rst) |
+| Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, first full sign-off |
+| Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, first full sign-off |
+| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, first full sign-off |
+| Cells | 35,961 logic cells measured at `SECTOR_FIFO_DEPTH` 8 (31,000 first estimated) | 35,961 logic cells, 10,222 registers | met | [first full sign-off](runs/signoff_first.rst) |
+| Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure placement](runs/closure_placement.rst) |
+| Utilization over the notched core | 50% +- 5% | 50.3% after the tree on the 50% outline (55.6% routed on the first outline) | met after the tree, routed figure open | [closure routing](runs/route_closure.rst) |
+| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.44 to 0.49 ns after the tree on the 50% outline (flow estimate); 0.24 to 0.49 ns extracted on the layout of 0b802b4 | open | [closure routing](runs/route_closure.rst) |
+| Static IR drop per rail | 3% | 0.13% on the workload (73.5 mW), layout of 0b802b4 | met there, not rerun | [first full sign-off](runs/signoff_first.rst) |
+| Routing, antenna | clean | 67 overflowed global routing edges at lane 2's channel mouth on the 50% outline, detailed routing not reached; 3,103 router violations and 22 antenna nets on the layout of 0b802b4 | open | [closure routing](runs/route_closure.rst) |
+| Signal nets over the SRAMs, each with a reason | every one | 404 nets with no reason on the layout of 0b802b4; not measured on the 50% outline | open | [closure routing](runs/route_closure.rst) |
+| DRC and LVS | clean | 642 DRC violations, 24 LVS shorts on the layout of 0b802b4; not run on the new layout | open | [first full sign-off](runs/signoff_first.rst) |
+| Equivalence, crossings, gate-level bench, scan shift, reset | pass | pass on the layout of 0b802b4 | met there, not rerun | [first full sign-off](runs/signoff_first.rst) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | CI (`make ci`) on commit 907ab87 |
 
 ## What you need
 
