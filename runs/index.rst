@@ -118,3 +118,39 @@ Each run has its record beside this page.
      - 642 DRC, 24 LVS shorts
      - 1,195,804
 
+   * - :doc:`closure_placement` (lane cells moved, 50% outline)
+     - c2ed024 (flow 0ef8bad)
+     - global route, stopped
+     - -0.821 after the tree
+     - -2.3 after the tree
+     - +0.025 after the tree
+     - not converged in 50 extra passes
+     - not run
+     - not read
+   * - :doc:`closure_placement` (lane registers held)
+     - c2ed024 (flow b255daf, 5fa8ec0)
+     - global route of three passes
+     - -0.436 after the tree
+     - -1.3 after the tree
+     - +0.027 after the tree
+     - 9,713, then 274 with TopMetal1 open
+     - not run
+     - not read
+   * - :doc:`closure_placement` (cells that reach another channel moved)
+     - c2ed024 (flow c43306d)
+     - global route of three passes
+     - -0.100 after the tree
+     - -0.3 after the tree
+     - +0.027 after the tree
+     - 136
+     - not run
+     - not read
+   * - :doc:`route_closure`
+     - c2ed024 (flow 25427b6)
+     - global route and antenna repair
+     - -0.100 after the tree
+     - -0.3 after the tree
+     - +0.027 after the tree
+     - 67, passed on
+     - not reached
+     - 1,204,863 after the tree
