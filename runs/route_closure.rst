@@ -41,14 +41,29 @@ found 363 violations, then 46, and inserted 81 diodes::
    [INFO GRT-0012] Found 46 antenna violations.
    [INFO GRT-0015] Inserted 81 diodes.
 
+Other units' cells out of the channels
+--------------------------------------
+
+A trial in a flow folder of its own moved, after the tree, also the 2,002
+cells of other units (ring, status, CDC, FIFOs) from the channels to the
+mirror of their places east of the stack. Setup after the tree and repair
+was -0.126 ns (TNS -0.5 ns) and hold +0.029 ns, and a global route of three
+iterations left 67 overflowed edges (Metal5 49, Metal3 8), again at x = 750
+to 800 um, y = 450 to 750 um. So the other units' cells are not what fills
+lane 2's mouth. The nets that join lanes can now cross the SRAMs on
+TopMetal1, and the likely load is the table write data: one register drives
+``A_DIN`` of all eight SRAMs, and a tree that enters lane 2's channel and
+crosses to lanes 1 and 3 over the macros brings all four lanes' write data
+through lane 2's mouth. This was not confirmed net by net. The trial's change
+was not kept.
+
 What was not reached
 --------------------
 
-The incremental global route of the antenna repair was still running 16
-minutes after the diodes were placed when this record was written. Detailed
+The incremental global route of the antenna repair was still running 25
+minutes after the diodes were placed, and the run was stopped. Detailed
 routing, the repair stage, the GDS and the sign-off of this layout were not
-reached, so no router violation count, extracted timing, DRC, LVS or
-antenna result exists for it yet. The next step is to take the cells of
-other units out of lane 2's and lane 3's channels (the cells whose nets reach
-another lane's channel are already moved), so that the channel mouths carry
-only lane traffic, and route again.
+reached, so no router violation count, extracted timing, DRC, LVS or antenna
+result exists for it. The next step is to give each lane's channel its own
+branch of the table write data, buffered at the channel mouth, so that lane
+2's mouth carries only lane 2's traffic, and then to route again.
