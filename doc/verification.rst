@@ -724,5 +724,8 @@ in ``signoff/pending``.
   shift mode, where the synchronizers are bypassed, are not checked by it.
 * The clear paths of the lane reset are timed only by ``make reset-paths``,
   not by the sign-off timing or by the flow's repair. The one into the table
-  capture gate misses setup at the slow corner (see Reset paths into the
-  table SRAMs above).
+  capture gate misses setup at the slow corner on the layout of commit
+  0b802b4 (see Reset paths into the table SRAMs above). The flow now sizes
+  the reset trees' buffers for delay after the clock tree
+  (``flow/reset_trees.tcl``), and the check has not yet been run on a routed
+  layout built with them.
