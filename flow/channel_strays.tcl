@@ -7,7 +7,6 @@
 # and legalization follows.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set keepout 0.0
 set halo 2.4
 set fold 1.0
 
@@ -16,7 +15,7 @@ proc is_sequential {inst} {
   return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]}]
 }
 
-# Find each lane's channel between its SRAMs, inside the keep-outs
+# Find each lane's channel between its SRAMs
 set channels {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TABLE_MACRO)} {
@@ -26,20 +25,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set channels $lane x2 [$box xMax]
   if {$bank == 0} {
-    dict set channels $lane y2 [expr {[$box yMin] - round($keepout * $units)}]
+    dict set channels $lane y2 [$box yMin]
   } else {
-    dict set channels $lane y1 [expr {[$box yMax] + round($keepout * $units)}]
+    dict set channels $lane y1 [$box yMax]
   }
-}
-
-proc channel_at {x y} {
-  upvar channels channels
-  dict for {lane box} $channels {
-    if {$x <= [dict get $box x2] && $y >= [dict get $box y1] && $y <= [dict get $box y2]} {
-      return $lane
-    }
-  }
-  return ""
 }
 
 proc channel_at {x y} {
