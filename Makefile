@@ -59,7 +59,7 @@ floorplan: synth
 
 gpl: floorplan
 	$(STAGE) gpl --after floorplan --inputs flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.cfg \
-	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/lane_release.tcl \
+	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/lane_release.tcl flow/lane_channels.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -70,7 +70,7 @@ place: gpl
 
 cts: place
 	$(STAGE) cts --after place --inputs flow/cts.mk flow/sram_clock_detach.tcl flow/sram_clock.tcl \
-	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl \
+	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/lane_channels.tcl \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
 

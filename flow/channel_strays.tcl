@@ -8,33 +8,20 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo 2.4
-set fold 1.0
 
 proc is_sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]}]
 }
 
-# Find each lane's channel between its SRAMs
-set channels {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(TABLE_MACRO)} {
-    continue
-  }
-  regexp {lane[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)} [$inst getName] -> lane bank
-  set box [$inst getBBox]
-  dict set channels $lane x2 [$box xMax]
-  if {$bank == 0} {
-    dict set channels $lane y2 [$box yMin]
-  } else {
-    dict set channels $lane y1 [$box yMax]
-  }
-}
-
-proc channel_at {x y} {
-  upvar channels channels
-  dict for {lane box} $channels {
-    if {$x <= [dict get $box x2] && $y >= [dict get $box y1] && $y <= [dict get $box y2]} {
+# Return the lane whose channel holds a cell, or nothing
+source $::env(HSR_ROOT)/flow/lane_channels.tcl
+set ::hsr_channels [lane_channels]
+proc channel_at {inst} {
+  lassign [$inst getLocation] x y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {lane box} $::hsr_channels {
+    if {$x <= [dict get $box x2] * $units && $y >= [dict get $box y1] * $units && $y <= [dict get $box y2] * $units} {
       return $lane
     }
   }
@@ -50,8 +37,7 @@ proc other_channels {inst lane} {
       continue
     }
     foreach other [$net getITerms] {
-      lassign [[$other getInst] getLocation] x y
-      set channel [uplevel 1 [list channel_at $x $y]]
+      set channel [channel_at [$other getInst]]
       if {$channel ne "" && $channel != $lane} {
         dict set reached $channel 1
       }
@@ -62,19 +48,19 @@ proc other_channels {inst lane} {
 
 # Move every combinational cell in a channel whose nets reach another lane's channel to the mirror of its
 # place east of the stack, where its wires can run to both channels through their mouths
-set stack_right [dict get $channels 0 x2]
+set stack_right [expr {round([dict get $::hsr_channels 0 x2] * $units)}]
 set band_left [expr {$stack_right + round($halo * $units)}]
 set moved {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [is_sequential $inst]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set lane [channel_at $x $y]
+  set lane [channel_at $inst]
   if {$lane eq "" || ![llength [other_channels $inst $lane]]} {
     continue
   }
-  $inst setLocation [expr {$band_left + round(($stack_right - $x) * $fold)}] $y
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$band_left + $stack_right - $x}] $y
   dict incr moved $lane
 }
 dict for {lane count} $moved {

@@ -11,21 +11,12 @@ set site_width 0.48
 set row_height 3.78
 set margin 5.0
 
-# Find each lane's channel between its SRAMs, inside the keep-outs
+# Take each lane's channel inside the keep-outs and a margin at both ends
+source $::env(HSR_ROOT)/flow/lane_channels.tcl
 set channels {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(TABLE_MACRO)} {
-    continue
-  }
-  regexp {lane[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)} [$inst getName] -> lane bank
-  set box [$inst getBBox]
-  dict set channels $lane x1 [expr {[$box xMin] / double($units) + $margin}]
-  dict set channels $lane x2 [expr {[$box xMax] / double($units) - $margin}]
-  if {$bank == 0} {
-    dict set channels $lane y2 [expr {[$box yMin] / double($units) - $keepout}]
-  } else {
-    dict set channels $lane y1 [expr {[$box yMax] / double($units) + $keepout}]
-  }
+dict for {lane box} [lane_channels] {
+  dict set channels $lane [dict create x1 [expr {[dict get $box x1] + $margin}] x2 [expr {[dict get $box x2] - $margin}] \
+    y1 [expr {[dict get $box y1] + $keepout}] y2 [expr {[dict get $box y2] - $keepout}]]
 }
 
 # Collect each lane's registers and clock gates
