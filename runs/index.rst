@@ -154,3 +154,12 @@ Each run has its record beside this page.
      - 67, passed on
      - not reached
      - 1,204,863 after the tree
+   * - :doc:`repair_trial`
+     - c2ed024 (flow 0b802b4, stage 8697676)
+     - repair after detailed routing, stopped in its detailed route
+     - -1.015 before, +0.017 after repair (estimated)
+     - not read
+     - -0.172 before, +0.050 after repair
+     - not run
+     - stopped on 56 DRT-1010 errors
+     - not read

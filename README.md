@@ -23,9 +23,14 @@ routing and the other fixes recorded in
 [closure placement](runs/closure_placement.rst) and
 [closure routing](runs/route_closure.rst). That layout has not been routed in
 detail yet: global routing leaves 67 overflowed edges at the mouth of lane 2's
-channel, and the full sign-off has not been run on it. Every open item stands in `signoff/pending` with its
-figure, the run that measured it, and its cause. The RTL is that of commit
-c2ed024.
+channel, and the full sign-off has not been run on it. Figures of the 50%
+outline come from the flow of commit 25427b6 (global routing) and c43306d
+(clock tree); the others from the layout of commit 0b802b4. Closed: the
+bench, throughput, latency, coverage and mutants, the ring clock, the die
+area, and, on the old layout, IR drop, equivalence, crossings and the scan
+and reset simulations. Open: everything that needs the routed layout. Every
+open item stands in `signoff/pending` with its figure, the run that measured
+it, and its cause. The RTL is that of commit c2ed024.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -36,7 +41,7 @@ c2ed024.
 | Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, first full sign-off |
 | Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, first full sign-off |
 | Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, first full sign-off |
-| Cells | 35,961 logic cells measured at `SECTOR_FIFO_DEPTH` 8 (31,000 first estimated) | 35,961 logic cells, 10,222 registers | met | [first full sign-off](runs/signoff_first.rst) |
+| Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers; the plan now states the measured count | within the size bar, above the estimate | [first full sign-off](runs/signoff_first.rst) |
 | Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure placement](runs/closure_placement.rst) |
 | Utilization over the notched core | 50% +- 5% | 50.3% after the tree on the 50% outline (55.6% routed on the first outline) | met after the tree, routed figure open | [closure routing](runs/route_closure.rst) |
 | SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.44 to 0.49 ns after the tree on the 50% outline (flow estimate); 0.24 to 0.49 ns extracted on the layout of 0b802b4 | open | [closure routing](runs/route_closure.rst) |
@@ -45,7 +50,7 @@ c2ed024.
 | Signal nets over the SRAMs, each with a reason | every one | 404 nets with no reason on the layout of 0b802b4; not measured on the 50% outline | open | [closure routing](runs/route_closure.rst) |
 | DRC and LVS | clean | 642 DRC violations, 24 LVS shorts on the layout of 0b802b4; not run on the new layout | open | [first full sign-off](runs/signoff_first.rst) |
 | Equivalence, crossings, gate-level bench, scan shift, reset | pass | pass on the layout of 0b802b4 | met there, not rerun | [first full sign-off](runs/signoff_first.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | CI (`make ci`) on commit 907ab87 |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | CI (`make ci`) on commit f3a8801 |
 
 ## What you need
 
