@@ -118,6 +118,13 @@ unit-picture:
 	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_DIR=$(FLOW_DIR)/pictures \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/unit_picture.tcl RUN_LOG_NAME_STEM=unit_picture
 
+# Nets through each lane channel's east mouth, from the global route's guides, and other units' registers in
+# the channels
+MOUTHS_ODB ?= $(RESULTS)/5_1_grt.odb
+.PHONY: channel-mouths
+channel-mouths:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/channel_mouths.tcl RUN_LOG_NAME_STEM=channel_mouths CHECK_ODB=$(MOUTHS_ODB)
+
 # Picture of the routed design; the global route stage saves the congestion picture beside it
 .PHONY: pictures-routed
 pictures-routed: gds

@@ -373,8 +373,17 @@ along the south edge, each about 100 um wide under its own sector's 51 pins
 sit above the row, and the lanes' buses run along it on Metal3 and Metal5.
 This row is the expected congestion point. The road merge sits above the row
 toward the notch, with the road output register at the notch's inner corner.
-The ring node, register file and status lie at the north, beside the ring
-pins. The clock root is near the die centre.
+The ring node, register file, status counters and CDC were planned at the
+north, beside the ring pins. Held there during placement, the table
+read-back from the SRAMs of all four channels reached the CDC registers too
+late (-2.79 ns after the tree and repair, see the run record of the lane
+channel mouths), so they lie where the placer puts them, in front of lanes 2
+and 3 and partly in their channels, beside the SRAM pins that they read; the
+ring pins stay on the north edge, reached by their port buffers. Their
+registers in lane 2's channel bring that channel's mouth to about 790
+crossing nets against about 230 at lane 0's, and the flow lowers Metal3's
+global routing reserve to 0.05 for it. The clock root is near the die
+centre.
 
 .. list-table::
    :header-rows: 1

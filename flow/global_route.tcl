@@ -5,10 +5,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Set every layer's reserve, since the placer's reserve of 0.3 is kept in the database
 # Metal2 and Metal4 keep more for the detailed router, which stalled at 12,000 violations with 0.5, 0.1
 # and 0.1 there. Every lane's wiring leaves its channel through the east mouth on Metal3 and Metal5, and
-# a reserve of 0.3 on Metal3 left 136 edges overflowed at lane 2's mouth. Reserves set by region
-# overflowed along the region's edges.
+# a reserve of 0.3 on Metal3 left 136 edges overflowed at lane 2's mouth, and 0.15 left 67. A mouth 172 um
+# wide has about 760 horizontal tracks on Metal3 and Metal5, and 767 nets crossed lane 2's there. Reserves
+# set by region overflowed along the region's edges.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0

@@ -6,5 +6,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # Repair after detailed routing rather than here, where each incremental global route met the congestion
 # at the channel mouths and ran for over twenty minutes on one thread
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair likewise runs after detailed routing only: in this stage its incremental global route of the
+# jumpers met the same congestion and was still running after 25 minutes
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HSR_ROOT)/flow/congestion_picture.tcl
 export HSR_PICTURE_DIR = $(WORK_HOME)/pictures

@@ -50,8 +50,8 @@ sram-model-compare-selftest:
 	@echo "sram-model-compare-selftest: a model with an inverted data bit failed as it must"
 
 # What CI runs on every landing
-ci: ci-function ci-model ci-flow ci-early ci-checks
-	@echo "ci: all steps passed"
+ci:
+	scripts/ci.sh
 
 ci-function:
 	@echo "ci: signoff lock, design, bench, coverage and mutants"

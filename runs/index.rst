@@ -163,3 +163,12 @@ Each run has its record beside this page.
      - not run
      - stopped on 56 DRT-1010 errors
      - not read
+   * - :doc:`route_mouths`
+     - c2ed024 (flow of this record's commit)
+     - global route; five placement attempts to the tree or global route
+     - -0.100 after the tree (attempts -0.697 to -2.790)
+     - -0.3 after the tree
+     - +0.027 after the tree
+     - 31, passed on (attempts 243 and 1,288)
+     - not reached
+     - 1,204,863 after the tree

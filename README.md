@@ -78,7 +78,9 @@ comparison of the bench's SRAM model with the kit's (`make sram-model-compare`),
 and the scan shift and four-state reset simulations on the placed netlist, each
 with a selftest that must fail. The check of the reset paths into the SRAMs
 reads the routed layout, so CI runs only its selftest. `.ci/run` calls it on
-a clean checkout.
+a clean checkout. The signoff bench and mutant runs need nothing from the flow,
+so `scripts/ci.sh` runs them beside the other steps (signoff at 6 jobs, the
+flow at 8 threads) and prints their log at the end.
 
 The fault entries of the sign-off configuration (a withdrawn SRAM in the
 netlist, a wrong bank select bit, a terminate without its event number and a
