@@ -80,7 +80,7 @@ grt: cts
 	  flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
-# Detailed routing runs to the router's own end, with antenna repair after it
+# Detailed routing runs to the router's own end; antenna repair follows in the repair stage
 # ROUTE_LAST_PASS caps the passes for a trial route (counted from 0, so 3 gives four).
 ROUTE_LAST_PASS ?=
 route: grt

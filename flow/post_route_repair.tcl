@@ -71,7 +71,10 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "post_route_repair: $rerouted nets to reroute"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+# Two congestion iterations at most: the detailed router takes the overflow that the global route passed on
+# at lane 2's channel mouth, and an incremental route that met it ran for over twenty minutes on one thread
+global_route -end_incremental -allow_congestion -congestion_iterations 2 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # Reroute any net whose wire repair left with a diagonal segment
 # A trial on an earlier layout stopped the router with DRT-1010 on such segments, on nets whose cells had
@@ -109,7 +112,7 @@ foreach net [$block getNets] {
 }
 puts "post_route_repair: $diagonal nets with a diagonal segment to reroute"
 
-# Route them with the stage's settings, then repair antennas as the stage does
+# Route them with the detailed routing stage's settings, then repair antennas, which that stage leaves to this one
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -120,7 +123,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr antenna_rounds
 }
