@@ -149,4 +149,7 @@ and ``make channel-mouths`` on it::
    2                787                              247                         320
    3                464                              159                         242
 
-The overflow is passed on to the detailed router.
+The overflow is passed on to the detailed router. The congestion map of this
+global route (``make grt``, picture saved by the stage):
+
+.. image:: route_mouths_congestion.png
