@@ -93,6 +93,14 @@ repair: route
 	  $(RESULTS)/5_route.sdc -- \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair
 
+# Fallback when the repair stage cannot finish: the routed database with fill and without repair, then the
+# final stage and the GDS, run outside the stage stamps (make gds reruns the repair stage as usual)
+.PHONY: gds-route-only
+gds-route-only:
+	test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_only.tcl RUN_LOG_NAME_STEM=5_3_route_only
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
+
 gds: repair
 	$(STAGE) gds --after repair --inputs flow/final_report.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \

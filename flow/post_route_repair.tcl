@@ -57,63 +57,45 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 detailed_placement
 check_placement -verbose
 
-# Reroute the nets whose pins changed or moved
+# Route every signal net again from its global route
+# The detailed router cannot read back the routed wires of this design: on the database of the routing
+# stage it stopped with DRT-1010 ("Unsupported non-orthogonal wire") on 60 nets whose wires are orthogonal
+# in the database, among them port nets and nets that repair had not touched, since its reader joins a path
+# that begins with an extended point, or meets another at a turn, into one diagonal segment. An earlier
+# trial that rerouted only the touched nets stopped the same way. So every signal wire is destroyed, the
+# nets whose pins changed get new global routes, and the whole design is routed in detail once more from the
+# guides, which takes about as long as the routing stage.
+set changed 0
 set after [net_signatures]
-set rerouted 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "post_route_repair: $rerouted nets to reroute"
+puts "post_route_repair: $changed nets changed by repair, wires of all $destroyed routed signal nets destroyed"
 # Two congestion iterations at most: the detailed router takes the overflow that the global route passed on
 # at lane 2's channel mouth, and an incremental route that met it ran for over twenty minutes on one thread
 global_route -end_incremental -allow_congestion -congestion_iterations 2 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
-# Reroute any net whose wire repair left with a diagonal segment
-# A trial on an earlier layout stopped the router with DRT-1010 on such segments, on nets whose cells had
-# not been moved.
-set diagonal 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  set bad 0
-  while {!$bad} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-        $odb::dbWireDecoder_VWIRE]} {
-      set previous {}
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $previous] && [lindex $previous 0] != [lindex $point 0] && [lindex $previous 1] != [lindex $point 1]} {
-        set bad 1
-      }
-      set previous $point
-    }
-  }
-  if {$bad} {
-    odb::dbWire_destroy $wire
-    incr diagonal
-  }
+# Repair antennas on the global routes, with jumpers and diodes, ahead of the detailed route, as the global
+# routing stage would: a repair after the detailed route would need the router to read its wires back
+set antenna_iterations 5
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+  set antenna_iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 }
-puts "post_route_repair: $diagonal nets with a diagonal segment to reroute"
+repair_antennas -iterations $antenna_iterations -allow_congestion
+check_placement -verbose
 
-# Route them with the detailed routing stage's settings, then repair antennas, which that stage leaves to this one
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -121,12 +103,6 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -allow_congestion
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the repaired design has unrouted nets"
@@ -141,6 +117,9 @@ global_connect
 set removed 0
 foreach obstruction [$block getObstructions] {
   set layer [[$obstruction getBBox] getTechLayer]
+  if {[$obstruction isSystemReserved]} {
+    continue
+  }
   if {$layer ne "NULL" && [$layer getName] in {Metal4 Metal5 TopMetal1}} {
     odb::dbObstruction_destroy $obstruction
     incr removed
