@@ -59,12 +59,12 @@ check_placement -verbose
 
 # Route every signal net again from its global route
 # The detailed router cannot read back the routed wires of this design: on the database of the routing
-# stage it stopped with DRT-1010 ("Unsupported non-orthogonal wire") on 60 nets whose wires are orthogonal
-# in the database, among them port nets and nets that repair had not touched, since its reader joins a path
-# that begins with an extended point, or meets another at a turn, into one diagonal segment. An earlier
-# trial that rerouted only the touched nets stopped the same way. So every signal wire is destroyed, the
-# nets whose pins changed get new global routes, and the whole design is routed in detail once more from the
-# guides, which takes about as long as the routing stage.
+# stage it stopped with DRT-1010 ("Unsupported non-orthogonal wire") on 59 nets whose wires are orthogonal
+# in the database, among them port nets and nets that repair had not touched. Its reader joined two
+# orthogonal paths of one wire into one diagonal segment, and no rule that predicts which wires it mis-reads
+# was found. An earlier trial that rerouted only the touched nets stopped the same way. So every signal
+# wire is destroyed, the nets whose pins changed get new global routes, and the whole design is routed in
+# detail once more from the guides, which takes about as long as the routing stage.
 set changed 0
 set after [net_signatures]
 dict for {name pins} $after {
