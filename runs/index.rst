@@ -172,3 +172,12 @@ Each run has its record beside this page.
      - 31, passed on (attempts 243 and 1,288)
      - not reached
      - 1,204,863 after the tree
+   * - :doc:`route_outline`
+     - c2ed024 (flow d2676ae)
+     - detailed routing; repair stopped on DRT-1010; sign-off without repair
+     - -1.553 (signoff, routed, no repair)
+     - -191.2
+     - -0.099 slow, -0.056 fast
+     - 31 passed on; 0 router violations after nine passes
+     - 0 DRC, LVS clean
+     - 1,207,982

@@ -135,4 +135,92 @@ To measure every other class on this layout, ``make gds-route-only`` wrote
 the routed database with fill and without repair as the final one, and
 ``signoff run signoff/hsr.toml -D flow=build/flow2 -j 8`` read it.
 
-SIGNOFF_ROUTE_ONLY
+The run ended::
+
+   SIGNOFF FAIL hsr (not signed off): 23 passed; failed: routing, drc, lvs, clocks, record; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels
+
+Routing, DRC and LVS failed only because their rows in ``signoff/pending``
+had nothing left to hold::
+
+   FAIL  routing      6 of 7 items passed, 884 s
+           fail pending/*: nothing fails under the pending row hsr:routing: remove the row
+   FAIL  lvs          10 of 11 items passed, 1600 s
+           fail pending/*: nothing fails under the pending row hsr:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 1762 s
+           fail pending/*: nothing fails under the pending row hsr:drc: remove the row
+
+so the routed layout has no router violation, no DRC violation (the SRAMs
+are black boxes to the decks, and the kit's extra rules and density were not
+run, as the run notes) and a clean LVS; those rows were removed. The record
+check failed since ``runs/signoff.csv`` still holds the figures of the first
+outline (die and core area, wire length, power). The clock check failed on
+a new class::
+
+   FAIL  clocks       14 of 16 items passed, 757 s
+           fail slew/func/typ_1p20V_25C: 283.03 ps (at most 150), u_lane_1.stage2_word[25]$_DFF_P_/CLK; 76 of 10222 pins over
+
+The leaf net of that register, ``clknet_3_7__leaf_u_lane_1.stage2_clock``, is
+driven by ``clkbuf_3_7__f_u_lane_1.stage2_clock`` at (1586, 1419) um, east of
+the stack in the empty north, and its four loads sit at x = 242 to 336 um in
+lane 1's channel, through 260 fF of wire. The stray move runs after the tree
+and takes clock buffers for combinational cells, so it mirrored this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, slow / typical / fast (ns)
+     - -1.553 / +1.356 / +2.476
+   * - Setup slack, shift, slow (ns)
+     - +5.382
+   * - Recovery, func, slow (ns)
+     - -0.426, ``u_lane_reset.stage2`` to ``u_crossbar.fifo_write[10]``,
+       25 endpoints
+   * - Hold slack, func, slow / typical / fast (ns)
+     - -0.099 / -0.051 / -0.056
+   * - Worst setup path
+     - ``u_lane_2.token_word[33]`` to ``u_lane_2.credits[1]``, 550
+       endpoints miss, -191.2 ns in all
+   * - Worst hold paths
+     - ``u_lane_2.entry_low[3]`` to ``u_cdc.ring_table_rdata[3]`` (slow,
+       typical), ``u_lane_2.input_kind[1]`` to ``u_lane_2.count_hit_in`` scan
+       input (fast)
+   * - Clock latency and skew, ``clk`` (ns)
+     - 3.581 and 0.878
+   * - Port skew (ns)
+     - 0.420
+   * - Slew, capacitance (slow corner)
+     - 567 pins (worst ``u_lane_0.u_bank_0.u_macro/A_DIN[55]``, 4.02 ns
+       against 0.595 ns), 165 pins (worst 488 fF)
+   * - Antenna
+     - 435 nets, worst cumulative ratio 1,342 on Metal3 at ``_44708_/C``
+   * - Power on the workload (mW)
+     - 81.3 (clock 39.5, macros 8.3)
+   * - Static IR drop
+     - 2.49 mV (0.21%) on VDD, 2.14 mV (0.18%) on VSS, against 3%
+   * - Router violations, DRC violations
+     - 0 and 0
+   * - Wire length, vias
+     - 5,966,503 um, 430,945
+   * - Cell area, utilization over the notched core
+     - 1,207,982 um2, 50.4% with the SRAMs (``make check-floorplan``)
+   * - Equivalence, crossings, gate-level bench, IR, faults
+     - pass (4 of 4 faults caught)
+   * - Coverage, mutants
+     - 100% of lines, 99.6% of branches; 90% of mutants, 100% in control
+       logic
+
+The project's own scripts on the same database (``make check-floorplan
+macro-crossings clock-report reset-paths FLOW_DIR=build/flow2``):
+
+- Utilization 50.4%, within 50% +- 5%.
+- SRAM clock advance at the slow corner: lanes 0, 2 and 3 at 0.525, 0.424
+  and 0.440 ns; lane 1 at 0.254 ns, short of 0.35 ns.
+- SRAM crossings: 114 nets, all on TopMetal1 between the straps; 30 with
+  the script's reason, 84 without.
+- Reset paths: no SRAM input is reached through a clear pin; the lane reset
+  reaches the table capture gate's enable 2.576 ns late at the slow corner.
+
+The scan shift and reset simulations, the views and their read-back were not
+run on this database.

@@ -9,48 +9,54 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Placement of the 50% outline by unit, lanes in their own channels](runs/closure_units_held.png)
+![Routed layout of the 50% outline](runs/route_outline.png)
 
-The block is **not signed off**, and no release has been made. The full
-sign-off was last run on the layout of commit 0b802b4
-([first full sign-off](runs/signoff_first.rst)), which ended SIGNOFF OPEN
-with routing, antenna, DRC, LVS, slack and electrical checks open. That
-layout let 404 signal nets cross the SRAM stack, where 95% of its 3,103
-router violations sat. The layout was then taken again on the frozen 50%
-outline, with the lane logic held in its own channels, routing kept off the
-SRAMs but for the nets that join two lanes, a repair stage after detailed
-routing and the other fixes recorded in
-[closure placement](runs/closure_placement.rst) and
-[closure routing](runs/route_closure.rst). That layout has not been routed in
-detail yet: global routing leaves 67 overflowed edges at the mouth of lane 2's
-channel, and the full sign-off has not been run on it. Figures of the 50%
-outline come from the flow of commit 25427b6 (global routing) and c43306d
-(clock tree); the others from the layout of commit 0b802b4. Closed: the
-bench, throughput, latency, coverage and mutants, the ring clock, the die
-area, and, on the old layout, IR drop, equivalence, crossings and the scan
-and reset simulations. Open: everything that needs the routed layout. Every
-open item stands in `signoff/pending` with its figure, the run that measured
-it, and its cause. The RTL is that of commit c2ed024.
+The block is **not signed off**, and no release has been made. The layout of
+the frozen 50% outline has been routed to zero router violations
+([first route of the 50% outline](runs/route_outline.rst)), and a sign-off of
+that routed database without the repair stage found routing, DRC and LVS
+clean, the utilization at 50.4%, IR drop, equivalence, crossings, the
+gate-level bench and the faults passing, and left setup (-1.553 ns), hold
+(-0.099 ns), slew and capacitance, antennas (435 nets) and the clock slew at
+the typical corner open. The repair stage that fixes timing, electrical and
+antenna violations after routing stopped on the detailed router's misreading
+of routed wires (DRT-1010); it now routes the whole design again, and its
+first run is the release run from a clean checkout
+([release run](runs/signoff_release.rst)). The figures below come from the
+sign-off of the flow of commit d2676ae without repair (the run record of the
+first route of the 50% outline) unless the row names another run. Every open
+item stands in `signoff/pending` with its figure, cause and the attempts
+made. The RTL is that of commit c2ed024.
+
+The setup loss has two causes found in the routed paths: the stray move after
+the clock tree (`flow/channel_strays.tcl`) mirrors gates, and clock tree
+buffers, up to 1,500 um away from the channel pins that they join, and the
+placer puts status counter registers at the far end of lane 2's channel. The
+same stray move of clock buffers gives the clock slew and lane 1's short SRAM
+clock advance. Fixing it needs the clock tree stage and everything after it
+again, which this session did not reach.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.701 ns in `func` on the layout of 0b802b4; -0.100 ns after the tree and repair on the 50% outline (flow estimate, not routed) | open | [first full sign-off](runs/signoff_first.rst), [closure routing](runs/route_closure.rst) |
-| Hold, every corner, extracted | no violation | -0.174 ns slow, -0.114 ns fast on the layout of 0b802b4; +0.027 ns after the tree on the 50% outline (flow estimate, not routed) | open | [first full sign-off](runs/signoff_first.rst), [closure routing](runs/route_closure.rst) |
-| Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` | met | [first full sign-off](runs/signoff_first.rst) |
-| Slew and capacitance | Liberty and SDC limits | 39 slew and 5 capacitance pins over on the layout of 0b802b4; not measured on the 50% outline | open | [first full sign-off](runs/signoff_first.rst), [closure routing](runs/route_closure.rst) |
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.553 ns in `func` (u_lane_2.token_word[33] to u_lane_2.credits[1]), 550 endpoints, TNS -191.2 ns; recovery -0.426 ns (lane reset into the crossbar, 25 endpoints); typical +1.356 ns, fast +2.476 ns; `shift` +5.382 ns; routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
+| Hold, every corner, extracted | no violation | -0.099 ns slow, -0.051 ns typical, -0.056 ns fast (7 to 27 endpoints), routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
+| Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` on the layout of 0b802b4; not read separately on the 50% outline | met there | [first full sign-off](runs/signoff_first.rst) |
+| Slew and capacitance | Liberty and SDC limits | 567 slew pins (worst SRAM `A_DIN[55]` 4.02 ns against 0.595 ns) and 165 capacitance pins (worst 488 fF) at the slow corner, routed without repair; clock slew at the typical corner 283 ps against 150 ps on 76 pins | open | [first route of the 50% outline](runs/route_outline.rst) |
 | Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, first full sign-off |
 | Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, first full sign-off |
 | Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, first full sign-off |
 | Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers; the plan now states the measured count | within the size bar, above the estimate | [first full sign-off](runs/signoff_first.rst) |
 | Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure placement](runs/closure_placement.rst) |
-| Utilization over the notched core | 50% +- 5% | 50.3% after the tree on the 50% outline (55.6% routed on the first outline) | met after the tree, routed figure open | [closure routing](runs/route_closure.rst) |
-| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.44 to 0.49 ns after the tree on the 50% outline (flow estimate); 0.24 to 0.49 ns extracted on the layout of 0b802b4 | open | [closure routing](runs/route_closure.rst) |
-| Static IR drop per rail | 3% | 0.13% on the workload (73.5 mW), layout of 0b802b4 | met there, not rerun | [first full sign-off](runs/signoff_first.rst) |
-| Routing, antenna | clean | 67 overflowed global routing edges at lane 2's channel mouth on the 50% outline, detailed routing not reached; 3,103 router violations and 22 antenna nets on the layout of 0b802b4 | open | [closure routing](runs/route_closure.rst) |
-| Signal nets over the SRAMs, each with a reason | every one | 404 nets with no reason on the layout of 0b802b4; not measured on the 50% outline | open | [closure routing](runs/route_closure.rst) |
-| DRC and LVS | clean | 642 DRC violations, 24 LVS shorts on the layout of 0b802b4; not run on the new layout | open | [first full sign-off](runs/signoff_first.rst) |
-| Equivalence, crossings, gate-level bench, scan shift, reset | pass | pass on the layout of 0b802b4 | met there, not rerun | [first full sign-off](runs/signoff_first.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | CI (`make ci`) on commit f3a8801 |
+| Utilization over the notched core | 50% +- 5% | 50.4% routed (1,207,982 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [first route of the 50% outline](runs/route_outline.rst) |
+| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | lanes 0, 2, 3 at 0.525, 0.424 and 0.440 ns; lane 1 at 0.254 ns (extracted, routed) | open for lane 1 | [first route of the 50% outline](runs/route_outline.rst) |
+| Static IR drop per rail | 3% | 0.21% (2.49 mV) on VDD, 0.18% on VSS, on the workload (81.3 mW) | met | [first route of the 50% outline](runs/route_outline.rst) |
+| Routing, antenna | clean | 0 router violations after nine passes; 435 antenna nets without the repair stage (worst cumulative ratio 1,342 on Metal3) | routing met, antenna open | [first route of the 50% outline](runs/route_outline.rst) |
+| Signal nets over the SRAMs, each with a reason | every one | 114 nets cross, all on TopMetal1 between the straps; 30 with a reason, 84 without | open | [first route of the 50% outline](runs/route_outline.rst) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes) | met | [first route of the 50% outline](runs/route_outline.rst) |
+| Equivalence, crossings, gate-level bench, faults | pass | pass | met | [first route of the 50% outline](runs/route_outline.rst) |
+| Scan shift and reset simulations | pass | pass on the placed netlist (CI); not run on the routed netlist of the 50% outline | met on the placed netlist | CI (`make ci`) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.576 ns late at the slow corner, routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [first route of the 50% outline](runs/route_outline.rst); CI (`make ci`) |
 
 ## What you need
 
