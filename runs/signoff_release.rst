@@ -16,7 +16,7 @@ each of the nine passes, ending at zero.
 
 In the repair stage, the flow's extraction read setup -0.999 ns and hold
 -0.071 ns before repair, as in :doc:`route_outline`, and antenna repair on
-the global routes went from 396 violations to 0 (69 jumpers, 1,018 diodes)
+the global routes went from 396 violations to 0 in four rounds (120 jumpers, 1,018 diodes)
 before the whole design was routed again.
 
 RELEASE_RESULT
