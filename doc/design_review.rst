@@ -68,9 +68,10 @@ are named by their plusargs (see :doc:`verification`).
      - run records :doc:`../runs/synth_first` and
        :doc:`../runs/route_final` (55.6% over the notched core in the
        first routed layout); the outline was taken again for 50% on the
-       routed netlist and frozen (:doc:`plan`), and the clock tree database
-       of :doc:`../runs/route_closure` is at 50.3%; the row stays open until
-       that layout is routed; floorplan check in CI
+       routed netlist and frozen (:doc:`plan`); the routed layout of that
+       outline is at 50.4% (``make check-floorplan`` in
+       :doc:`../runs/route_outline`), within 50% +- 5%, so the row closes;
+       floorplan check in CI
    * - R5
      - Core reset with the ring running. After ``rst_n`` ends,
        ``hit<L>_ready`` rose about 20 core cycles before the first
@@ -124,8 +125,11 @@ are named by their plusargs (see :doc:`verification`).
        the final database ends with no overflow (run record
        :doc:`../runs/route_final`), with the lane logic placed freely
        rather than held in the channel (:doc:`../runs/route_second`).
-       Detailed routing still leaves violations (see that record), so this
-       row stays open
+       On the 50% outline the channels are 172.3 um with the same
+       keep-outs, global routing passes 31 overflowed edges at lane 2's
+       mouth on, and detailed routing ends with zero violations after nine
+       passes; sign-off of that routed database finds routing, DRC and LVS
+       clean (:doc:`../runs/route_outline`), so the row closes
    * - R10
      - A core reset could corrupt the tables. The lane registers that drive
        the SRAM enables and address cleared asynchronously, so when
@@ -148,8 +152,10 @@ are named by their plusargs (see :doc:`verification`).
        none of the 2,248 SRAM inputs reached from a reset input or through a
        clear pin at the slow and fast corners. It also finds the lane
        reset's clear path into the enable of the table capture clock gate
-       0.842 ns late for setup at the slow corner, so this row stays open
-       (see :doc:`verification`).
+       0.842 ns late for setup at the slow corner. On the routed 50% outline
+       without repair (:doc:`../runs/route_outline`) no SRAM input is
+       reached either, and that path is 2.576 ns late, so this row stays
+       open (see :doc:`verification`).
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and
