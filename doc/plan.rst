@@ -436,8 +436,16 @@ the nets into the macros, and the flow's antenna repair protects them like any
 cell input. The block's own inputs are another matter. The chip's nets reach
 them from outside on any layer, and an abstract carries no antenna figures, so
 an ``sg13g2_antennanp`` diode is placed beside every input port ahead of
-global routing (``flow/port_diodes.tcl``). Antenna repair runs again after
-detailed routing and after the repair on the routed database.
+global routing (``flow/port_diodes.tcl``). The cells' antenna repair runs in
+the repair stage after routing (``flow/post_route_repair.tcl``): after timing
+repair, every signal wire is taken up, antennas are repaired on the global
+routes with jumpers and diodes, and the whole design is routed in detail
+again. The detailed router could not read back this design's routed wires for
+an incremental route (see the run record of the first route of the 50%
+outline), and the global routing stage's own antenna repair was left out,
+since its incremental route met the congestion at lane 2's channel mouth.
+On that layout the repair went from 396 violations to none in four rounds,
+with 120 jumpers and 1,018 diodes.
 
 Technology change
 -----------------
