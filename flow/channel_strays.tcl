@@ -28,6 +28,20 @@ proc channel_at {inst} {
   return ""
 }
 
+# Return whether a cell sits on a clock net, such as a buffer of the clock tree
+# The move runs after the tree, and it took the tree's buffers for combinational cells: a leaf buffer of
+# lane 1's stage clock mirrored to (1586, 1419) um drove four registers at x = 242 to 336 um through 260 fF,
+# and 76 register clock pins broke the clock slew limit at the typical corner.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Return the channels, other than its own, that a cell's nets reach
 proc other_channels {inst lane} {
   set reached {}
@@ -52,7 +66,8 @@ set stack_right [expr {round([dict get $::hsr_channels 0 x2] * $units)}]
 set band_left [expr {$stack_right + round($halo * $units)}]
 set moved {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [is_sequential $inst]} {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [is_sequential $inst] ||
+      [on_clock_net $inst]} {
     continue
   }
   set lane [channel_at $inst]

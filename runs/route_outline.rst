@@ -224,3 +224,16 @@ macro-crossings clock-report reset-paths FLOW_DIR=build/flow2``):
 
 The scan shift and reset simulations, the views and their read-back were not
 run on this database.
+
+Clock cells kept out of the stray move
+--------------------------------------
+
+After this run, ``flow/channel_strays.tcl`` skips every cell on a clock net
+(commit of this section). The flow folder of this run was taken again from
+the clock tree stage with it: the stray move then moved 568 cells, after
+the tree and repair setup read -0.191 ns (TNS -0.9 ns) and hold +0.027 ns in
+the flow's estimate, against -0.100 ns, -0.3 ns and +0.027 ns with the clock
+buffers moved, and global routing left 29 overflowed edges (Metal5 26,
+Metal3 3) against 31. It was not routed in detail in this session, so
+whether it clears the clock slew and lane 1's SRAM clock advance is not
+known.
