@@ -32,9 +32,10 @@ The setup loss has two causes found in the routed paths: the stray move after
 the clock tree (`flow/channel_strays.tcl`) mirrors gates, and clock tree
 buffers, up to 1,500 um away from the channel pins that they join, and the
 placer puts status counter registers at the far end of lane 2's channel. The
-same stray move of clock buffers gives the clock slew and lane 1's short SRAM
-clock advance. Fixing it needs the clock tree stage and everything after it
-again, which this session did not reach.
+same stray move of clock buffers gives the clock slew and likely lane 1's
+short SRAM clock advance. Clock cells are now kept out of the move (commit
+244c121); that flow has been run to global routing only, so the figures
+below do not include it.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
