@@ -181,3 +181,12 @@ Each run has its record beside this page.
      - 31 passed on; 0 router violations after nine passes
      - 0 DRC, LVS clean
      - 1,207,982
+   * - :doc:`signoff_release`
+     - c2ed024 (flow cc3a40c, clean checkout)
+     - repair stage's detailed route, stopped after six passes
+     - -0.999 before repair (flow extraction)
+     - -36.2 before repair
+     - -0.071 before repair
+     - 31 passed on; 8,160 router violations when stopped (7,237 on TopMetal1)
+     - not reached
+     - not read

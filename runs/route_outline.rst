@@ -237,3 +237,24 @@ buffers moved, and global routing left 29 overflowed edges (Metal5 26,
 Metal3 3) against 31. It was not routed in detail in this session, so
 whether it clears the clock slew and lane 1's SRAM clock advance is not
 known.
+
+Views from this layout
+----------------------
+
+Since the release run stopped before its repaired layout
+(:doc:`signoff_release`), the hand-off views were written from this routed
+database without repair, the best routed layout there is: ``make
+write-views`` (abstract LEF, Liberty per corner each in its own session, the
+netlist, SPEF per corner, an SDC per mode, the pin order, the GDS, and the
+withdrawn-macro check on the GDS and the netlist), which also wrote
+``doc/integration_figures.inc`` from it, then ``make check-views`` and
+``make check-views-selftest``::
+
+   ok   liberty slow: outputs agree within 8.9 ps (hold at scan_out[1]), tolerance 20 ps
+   ok   liberty fast: outputs agree within 10.4 ps (hold at scan_out[1]), tolerance 20 ps
+   ok   sdc func fast: worst setup slack 2.4770 ns from the views against 2.4763 ns on the block, TNS 0.0 against 0.0 ns
+   check_views: 0 failed
+   check-views-selftest: the moved pin, the scaled arc and the slowed clock failed as they must
+
+These views carry this layout's open items (setup, hold, slew, antennas),
+and the integration notes say that the block is not signed off.

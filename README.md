@@ -21,8 +21,13 @@ gate-level bench and the faults passing, and left setup (-1.553 ns), hold
 the typical corner open. The repair stage that fixes timing, electrical and
 antenna violations after routing stopped on the detailed router's misreading
 of routed wires (DRT-1010); it now routes the whole design again, and its
-first run is the release run from a clean checkout
-([release run](runs/signoff_release.rst)). The figures below come from the
+first run, the release run from a clean checkout
+([release run](runs/signoff_release.rst)), did not converge: after six passes
+8,160 router violations remained, 7,237 of them on TopMetal1 over the SRAM
+stack, and the run was stopped without a repaired layout or a sign-off
+result. The hand-off views (`make views`) were written from the routed
+database without repair and read back (`make check-views`); the integration
+notes quote that layout. The figures below come from the
 sign-off of the flow of commit d2676ae without repair (the run record of the
 first route of the 50% outline) unless the row names another run. Every open
 item stands in `signoff/pending` with its figure, cause and the attempts
