@@ -234,9 +234,12 @@ the clock tree stage with it: the stray move then moved 568 cells, after
 the tree and repair setup read -0.191 ns (TNS -0.9 ns) and hold +0.027 ns in
 the flow's estimate, against -0.100 ns, -0.3 ns and +0.027 ns with the clock
 buffers moved, and global routing left 29 overflowed edges (Metal5 26,
-Metal3 3) against 31. It was not routed in detail in this session, so
-whether it clears the clock slew and lane 1's SRAM clock advance is not
-known.
+Metal3 3) against 31. Its detailed routing (``make route`` in the same flow folder, 8 threads)
+was started afterwards; when this record was written, the router had left
+28,922, 5,813, 4,709, 246, 69, 19 and 18 violations after passes 0 to 6 and
+was in pass 7, close to the first route's counts. It had not ended, and no
+extraction, GDS or sign-off of it exists, so whether it clears the clock slew
+and lane 1's SRAM clock advance is not known.
 
 Views from this layout
 ----------------------
