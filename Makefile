@@ -89,7 +89,7 @@ route: grt
 
 # Timing and electrical repair on the routed database, then incremental routing and fill
 repair: route
-	$(STAGE) repair --after route --inputs flow/post_route_repair.tcl --outputs $(RESULTS)/5_route.odb \
+	$(STAGE) repair --after route --inputs flow/post_route_repair.tcl flow/routed_finish.tcl --outputs $(RESULTS)/5_route.odb \
 	  $(RESULTS)/5_route.sdc -- \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair
 

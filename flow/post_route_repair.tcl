@@ -29,27 +29,9 @@ proc extract_and_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Record every net's pins and their cells' places, to find the nets that repair touches
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 extract_and_report before
 
 # Take out the routing obstructions only at the end, so that new wiring keeps off the stack and the straps too
-set before [net_signatures]
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -63,15 +45,9 @@ check_placement -verbose
 # in the database, among them port nets and nets that repair had not touched. Its reader joined two
 # orthogonal paths of one wire into one diagonal segment, and no rule that predicts which wires it mis-reads
 # was found. An earlier trial that rerouted only the touched nets stopped the same way. So every signal
-# wire is destroyed, the nets whose pins changed get new global routes, and the whole design is routed in
-# detail once more from the guides, which takes about as long as the routing stage.
-set changed 0
-set after [net_signatures]
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
-  }
-}
+# wire is destroyed, the incremental global route gives the nets that repair changed new global routes,
+# and the whole design is routed in detail once more from the guides, which takes about as long as the
+# routing stage.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -80,7 +56,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-puts "post_route_repair: $changed nets changed by repair, wires of all $destroyed routed signal nets destroyed"
+puts "post_route_repair: wires of all $destroyed routed signal nets destroyed"
 # Two congestion iterations at most: the detailed router takes the overflow that the global route passed on
 # at lane 2's channel mouth, and an incremental route that met it ran for over twenty minutes on one thread
 global_route -end_incremental -allow_congestion -congestion_iterations 2 \
@@ -108,24 +84,9 @@ if {![design_is_routed]} {
   utl::error FLW 931 "the repaired design has unrouted nets"
 }
 
-# Fill the rows and tie the new cells to the grid
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Remove the routing obstructions over the SRAMs and the TopMetal1 straps, which belong to routing only
-set removed 0
-foreach obstruction [$block getObstructions] {
-  set layer [[$obstruction getBBox] getTechLayer]
-  if {[$obstruction isSystemReserved]} {
-    continue
-  }
-  if {$layer ne "NULL" && [$layer getName] in {Metal4 Metal5 TopMetal1}} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
-  }
-}
-puts "post_route_repair: $removed routing obstructions removed"
+# Fill, tie the new cells to the grid and take out the routing obstructions
+source $::env(HSR_ROOT)/flow/routed_finish.tcl
+hsr_finish_routed post_route_repair
 
 extract_and_report after
 report_design_area
