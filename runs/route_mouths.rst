@@ -106,6 +106,17 @@ compared after repair.
      - 1,288 overflowed edges (Metal5 650, Metal4 410, TopMetal1 107)
      - dropped
 
+The placement by unit of the band attempt (``make unit-picture`` on its
+placed database; the ring, status and CDC registers in columns in front of
+lanes 2 and 3, blue):
+
+.. image:: route_mouths_band.png
+
+No other attempt reached a layout worth a picture: the mirror and north
+attempts were stopped during repair after the tree, and the region attempt
+in global placement. The baseline's placement is pictured in
+:doc:`closure_placement`.
+
 The band runs' worst paths show why timing suffered: the stray move of
 ``flow/channel_strays.tcl`` sends a cell at the west end of a channel to the
 mirror of its place, up to 1,500 um east of the pins that it joins. One

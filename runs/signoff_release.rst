@@ -59,7 +59,9 @@ TopMetal1 for 39,568 um of wire without a violation. So the repair's new
 buffers and diodes, or its incremental global route with two congestion
 iterations, send many more nets across the stack on TopMetal1 than that
 layer holds in detail: its track pitch is 2.28 um, and its line-to-via pitch
-3.21 um. This was not read further. The run wrote no repaired database, no
+3.21 um. This was not read further. Its routed database before repair is the same as
+that of :doc:`route_outline`, pictured there. The run wrote no repaired
+database, no
 GDS and no sign-off result, so no figure of the README comes from it.
 
 What this leaves for the next run: keep repair's buffers out of the channels

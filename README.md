@@ -39,8 +39,8 @@ buffers, up to 1,500 um away from the channel pins that they join, and the
 placer puts status counter registers at the far end of lane 2's channel. The
 same stray move of clock buffers gives the clock slew and likely lane 1's
 short SRAM clock advance. Clock cells are now kept out of the move (commit
-244c121); that flow has been run to global routing only, so the figures
-below do not include it.
+244c121); that flow's detailed routing had not ended when this work
+landed, so the figures below do not include it.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -58,7 +58,7 @@ below do not include it.
 | Static IR drop per rail | 3% | 0.21% (2.49 mV) on VDD, 0.18% on VSS, on the workload (81.3 mW) | met | [first route of the 50% outline](runs/route_outline.rst) |
 | Routing, antenna | clean | 0 router violations after nine passes; 435 antenna nets without the repair stage (worst cumulative ratio 1,342 on Metal3) | routing met, antenna open | [first route of the 50% outline](runs/route_outline.rst) |
 | Signal nets over the SRAMs, each with a reason | every one | 114 nets cross, all on TopMetal1 between the straps; 30 with a reason, 84 without | open | [first route of the 50% outline](runs/route_outline.rst) |
-| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes) | met | [first route of the 50% outline](runs/route_outline.rst) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [first route of the 50% outline](runs/route_outline.rst) |
 | Equivalence, crossings, gate-level bench, faults | pass | pass | met | [first route of the 50% outline](runs/route_outline.rst) |
 | Scan shift and reset simulations | pass | pass on the placed netlist (CI); not run on the routed netlist of the 50% outline | met on the placed netlist | CI (`make ci`) |
 | Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.576 ns late at the slow corner, routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
