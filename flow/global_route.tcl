@@ -79,3 +79,6 @@ if {[llength [info commands ::hsr_global_route]] == 0} {
 
 # Put a diode at every input port ahead of global routing
 source $::env(HSR_ROOT)/flow/port_diodes.tcl
+
+# Repair slew, capacitance, setup and hold on a first global route
+source $::env(HSR_ROOT)/flow/grt_repair.tcl
