@@ -1,36 +1,25 @@
-# After the stage's global route: its congestion picture, antenna repair, and timing repair once more
+# After the stage's global route: its congestion picture, then antenna repair on the global routes
+#
+# Timing is not repaired again here. The full global route moved the estimate that flow/grt_repair.tcl had
+# repaired against (setup +0.014 to -0.287 ns and hold -0.041 to -0.431 ns on the clock-fix layout, the hold
+# on the table read-back registers, whose gated clock arrives late). A second repair_timing here stopped on
+# EST-0104 (inconsistent parasitics state) in two runs, after antenna repair and directly after the route;
+# the estimator's source shows that estimate_parasitics does not clear the nets that edits marked invalid,
+# and the global_connect at the end of flow/grt_repair.tcl is the likely edit, but this was not tried. The
+# repair stage after detailed routing (flow/post_route_repair.tcl) repairs what remains, on extracted
+# parasitics.
 
 source $::env(HSR_ROOT)/flow/congestion_picture.tcl
-
-proc post_global_route_report {label} {
-  estimate_parasitics -global_routing
-  puts "post_global_route: $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 1
-}
-post_global_route_report "stage's global route"
 
 # Repair antennas on the global routes, with jumpers and diodes, and a fifth in hand for the step to the
 # detailed routes, which the router lays along the guides but not on them
 repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
-post_global_route_report "after antenna repair"
-
-# Repair setup and hold once more, since the full global route and the jumpers moved the estimate that
-# flow/grt_repair.tcl repaired against: on the layout of this commit's parent, setup went from +0.014 to
-# -0.287 ns and hold from -0.041 to -0.431 ns (the table read-back registers, whose gated clock arrives late)
-set ::env(SETUP_SLACK_MARGIN) $::hsr_grt_setup_margin
-set ::env(HOLD_SLACK_MARGIN) $::hsr_grt_hold_margin
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-# Antennas again on the nets that the repair changed
-repair_antennas -iterations 2 -ratio_margin 20 -allow_congestion
-check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
-post_global_route_report "after the second repair"
+
+estimate_parasitics -global_routing
+puts "post_global_route: after antenna repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 1
