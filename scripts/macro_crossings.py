@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Signal nets routed over the table SRAMs
 
-A net that joins cells in two lanes' channels must cross the SRAMs between them, and its reason is
-written for it. Every other net over an SRAM needs a reason in the reasons file, or the check fails.
+A net that joins cells in two lanes' channels must cross the SRAMs between them, and a net whose pins lie
+beyond two opposite sides of each SRAM that it crosses has no shorter way round; the reason is written
+for both. Every other net over an SRAM needs a reason in the reasons file, or the check fails.
 """
 
 import argparse
@@ -86,6 +87,28 @@ def channels_joined(net, channels):
     return sorted(joined)
 
 
+def pin_points(net):
+    points = []
+    for iterm in net.getITerms():
+        found, x, y = iterm.getAvgXY()
+        if found:
+            points.append((x, y))
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    return points
+
+
+def sides_spanned(points, macro):
+    """Which pair of the macro's opposite sides the pins lie beyond, or None"""
+    mx0, my0, mx1, my1 = macro
+    if any(y > my1 for _, y in points) and any(y < my0 for _, y in points):
+        return "north and south"
+    if any(x > mx1 for x, _ in points) and any(x < mx0 for x, _ in points):
+        return "west and east"
+    return None
+
+
 def read_reasons(path):
     reasons = {}
     if not path:
@@ -142,6 +165,7 @@ def main():
             continue
         routed += 1
         hits = collections.defaultdict(float)
+        crossed = set()
         path_itr = odb.dbWirePathItr()
         path_itr.begin(wire)
         path = odb.dbWirePath()
@@ -154,11 +178,19 @@ def main():
                     along = min(box.yMax(), my1) - max(box.yMin(), my0)
                     if across > 0 and along > 0:
                         hits[shape.layer.getName()] += max(across, along) / units
+                        crossed.add((mx0, my0, mx1, my1))
         if hits:
             joined = channels_joined(net, channels)
             reason = reasons.get(net.getName())
             if reason is None and len(joined) > 1:
                 reason = "joins cells in the channels of lanes " + " and ".join(joined)
+            if reason is None:
+                # A net whose pins lie beyond two opposite sides of each SRAM that it crosses has no way
+                # round that is shorter; a net that crosses with all its pins on one side is a detour
+                points = pin_points(net)
+                spans = [sides_spanned(points, macro) for macro in crossed]
+                if spans and all(spans):
+                    reason = "its pins lie " + " and ".join(sorted(set(spans))) + " of each SRAM that it crosses"
             rows.append((net.getName(), net_unit(net), sram_lanes(net), hits, reason))
     if routed == 0:
         sys.exit("FAIL macro crossings: no routed signal nets in the database")
