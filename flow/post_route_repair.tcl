@@ -10,7 +10,8 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 set block [ord::get_db_block]
-set setup_margin 0.05
+# Margins for the sign-off's own extraction of the final layout
+set setup_margin 0.1
 set hold_margin 0.05
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_before.spef
@@ -104,7 +105,11 @@ if {![design_is_routed]} {
 source $::env(HSR_ROOT)/flow/routed_finish.tcl
 hsr_finish_routed post_route_repair
 
-# Extract the repaired layout and report, now that no routing follows
+# Write the database ahead of extraction, which drops the router's patches, then extract the repaired
+# layout for the report
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_repair_after.spef
@@ -120,6 +125,3 @@ foreach corner $::env(CORNERS) {
 }
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
