@@ -436,16 +436,29 @@ the nets into the macros, and the flow's antenna repair protects them like any
 cell input. The block's own inputs are another matter. The chip's nets reach
 them from outside on any layer, and an abstract carries no antenna figures, so
 an ``sg13g2_antennanp`` diode is placed beside every input port ahead of
-global routing (``flow/port_diodes.tcl``). The cells' antenna repair runs in
-the repair stage after routing (``flow/post_route_repair.tcl``): after timing
-repair, every signal wire is taken up, antennas are repaired on the global
-routes with jumpers and diodes, and the whole design is routed in detail
-again. The detailed router could not read back this design's routed wires for
-an incremental route (see the run record of the first route of the 50%
-outline), and the global routing stage's own antenna repair was left out,
-since its incremental route met the congestion at lane 2's channel mouth.
-On that layout the repair went from 396 violations to none in four rounds,
-with 120 jumpers and 1,018 diodes.
+global routing (``flow/port_diodes.tcl``). The cells' antennas are repaired on
+the global routes, with jumpers, diodes and a fifth of the ratio in hand, at
+the end of the global routing stage (``flow/post_global_route.tcl``), and what
+remains after detailed routing is repaired in the repair stage
+(``flow/post_route_repair.tcl``) with diodes and the router's incremental
+pass, as the platform flow does after detailed routing. On the clock-fix
+layout the global routing stage inserted 591 jumpers and 77 diodes and ended
+with no antenna violation on the global routes (see the run record of repair
+before and after detailed routing).
+
+Repair after routing
+--------------------
+
+Slew, capacitance, setup and hold are repaired three times: after the clock
+tree on placement parasitics, on a first global route inside the global
+routing stage (``flow/grt_repair.tcl``), and on the routed layout's extracted
+parasitics by engineering change (``flow/post_route_repair.tcl``). The last
+repair keeps every wire that it did not touch and routes only the nets of new,
+resized or moved cells and the nets whose pins changed. Extraction runs in a
+session of its own (``flow/post_route_extract.tcl``), since the detailed router
+reads some of the wires that extraction orders back as diagonal segments
+(DRT-1010), and the repaired database is written before the last extraction,
+which drops the router's patches.
 
 Technology change
 -----------------

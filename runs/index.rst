@@ -190,3 +190,12 @@ Each run has its record beside this page.
      - 31 passed on; 8,160 router violations when stopped (7,237 on TopMetal1)
      - not reached
      - not read
+   * - :doc:`route_repair`
+     - c2ed024 (flow 691365e to b01c4e0)
+     - detailed routing; repair stage stopped on DRT-0352; sign-off without repair
+     - -1.985 (signoff, routed, no repair); -0.522 in the repair stage's estimate
+     - -43.7
+     - -0.511 slow, -0.175 fast; +0.050 in the repair stage's estimate
+     - 45 passed on; 0 router violations after fifteen passes
+     - see the run record
+     - see the run record

@@ -9,38 +9,39 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of the 50% outline](runs/route_outline.png)
+![Routed layout of the 50% outline, flow of commit b01c4e0](runs/route_repair.png)
 
-The block is **not signed off**, and no release has been made. The layout of
-the frozen 50% outline has been routed to zero router violations
-([first route of the 50% outline](runs/route_outline.rst)), and a sign-off of
-that routed database without the repair stage found routing, DRC and LVS
-clean, the utilization at 50.4%, IR drop, equivalence, crossings, the
-gate-level bench and the faults passing, and left setup (-1.553 ns), hold
-(-0.099 ns), slew and capacitance, antennas (435 nets) and the clock slew at
-the typical corner open. The repair stage that fixes timing, electrical and
-antenna violations after routing stopped on the detailed router's misreading
-of routed wires (DRT-1010); it now routes the whole design again, and its
-first run, the release run from a clean checkout
-([release run](runs/signoff_release.rst)), did not converge: after six passes
-8,160 router violations remained, 7,237 of them on TopMetal1 over the SRAM
-stack, and the run was stopped without a repaired layout or a sign-off
-result. The hand-off views (`make views`) were written from the routed
-database without repair and read back (`make check-views`); the integration
-notes quote that layout. The figures below come from the
-sign-off of the flow of commit d2676ae without repair (the run record of the
-first route of the 50% outline) unless the row names another run. Every open
-item stands in `signoff/pending` with its figure, cause and the attempts
-made. The RTL is that of commit c2ed024.
+The block is **not signed off**, and no release has been made. The latest
+layout of the frozen 50% outline ([repair before and after detailed
+routing](runs/route_repair.rst), flow of commit b01c4e0) repairs slew,
+capacitance, setup and hold on a first global route and antennas on the
+global routes, and is routed to zero router violations in fifteen passes. A
+sign-off of that routed database without the repair stage (`make
+gds-route-only`) found routing, DRC and LVS as listed below, and left setup
+(-1.985 ns, 132 endpoints), hold (-0.511 ns at the slow corner, on the table
+read-back registers), recovery, slew and capacitance, antennas (169 nets)
+and the clock slew at the typical corner open. The repair stage now works by
+engineering change on the routed database: it extracts in a session of its
+own, since the detailed router misreads the wires that extraction orders
+(the cause of DRT-1010, found in three trials), repairs, and routes only the
+nets that it touched. On this layout it took the flow's extraction from
+-1.185 ns setup and -0.392 ns hold to -0.522 ns and +0.050 ns in its own
+estimate and its detailed route to two violations, then stopped on DRT-0352
+in its antenna pass, so no repaired layout exists. The release run from a
+clean checkout repeated the flow line for line through pass 7 of detailed
+routing and was stopped. Every open item stands in `signoff/pending` with its
+figure, cause and the attempts made; the figures below come from the sign-off
+of the flow of commit b01c4e0 without repair unless the row names another
+run. The RTL is that of commit c2ed024. The integration notes still quote
+the routed layout of commit d2676ae.
 
-The setup loss has two causes found in the routed paths: the stray move after
-the clock tree (`flow/channel_strays.tcl`) mirrors gates, and clock tree
-buffers, up to 1,500 um away from the channel pins that they join, and the
-placer puts status counter registers at the far end of lane 2's channel. The
-same stray move of clock buffers gives the clock slew and likely lane 1's
-short SRAM clock advance. Clock cells are now kept out of the move (commit
-244c121); that flow's detailed routing had not ended when this work
-landed, so the figures below do not include it.
+The setup and hold losses have causes found in the routed paths: the stray
+move after the clock tree (`flow/channel_strays.tcl`) mirrors gates up to
+1,500 um away from the channel pins that they join, the placer puts status
+counter registers at the far end of lane 2's channel, and the clock gates of
+the table read-back registers sit 300 to 470 um from their trees' roots, so
+those registers are clocked late (hold) and their gates' outputs switch
+slowly.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
