@@ -154,8 +154,10 @@ are named by their plusargs (see :doc:`verification`).
        reset's clear path into the enable of the table capture clock gate
        0.842 ns late for setup at the slow corner. On the routed 50% outline
        without repair (:doc:`../runs/route_outline`) no SRAM input is
-       reached either, and that path is 2.576 ns late, so this row stays
-       open (see :doc:`verification`).
+       reached either, and that path is 2.576 ns late; on the routed layout
+       of :doc:`../runs/route_repair` it is 2.532 ns late at the slow corner,
+       with no SRAM input reached, so this row stays open (see
+       :doc:`verification`).
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and

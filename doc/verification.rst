@@ -727,5 +727,8 @@ in ``signoff/pending``.
   capture gate misses setup at the slow corner on the layout of commit
   0b802b4 (see Reset paths into the table SRAMs above). The flow now sizes
   the reset trees' buffers for delay after the clock tree
-  (``flow/reset_trees.tcl``), and the check has not yet been run on a routed
-  layout built with them.
+  (``flow/reset_trees.tcl``); on the routed layouts built with them it
+  still misses, by 2.576 ns (the run record of the first route of the 50%
+  outline) and by 2.532 ns at the slow corner (the run record of repair
+  before and after detailed routing). The clock gate sits in a lane channel,
+  far from the register that drives its enable.

@@ -307,3 +307,40 @@ says how its slow corner differs from the flow's extraction::
 
 which is why its setup (-1.985 ns) is worse than the flow's extraction of the
 same routed database (-1.185 ns).
+
+The run ended::
+
+   SIGNOFF FAIL hsr (not signed off): 23 passed; failed: gatesim, size, equiv; open: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels
+
+The gate-level bench, the size check and equivalence failed only because the
+copied flow folder lacked the synthesized netlist (``1_2_yosys.v``, which they
+read); with the flow's own netlist copied in, ``signoff run --only gatesim``
+passed (24 of 24 items), and ``--only size,equiv`` passed (the size check
+2 of 2 items, 43,077 synthesized cells, and equivalence). DRC (0 violations; the kit's extra rules
+and density not run, as the sign-off notes for a design of this size), LVS,
+routing, IR drop (0.22%, 2.68 mV), power (81.2 mW on the workload, clock
+39.3 mW, SRAMs 8.3 mW), crossings, faults (4 of 4), coverage and mutants (3
+survivors, as before) passed. Clock latency is 3.588 ns and skew 1.502 ns
+(0.878 ns on the layout of :doc:`route_outline`). The record check failed as
+the pending list says, since this run was not recorded.
+
+The project's own checks on this layout, run by hand with the scripts of
+``make signoff-own``:
+
+- ``scripts/macro_crossings.py``: 138 signal nets cross an SRAM, all on
+  TopMetal1 between the straps; 41 join two lanes' channels, 96 have their
+  pins beyond two opposite sides of each SRAM that they cross, and one,
+  ``clknet_3_3_0_u_status.g_counter[0].count_clock``, has no reason (the
+  status counter clock of the clock slew miss above), so the check fails.
+- ``scripts/report_clock.tcl`` (``func``, slow corner): the SRAMs of lanes 0,
+  2 and 3 are clocked 0.469, 0.499 and 0.377 ns ahead of their lanes'
+  registers, lane 1's 0.259 ns, below the 0.35 ns bound; the other three
+  mode and corner pairs were not read on this layout.
+- ``scripts/check_reset_paths.tcl`` (slow corner): no SRAM input is reached
+  through a clear or set pin or from a reset port; the lane reset reaches the
+  enable of ``u_cdc.u_table_capture_gate`` through a clear pin 2.532 ns late
+  for setup. The fast corner was not read on this layout.
+
+``make signoff-own`` itself was also started on this flow folder; it had not
+ended when this record was written, so the scan shift and reset simulations
+on this netlist and the hand-off views were not read from it.

@@ -45,25 +45,25 @@ slowly.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.553 ns in `func` (u_lane_2.token_word[33] to u_lane_2.credits[1]), 550 endpoints, TNS -191.2 ns; recovery -0.426 ns (lane reset into the crossbar, 25 endpoints); typical +1.356 ns, fast +2.476 ns; `shift` +5.382 ns; routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
-| Hold, every corner, extracted | no violation | -0.099 ns slow, -0.051 ns typical, -0.056 ns fast (7 to 27 endpoints), routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.985 ns in `func` (u_lane_2.token_word[33] to u_lane_2.credits[1]), 132 endpoints, TNS -43.7 ns; recovery -0.172 ns (lane reset into the crossbar, 16 endpoints); typical +1.254 ns, fast +2.433 ns; `shift` +5.398 ns; routed without repair (the repair stage's own estimate reached -0.522 ns before it stopped) | open | [repair before and after detailed routing](runs/route_repair.rst) |
+| Hold, every corner, extracted | no violation | -0.511 ns slow, -0.301 ns typical, -0.175 ns fast (about 31 endpoints, the table read-back registers), routed without repair (+0.050 ns in the repair stage's estimate) | open | [repair before and after detailed routing](runs/route_repair.rst) |
 | Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` on the layout of 0b802b4; not read separately on the 50% outline | met there | [first full sign-off](runs/signoff_first.rst) |
-| Slew and capacitance | Liberty and SDC limits | 567 slew pins (worst SRAM `A_DIN[55]` 4.02 ns against 0.595 ns) and 165 capacitance pins (worst 488 fF) at the slow corner, routed without repair; clock slew at the typical corner 283 ps against 150 ps on 76 pins | open | [first route of the 50% outline](runs/route_outline.rst) |
+| Slew and capacitance | Liberty and SDC limits | 286 slew pins (worst `_44739_/B` 4.884 ns against 2.507 ns) and 127 capacitance pins (worst 499.7 fF) at the slow corner, routed without repair; clock slew at the typical corner 314.6 ps against 150 ps on 61 pins | open | [repair before and after detailed routing](runs/route_repair.rst) |
 | Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, first full sign-off |
 | Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, first full sign-off |
 | Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, first full sign-off |
 | Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers; the plan now states the measured count | within the size bar, above the estimate | [first full sign-off](runs/signoff_first.rst) |
 | Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure placement](runs/closure_placement.rst) |
-| Utilization over the notched core | 50% +- 5% | 50.4% routed (1,207,982 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [first route of the 50% outline](runs/route_outline.rst) |
-| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | lanes 0, 2, 3 at 0.525, 0.424 and 0.440 ns; lane 1 at 0.254 ns (extracted, routed) | open for lane 1 | [first route of the 50% outline](runs/route_outline.rst) |
-| Static IR drop per rail | 3% | 0.21% (2.49 mV) on VDD, 0.18% on VSS, on the workload (81.3 mW) | met | [first route of the 50% outline](runs/route_outline.rst) |
-| Routing, antenna | clean | 0 router violations after nine passes; 435 antenna nets without the repair stage (worst cumulative ratio 1,342 on Metal3) | routing met, antenna open | [first route of the 50% outline](runs/route_outline.rst) |
-| Signal nets over the SRAMs, each with a reason | every one | 114 nets cross, all on TopMetal1 between the straps; 30 with a reason, 84 without | open | [first route of the 50% outline](runs/route_outline.rst) |
-| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [first route of the 50% outline](runs/route_outline.rst) |
-| Equivalence, crossings, gate-level bench, faults | pass | pass | met | [first route of the 50% outline](runs/route_outline.rst) |
+| Utilization over the notched core | 50% +- 5% | 50.9% routed (1,228,182 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [repair before and after detailed routing](runs/route_repair.rst) |
+| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | lanes 0, 2, 3 at 0.469, 0.499 and 0.377 ns; lane 1 at 0.259 ns (extracted, routed, `func`) | open for lane 1 | [repair before and after detailed routing](runs/route_repair.rst) |
+| Static IR drop per rail | 3% | 0.22% (2.68 mV), on the workload (81.2 mW) | met | [repair before and after detailed routing](runs/route_repair.rst) |
+| Routing, antenna | clean | 0 router violations after fifteen passes; 169 antenna nets without the repair stage (worst ratio 382 on Metal3) | routing met, antenna open | [repair before and after detailed routing](runs/route_repair.rst) |
+| Signal nets over the SRAMs, each with a reason | every one | 138 nets cross, all on TopMetal1 between the straps; 137 with a reason, one status clock net without | open | [repair before and after detailed routing](runs/route_repair.rst) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [repair before and after detailed routing](runs/route_repair.rst) |
+| Equivalence, crossings, gate-level bench, faults | pass | pass (equivalence, the size check and the gate-level bench rerun alone with the synthesized netlist that the copied flow folder lacked) | met | [repair before and after detailed routing](runs/route_repair.rst) |
 | Scan shift and reset simulations | pass | pass on the placed netlist (CI); not run on the routed netlist of the 50% outline | met on the placed netlist | CI (`make ci`) |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.576 ns late at the slow corner, routed without repair | open | [first route of the 50% outline](runs/route_outline.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [first route of the 50% outline](runs/route_outline.rst); CI (`make ci`) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.532 ns late at the slow corner, routed without repair (the fast corner not read on this layout) | open | [repair before and after detailed routing](runs/route_repair.rst) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [repair before and after detailed routing](runs/route_repair.rst); CI (`make ci`) |
 
 ## What you need
 
