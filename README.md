@@ -17,7 +17,8 @@ routing](runs/route_repair.rst), flow of commit b01c4e0) repairs slew,
 capacitance, setup and hold on a first global route and antennas on the
 global routes, and is routed to zero router violations in fifteen passes. A
 sign-off of that routed database without the repair stage (`make
-gds-route-only`) found routing, DRC and LVS as listed below, and left setup
+gds-route-only`) found routing, DRC, LVS, IR drop, equivalence and the
+benches passing, and left setup
 (-1.985 ns, 132 endpoints), hold (-0.511 ns at the slow corner, on the table
 read-back registers), recovery, slew and capacitance, antennas (169 nets)
 and the clock slew at the typical corner open. The repair stage now works by
@@ -27,7 +28,9 @@ own, since the detailed router misreads the wires that extraction orders
 nets that it touched. On this layout it took the flow's extraction from
 -1.185 ns setup and -0.392 ns hold to -0.522 ns and +0.050 ns in its own
 estimate and its detailed route to two violations, then stopped on DRT-0352
-in its antenna pass, so no repaired layout exists. The release run from a
+in its antenna pass, so no repaired layout exists, and `make gds` stops
+there; `make gds-route-only` writes the routed layout without repair that
+was signed off. The release run from a
 clean checkout repeated the flow line for line through pass 7 of detailed
 routing and was stopped. Every open item stands in `signoff/pending` with its
 figure, cause and the attempts made; the figures below come from the sign-off
@@ -39,7 +42,7 @@ The setup and hold losses have causes found in the routed paths: the stray
 move after the clock tree (`flow/channel_strays.tcl`) mirrors gates up to
 1,500 um away from the channel pins that they join, the placer puts status
 counter registers at the far end of lane 2's channel, and the clock gates of
-the table read-back registers sit 300 to 470 um from their trees' roots, so
+the table read-back registers sit 345 and 465 um from their trees' roots, so
 those registers are clocked late (hold) and their gates' outputs switch
 slowly.
 
