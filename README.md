@@ -30,7 +30,7 @@ nets that it touched. On this layout it took the flow's extraction from
 estimate and its detailed route to two violations, then stopped on DRT-0352
 in its antenna pass, so no repaired layout exists, and `make gds` stops
 there; `make gds-route-only` writes the routed layout without repair that
-was signed off. The release run from a
+the sign-off read. The release run from a
 clean checkout repeated the flow line for line through pass 7 of detailed
 routing and was stopped. Every open item stands in `signoff/pending` with its
 figure, cause and the attempts made; the figures below come from the sign-off
