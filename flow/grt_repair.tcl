@@ -9,8 +9,8 @@
 source $::env(HSR_ROOT)/flow/rebuffer_chains.tcl
 
 # Margins over the estimate of the global route
-# The routed layout of commit d2676ae lost about 0.1 ns of hold and several tenths of setup against the
-# estimates before routing on paths that kept their placement.
+# On the layout of commit d2676ae, hold was +0.027 ns in the estimate after the tree and -0.099 ns at the
+# sign-off of the routed layout; the setup margin is a choice, not a measured step.
 set ::hsr_grt_setup_margin 0.15
 set ::hsr_grt_hold_margin 0.10
 
