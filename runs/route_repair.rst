@@ -324,8 +324,8 @@ survivors, as before) passed. Clock latency is 3.588 ns and skew 1.502 ns
 (0.878 ns on the layout of :doc:`route_outline`). The record check failed as
 the pending list says, since this run was not recorded.
 
-The project's own checks on this layout, run by hand with the scripts of
-``make signoff-own``:
+The project's own checks on this layout, first run by hand with the scripts
+of ``make signoff-own``:
 
 - ``scripts/macro_crossings.py``: 138 signal nets cross an SRAM, all on
   TopMetal1 between the straps; 41 join two lanes' channels, 96 have their
@@ -334,13 +334,22 @@ The project's own checks on this layout, run by hand with the scripts of
   status counter clock of the clock slew miss above), so the check fails.
 - ``scripts/report_clock.tcl`` (``func``, slow corner): the SRAMs of lanes 0,
   2 and 3 are clocked 0.469, 0.499 and 0.377 ns ahead of their lanes'
-  registers, lane 1's 0.259 ns, below the 0.35 ns bound; the other three
-  mode and corner pairs were not read on this layout.
+  registers, lane 1's 0.259 ns, below the 0.35 ns bound.
 - ``scripts/check_reset_paths.tcl`` (slow corner): no SRAM input is reached
   through a clear or set pin or from a reset port; the lane reset reaches the
   enable of ``u_cdc.u_table_capture_gate`` through a clear pin 2.532 ns late
-  for setup. The fast corner was not read on this layout.
+  for setup.
 
-``make signoff-own`` itself was also started on this flow folder; it had not
-ended when this record was written, so the scan shift and reset simulations
-on this netlist and the hand-off views were not read from it.
+``make signoff-own`` then ran on this flow folder to its end, with the same
+results for the three checks above, and further: the SRAM clock advance
+repeats in ``shift`` at the slow corner (lane 1 at 0.259 ns) and is 0.124 to
+0.273 ns at the fast corner, where no bound is set; the reset paths pass at
+the fast corner (the lane reset into the table capture gate with 3.215 ns of
+setup slack); the floorplan check and the withdrawn-SRAM check pass; the scan
+shift simulation on the routed netlist traces and shifts all 9 chains
+(10,222 flops) and the four-state reset simulation leaves no control output
+unknown; ``make write-views`` wrote the hand-off views from this layout and
+``make check-views`` read them back with 0 failed, while its selftest failed
+on the moved pin, the scaled arc and the slowed clock as it must. It exited
+with an error for the crossing, clock advance and reset path misses above.
+The integration notes were not regenerated from these views.

@@ -35,8 +35,9 @@ clean checkout repeated the flow line for line through pass 7 of detailed
 routing and was stopped. Every open item stands in `signoff/pending` with its
 figure, cause and the attempts made; the figures below come from the sign-off
 of the flow of commit b01c4e0 without repair unless the row names another
-run. The RTL is that of commit c2ed024. The integration notes still quote
-the routed layout of commit d2676ae.
+run. The RTL is that of commit c2ed024. `make write-views` wrote the hand-off
+views from this layout and `make check-views` read them back (0 failed); the
+integration notes still quote the routed layout of commit d2676ae.
 
 The setup and hold losses have causes found in the routed paths: the stray
 move after the clock tree (`flow/channel_strays.tcl`) mirrors gates up to
@@ -64,8 +65,8 @@ slowly.
 | Signal nets over the SRAMs, each with a reason | every one | 138 nets cross, all on TopMetal1 between the straps; 137 with a reason, one status clock net without | open | [repair before and after detailed routing](runs/route_repair.rst) |
 | DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [repair before and after detailed routing](runs/route_repair.rst) |
 | Equivalence, crossings, gate-level bench, faults | pass | pass (equivalence, the size check and the gate-level bench rerun alone with the synthesized netlist that the copied flow folder lacked) | met | [repair before and after detailed routing](runs/route_repair.rst) |
-| Scan shift and reset simulations | pass | pass on the placed netlist (CI); not run on the routed netlist of the 50% outline | met on the placed netlist | CI (`make ci`) |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.532 ns late at the slow corner, routed without repair (the fast corner not read on this layout) | open | [repair before and after detailed routing](runs/route_repair.rst) |
+| Scan shift and reset simulations | pass | pass on the routed netlist without repair (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [repair before and after detailed routing](runs/route_repair.rst); CI (`make ci`) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.532 ns late at the slow corner (3.215 ns of slack at the fast corner), routed without repair | open | [repair before and after detailed routing](runs/route_repair.rst) |
 | Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [repair before and after detailed routing](runs/route_repair.rst); CI (`make ci`) |
 
 ## What you need
