@@ -352,4 +352,6 @@ unknown; ``make write-views`` wrote the hand-off views from this layout and
 ``make check-views`` read them back with 0 failed, while its selftest failed
 on the moved pin, the scaled arc and the slowed clock as it must. It exited
 with an error for the crossing, clock advance and reset path misses above.
-The integration notes were not regenerated from these views.
+The integration notes' figures (``doc/integration_figures.inc``) were then
+regenerated from these views and this sign-off's report by
+``scripts/integration_figures.py``.

@@ -37,7 +37,7 @@ figure, cause and the attempts made; the figures below come from the sign-off
 of the flow of commit b01c4e0 without repair unless the row names another
 run. The RTL is that of commit c2ed024. `make write-views` wrote the hand-off
 views from this layout and `make check-views` read them back (0 failed); the
-integration notes still quote the routed layout of commit d2676ae.
+integration notes' figures were regenerated from them.
 
 The setup and hold losses have causes found in the routed paths: the stray
 move after the clock tree (`flow/channel_strays.tcl`) mirrors gates up to
