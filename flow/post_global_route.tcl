@@ -4,8 +4,9 @@
 # repaired against (setup +0.014 to -0.287 ns and hold -0.041 to -0.431 ns on the clock-fix layout, the hold
 # on the table read-back registers, whose gated clock arrives late). A second repair_timing here stopped on
 # EST-0104 (inconsistent parasitics state) in two runs, after antenna repair and directly after the route;
-# the estimator's source shows that estimate_parasitics does not clear the nets that edits marked invalid,
-# and the global_connect at the end of flow/grt_repair.tcl is the likely edit, but this was not tried. The
+# in the estimator's public source (read, not the installed build's), estimate_parasitics does not clear
+# the nets that edits marked invalid, and the global_connect at the end of flow/grt_repair.tcl, which this
+# file repeats, is the likely edit, but taking it out was not tried. The
 # repair stage after detailed routing (flow/post_route_repair.tcl) repairs what remains, on extracted
 # parasitics.
 

@@ -197,5 +197,5 @@ Each run has its record beside this page.
      - -43.7
      - -0.511 slow, -0.175 fast; +0.050 in the repair stage's estimate
      - 45 passed on; 0 router violations after fifteen passes
-     - see the run record
-     - see the run record
+     - 0 DRC, LVS clean (without repair)
+     - 1,228,182 (without repair)

@@ -103,14 +103,23 @@ repair), and the stage took 29.4 minutes.
 
 The global routing stage's database routed here was made by a copy of these
 files that differed only in comments and variable names from commit 691365e;
-``make`` from that commit makes the same commands in the same order.
+``make`` from that commit makes the same commands in the same order, and the
+release run below, from a clean clone of that commit, repeated this stage's
+figures line for line. Since the files changed after that run, the stage's
+up-to-date stamp in this flow folder was written by hand, so that ``make
+route`` started from that database. The stage's log in this flow folder is
+that of a later run that stopped on EST-0104 (with a first global route of
+twenty congestion iterations, given up); the figures in the table above were
+read from the run itself and agree with the release run's log.
 
 Detailed routing
 ----------------
 
 ``make route`` routed the stage's database to zero violations in fifteen
-passes, in 106.6 minutes of routing (112.5 minutes for the stage), while the
-release run of the same commits shared the machine from its second pass on::
+passes, in 106.6 minutes of routing (112.5 minutes for the stage). The
+release run of the same commits shared the machine throughout: its stages up
+to global routing during passes 0 to 5, and its own detailed routing (8
+threads) from about pass 6 on::
 
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0198] Complete detail routing.
