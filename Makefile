@@ -91,6 +91,7 @@ route: grt
 # in a session of its own ahead of the repair (flow/post_route_extract.tcl says why)
 repair: route
 	$(STAGE) repair --after route --inputs flow/post_route_extract.tcl flow/post_route_repair.tcl flow/routed_finish.tcl \
+	  flow/clock_pull.tcl scripts/spef_without_nets.py \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c "$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_3_extract && \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair"

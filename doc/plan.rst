@@ -454,11 +454,36 @@ tree on placement parasitics, on a first global route inside the global
 routing stage (``flow/grt_repair.tcl``), and on the routed layout's extracted
 parasitics by engineering change (``flow/post_route_repair.tcl``). The last
 repair keeps every wire that it did not touch and routes only the nets of new,
-resized or moved cells and the nets whose pins changed. Extraction runs in a
-session of its own (``flow/post_route_extract.tcl``), since the detailed router
-reads some of the wires that extraction orders back as diagonal segments
-(DRT-1010), and the repaired database is written before the last extraction,
-which drops the router's patches.
+resized or moved cells and the nets whose pins changed; the cells that it did
+not touch stay locked while it legalizes. Extraction runs in a session of its
+own (``flow/post_route_extract.tcl``), since the detailed router reads some of
+the wires that extraction orders back as diagonal segments (DRT-1010), and the
+repaired database is written before the last extraction, which drops the
+router's patches.
+
+The kit's extraction rules are nominal only. The repair reads a file for each
+corner, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at
+the fast one, as the sign-off reads its corners, so that it aims at the
+sign-off's figures: unscaled, the routed layout of commit b01c4e0 read 0.8 ns
+better at the slow corner than the sign-off did. The nets that the repair
+makes or changes get a placement estimate, on which it can also buffer; the
+global routes' estimate cannot serve on a routed database (RSZ-0074).
+
+Before the repair, the leaf clock buffers that stand more than 150 um from
+the centroid of their registers are moved to it (``flow/clock_pull.tcl``).
+The tree builder left the leaf buffers of the gated clocks at the lane
+channels' east mouths, up to about 1,000 um from their registers (why
+there was not read), and the wire behind them put register clock pins over
+the 150 ps clock slew limit at the typical corner (61 pins on the layout of
+commit b01c4e0, a few of them behind buffers that also drive other clock
+cells, which stay where they are). Moved, the wire lies ahead
+of the leaf buffer, driven by its parent, and the stages on each clock path
+stay as they were.
+
+Antennas that the detailed routes break are repaired with diodes after the
+repair's detailed route; the global router's incremental route of the diodes'
+nets must be allowed to pass congestion on, or the detailed router refuses
+the congested guides (DRT-0352).
 
 Technology change
 -----------------

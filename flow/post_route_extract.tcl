@@ -3,7 +3,14 @@
 # Extraction orders each net's wires into connected paths, and the detailed router then reads some of
 # them back as diagonal segments (DRT-1010): a trial that repaired and routed again in the same session
 # as extraction stopped on 60 such nets, while the same database read without extraction routed on.
-# So extraction runs here, and flow/post_route_repair.tcl reads the parasitics from the file.
+# So extraction runs here, and flow/post_route_repair.tcl reads the parasitics from the files.
+#
+# The kit's extraction rules are nominal only. Each corner gets its own file, with 12% more capacitance at
+# the slow corner and 12% less at the fast one and the resistance unchanged, which is how the sign-off
+# timing reads its corners (scripts/write_views.tcl scales the hand-off views the same way). The repair
+# then aims at the sign-off's figures rather than the nominal ones, which read the slow corner's setup
+# 0.8 ns better on the routed layout of commit b01c4e0 (-1.185 ns against -1.985 ns). Scaled, this
+# script read -1.985 ns setup and -0.511 ns hold on that layout, the sign-off's own figures.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -11,9 +18,16 @@ set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_repair_before.spef
+# adjust_rc scales the extracted values themselves, not the last adjustment: a first trial that took each
+# factor relative to the one before wrote the fast corner at 0.79 of the nominal capacitance
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_before.spef
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(RESULTS_DIR)/5_3_repair_before_$corner.spef
+  puts "post_route_extract: $corner corner, capacitance scaled by $scale"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_before_$corner.spef
 }
 puts "post_route_extract: routed database before repair"
 report_worst_slack -max -digits 3

@@ -1,25 +1,32 @@
 # Repair after detailed routing, by engineering change on the routed database
 #
-# Reads the parasitics that flow/post_route_extract.tcl wrote, repairs slew, capacitance, setup and hold at
-# both corners, takes the wires off every net that the repair or the legalization after it touched, routes
-# those nets again, globally and in detail, and repairs the antennas that remain as the platform flow does
-# after detailed routing. Every other wire stays as the routing stage laid it.
+# Moves the leaf clock buffers that sit far from their registers (flow/clock_pull.tcl), reads the parasitics
+# that flow/post_route_extract.tcl wrote for each corner, repairs slew, capacitance, setup and hold at both
+# corners, takes the wires off every net that the moves, the repair or the legalization after them touched,
+# routes those nets again, globally and in detail, and repairs the antennas that remain with diodes. Every
+# other wire stays as the routing stage laid it, and every cell that the repair did not touch stays locked
+# in its place through legalization.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
+source $::env(HSR_ROOT)/flow/clock_pull.tcl
 set block [ord::get_db_block]
-# Margins for the sign-off's own extraction of the final layout
-set setup_margin 0.1
-set hold_margin 0.05
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_before.spef
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
-# Each cell's master, place and orientation, and each net's pins, to find what the repair touched
+# Margins for the sign-off's extraction, which the corner files already follow (flow/post_route_extract.tcl)
+set setup_margin 0.05
+set hold_margin 0.05
+# Leaf clock buffers further than this from their registers' centroid are moved (um)
+set clock_pull_distance 150
+
+# The routing stage's global routing settings, which the database does not keep (flow/global_route.tcl)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMetal1 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Each cell's master, place and orientation, and each net's pins, to find what the stage touched
 proc inst_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -44,12 +51,79 @@ proc net_state {} {
 set insts_before [inst_state]
 set nets_before [net_state]
 
-global_route -start_incremental
-repair_design -verbose
+# Legalize only the cells that the stage moved, added or resized: every other placed cell is locked
+# meanwhile, so that legalization does not push the neighbours of a new buffer off their routed pins
+proc legalize_changed {insts_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} {
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $insts_before $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The global router follows every net that the stage changes, from here to the detailed route. On this
+# routed database it takes each untouched net's route from its wires.
+global_route -start_incremental -allow_congestion
+
+# Leaf clock buffers to their registers, ahead of timing, so that the repair sees the new clock arrivals
+set pulled [hsr_clock_pull $clock_pull_distance]
+legalize_changed $insts_before
+set pulled_nets {}
+foreach inst $pulled {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set pulled_nets [$net getName] 1
+    }
+  }
+}
+
+# Parasitics: the placement estimate for every net, then the extracted values of each corner over it for
+# every net whose wires are still those that were extracted. The moved buffers' nets, and the nets that
+# the repair makes or changes, keep the estimate. The global routes' estimate does not serve here: the
+# global router takes a routed net's route from its wires, and the repair's rebuffering could not build a
+# tree from such a route for a net whose wires reach a pin outside the pin's routing cell (RSZ-0074 in a
+# trial). Without any estimate, the changed nets fall back to wire load models and are not rebuffered
+# (EST-0027 and RSZ-0075 in the stage's first version).
+estimate_parasitics -placement
+set net_list $::env(RESULTS_DIR)/5_3_repair_pulled_nets.txt
+set handle [open $net_list w]
+puts $handle [join [dict keys $pulled_nets] "\n"]
+close $handle
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+foreach corner $::env(CORNERS) {
+  set spef $::env(RESULTS_DIR)/5_3_repair_before_$corner.spef
+  set kept $::env(RESULTS_DIR)/5_3_repair_kept_$corner.spef
+  exec $python $::env(HSR_ROOT)/scripts/spef_without_nets.py $spef $kept $net_list >@ stdout
+  read_spef -corner $corner $kept
+}
+puts "post_route_repair: after the clock moves, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-detailed_placement
-check_placement -verbose
+legalize_changed $insts_before
+puts "post_route_repair: after repair, in the estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Take the wires off the nets of every new, resized or moved cell, and off every net whose pins changed
 set insts_after [inst_state]
@@ -80,8 +154,12 @@ foreach name [dict keys $touched] {
   }
 }
 puts "post_route_repair: [dict size $touched] nets touched, wires taken off $destroyed of them"
-global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+if {[env_var_exists_and_non_empty HSR_REPAIR_STOP_BEFORE_ROUTE]} {
+  puts "post_route_repair: stopped before routing, as HSR_REPAIR_STOP_BEFORE_ROUTE asks"
+  exit
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
@@ -89,10 +167,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
-# Antennas that remain, with diodes and the router's own incremental pass, as the platform flow does
+# Antennas that remain, with diodes and the router's incremental pass. The global router's incremental
+# route of the diodes' nets must be allowed to pass congestion on, or it marks their guides congested and
+# the detailed router refuses them (DRT-0352, which stopped the first version of this stage).
 set antenna_passes 0
 while {[check_antennas] && $antenna_passes < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion -ratio_margin 10
   detailed_route {*}$route_args
   incr antenna_passes
 }
@@ -100,21 +180,38 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the repaired design has unrouted nets"
 }
+# The router's last pass: a database with violations goes on to the final stage, where the sign-off's DRC
+# judges it, but the stage says so here
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_3_repair_drc.rpt]} {
+  set handle [open $::env(REPORTS_DIR)/5_3_repair_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+if {$violations > 0} {
+  utl::warn FLW 932 "the repaired layout keeps $violations router violations"
+} else {
+  puts "post_route_repair: no router violations"
+}
 
 # Fill, tie the new cells to the grid and take out the routing obstructions
 source $::env(HSR_ROOT)/flow/routed_finish.tcl
 hsr_finish_routed post_route_repair
 
 # Write the database ahead of extraction, which drops the router's patches, then extract the repaired
-# layout for the report
+# layout for the report, at the slow corner's capacitance
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_repair_after.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_after.spef
+  adjust_rc -res_factor 1.0 -cc_factor [dict get {slow 1.12 fast 0.88} $corner] \
+    -gndc_factor [dict get {slow 1.12 fast 0.88} $corner]
+  write_spef $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef
 }
 puts "post_route_repair: after repair"
 report_worst_slack -max -digits 3

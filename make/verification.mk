@@ -81,11 +81,28 @@ ci-checks:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB) CELL_GROWTH=$(PLACED_CELL_GROWTH)
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest \
-	  reset-paths-selftest
+	  reset-paths-selftest spef-filter-selftest
 	@echo "ci: scan shift and reset simulations on the placed netlist"
 	$(MAKE) --no-print-directory own-sims-netlist NETLIST_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory scan-shift-sim reset-sim scan-shift-sim-selftest reset-sim-selftest \
 	  NETLIST=$(ROOT)/build/own_sims/netlist/$(basename $(notdir $(PLACED_ODB))).v
+
+# The repair stage's filter of the extracted parasitics: a named net leaves the file, the others stay, and a
+# name that the file lacks stops it
+.PHONY: spef-filter-selftest
+spef-filter-selftest:
+	mkdir -p build/spef_filter
+	printf 'u_a.word[0]\n' > build/spef_filter/nets.txt
+	$(PYTHON_EXE) scripts/spef_without_nets.py tests/spef/two_nets.spef build/spef_filter/kept.spef \
+	  build/spef_filter/nets.txt
+	grep -q '^\*D_NET \*1 ' build/spef_filter/kept.spef
+	! grep -q '^\*D_NET \*2 ' build/spef_filter/kept.spef
+	printf 'u_a.word[1]\n' > build/spef_filter/missing.txt
+	@if $(PYTHON_EXE) scripts/spef_without_nets.py tests/spef/two_nets.spef build/spef_filter/missing.spef \
+	    build/spef_filter/missing.txt; then \
+	  echo "spef-filter-selftest: a net that the file lacks passed"; exit 1; \
+	fi
+	@echo "spef-filter-selftest: the named net left the file, and a missing name failed as it must"
 
 # Full sign-off from a clean checkout: the flow to GDS, every check of the signoff command, then the
 # project's own scripts on the final layout. A failure of either is reported at the end.

@@ -1,0 +1,76 @@
+# Leaf clock buffers to their registers
+#
+# The tree builder left the leaf buffers of the gated clocks at the east mouths of the lane channels
+# (x = 780 to 950 um), while their registers sit in the
+# channels up to about 1,000 um to the west. The wire behind each such buffer carries the clock's slew to
+# the registers: on the routed layout of commit b01c4e0, 61 register clock pins were over the 150 ps limit
+# at the typical corner, the worst (315 ps) behind a status counter's leaf buffer 730 um from its
+# registers. Moving a leaf buffer to its registers puts that wire ahead of the buffer, where its parent,
+# also a sg13g2_buf_16, drives it and no register reads its slew, and keeps the number of stages on the
+# path. A buffer that drives other clock cells as well as registers is not a leaf and stays: a few slow
+# clock pins on that layout hang on such buffers, or on a repair buffer in a clock net (wire17210).
+#
+# Only buffers whose every load is a register or an SRAM are moved, by more than min_distance (um, Manhattan,
+# from the buffer to its loads' centroid). The caller legalizes the moved cells and routes their nets again.
+# Returns the moved instances.
+proc hsr_clock_pull {min_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_master [$load getMaster]
+      if {![$load_master isSequential] && ![$load_master isBlock]} {
+        set leaf 0
+        break
+      }
+      set box [$load getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$leaf || $count == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {$distance <= $min_distance} {
+      continue
+    }
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    puts [format "clock_pull: %s %.0f um to its %d loads, from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
+      $distance $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+    lappend moved $inst
+  }
+  puts "clock_pull: [llength $moved] leaf clock buffers moved to their loads"
+  return $moved
+}
