@@ -20,9 +20,22 @@ set hold_margin 0.05
 # Leaf clock buffers further than this from their registers' centroid are moved (um)
 set clock_pull_distance 150
 
-# The routing stage's global routing settings, which the database does not keep (flow/global_route.tcl)
+# TopMetal1's tracks at the layer's own pitch. The platform lays them 2.28 um apart, while TopMetal1's wires
+# are 1.64 um wide and 1.64 um apart (a 3.28 um pitch), so the detailed router can use only every other
+# track and the global router counts more room than there is. In the routing stage few nets crossed the
+# SRAMs on TopMetal1 and the router found its way. In a first trial of this stage, 192 of the 1,437
+# rerouted nets took TopMetal1 over the SRAMs, and after nine passes the router still had 1,285
+# violations, nearly all of them TopMetal1 spacing and shorts 0.64 um wide (2.28 less 1.64) between two of
+# those nets; halving TopMetal1 for the global router alone (174 such nets) left 2,466 after three passes,
+# as before. The wires already on the old tracks stay where they are.
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $top_layer]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# The routing stage's global routing settings, which the database does not keep (flow/global_route.tcl),
+# with TopMetal1 given the same margin as Metal4
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMetal1 0.0} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -154,10 +167,11 @@ foreach name [dict keys $touched] {
   }
 }
 puts "post_route_repair: [dict size $touched] nets touched, wires taken off $destroyed of them"
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 if {[env_var_exists_and_non_empty HSR_REPAIR_STOP_BEFORE_ROUTE]} {
   puts "post_route_repair: stopped before routing, as HSR_REPAIR_STOP_BEFORE_ROUTE asks"
+  write_db $::env(RESULTS_DIR)/5_3_repair_stop.odb
   exit
 }
 
