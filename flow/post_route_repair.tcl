@@ -179,33 +179,48 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
 detailed_route {*}$route_args
+
+# The router's violations in its last report
+proc router_violations {} {
+  set report $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 934 "the detailed router wrote no violation report ($report)"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
 
 # Antennas that remain, with diodes and the router's incremental pass. The global router's incremental
 # route of the diodes' nets must be allowed to pass congestion on, or it marks their guides congested and
-# the detailed router refuses them (DRT-0352, which stopped the first version of this stage).
+# the detailed router refuses them (DRT-0352, which stopped the first version of this stage). Antenna repair
+# runs only on a clean route: on top of the router's own violations it would only add to them.
+set violations [router_violations]
 set antenna_passes 0
-while {[check_antennas] && $antenna_passes < 3} {
-  repair_antennas -allow_congestion -ratio_margin 10
-  detailed_route {*}$route_args
-  incr antenna_passes
+if {$violations > 0} {
+  utl::warn FLW 935 "antenna repair skipped: the router left $violations violations"
+} else {
+  while {[check_antennas] && $antenna_passes < 3} {
+    repair_antennas -allow_congestion -ratio_margin 10
+    file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+    detailed_route {*}$route_args
+    incr antenna_passes
+  }
+  set violations [router_violations]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the repaired design has unrouted nets"
 }
-# The router's last pass: a database with violations goes on to the final stage, where the sign-off's DRC
-# judges it, but the stage says so here
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_3_repair_drc.rpt]} {
-  set handle [open $::env(REPORTS_DIR)/5_3_repair_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+# A database with router violations goes on to the final stage, where the sign-off's DRC judges it, but
+# the stage says so here
 if {$violations > 0} {
   utl::warn FLW 932 "the repaired layout keeps $violations router violations"
 } else {
-  puts "post_route_repair: no router violations"
+  puts "post_route_repair: no router violations after $antenna_passes antenna rounds"
 }
 
 # Fill, tie the new cells to the grid and take out the routing obstructions
