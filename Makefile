@@ -53,13 +53,14 @@ pin-order:
 # The constraints are read again here, so that an SDC change does not rerun synthesis
 floorplan: synth
 	$(STAGE) floorplan --after synth --inputs constraints/hsr.sdc flow/config.mk flow/floorplan.mk $(OUTLINE) \
-	  flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl \
+	  flow/floorplan.tcl flow/make_tracks.tcl flow/macro_place.tcl flow/pdn.tcl \
 	  --outputs $(RESULTS)/2_floorplan.odb -- \
 	  bash -c "cp constraints/hsr.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan"
 
 gpl: floorplan
 	$(STAGE) gpl --after floorplan --inputs flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.cfg \
-	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/lane_release.tcl flow/lane_channels.tcl \
+	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/unit_registers.tcl flow/lane_release.tcl \
+	  flow/lane_channels.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -70,13 +71,14 @@ place: gpl
 
 cts: place
 	$(STAGE) cts --after place --inputs flow/cts.mk flow/sram_clock_detach.tcl flow/sram_clock.tcl \
-	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/lane_channels.tcl \
+	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/clock_pull.tcl flow/corner_rc.tcl \
+	  flow/lane_channels.tcl \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
 
 # Global routing, with the overflow that it leaves reported for the detailed router
 grt: cts
-	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/port_diodes.tcl flow/grt_repair.tcl \
+	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/corner_rc.tcl flow/port_diodes.tcl flow/grt_repair.tcl \
 	  flow/rebuffer_chains.tcl flow/post_global_route.tcl flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
@@ -91,7 +93,7 @@ route: grt
 # in a session of its own ahead of the repair (flow/post_route_extract.tcl says why)
 repair: route
 	$(STAGE) repair --after route --inputs flow/post_route_extract.tcl flow/post_route_repair.tcl flow/routed_finish.tcl \
-	  flow/clock_pull.tcl scripts/spef_without_nets.py \
+	  flow/clock_pull.tcl flow/corner_rc.tcl scripts/spef_without_nets.py \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c "$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_3_extract && \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair"

@@ -3,8 +3,8 @@
 # The table read-back selection and the table write data buffers join several lanes, and the placer put
 # some of their gates in a lane's channel, from where their nets must cross an SRAM to reach the other
 # lanes. Global routing found too little room over the SRAMs for them. Each combinational cell in a
-# channel whose nets reach another lane's channel is moved to the mirror of its place east of the stack,
-# and legalization follows.
+# channel whose nets reach another lane's channel is moved out of the channel's east mouth, and
+# legalization follows.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo 2.4
@@ -60,11 +60,39 @@ proc other_channels {inst lane} {
   return [dict keys $reached]
 }
 
-# Move every combinational cell in a channel whose nets reach another lane's channel to the mirror of its
-# place east of the stack, where its wires can run to both channels through their mouths
+# Return the worst setup slack (ns) at a cell's outputs in the placement estimate, or nothing
+proc output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The move first took each cell to the mirror of its place east of the stack, which lengthened its wires in
+# the channel by twice its distance from the stack's east edge. On the routed layout of commit b01c4e0 the
+# worst setup path ran through a nor2_1 in lane 2's channel at x = 405 um that it mirrored to x = 1163 um,
+# from where it drove 164 fF back to its register (1.92 ns); in a trial with the ring, CDC and status
+# registers at the north, a table read-back nand2_1 at x = 38 um went to x = 1553 um and its path missed
+# by 4.4 ns. Each cell now goes just out of the mouth, at its own height, its order kept in a band a tenth
+# as wide as the channel, so that a wire in the channel grows by the cell's distance from the mouth alone.
+# A cell whose setup slack would not cover that detour, at detour_delay ns a millimetre of buffered wire
+# and slack_margin ns in hand, stays in its channel.
+set detour_delay 0.5
+set slack_margin 0.3
+set compress 0.1
+estimate_parasitics -placement
+
 set stack_right [expr {round([dict get $::hsr_channels 0 x2] * $units)}]
 set band_left [expr {$stack_right + round($halo * $units)}]
 set moved {}
+set kept {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [is_sequential $inst] ||
       [on_clock_net $inst]} {
@@ -75,9 +103,19 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  $inst setLocation [expr {$band_left + $stack_right - $x}] $y
+  set new_x [expr {$band_left + round($compress * ($stack_right - $x))}]
+  set detour [expr {($new_x - $x) / double($units) / 1000.0}]
+  set slack [output_slack $inst]
+  if {$slack ne "" && $slack < $detour * $detour_delay + $slack_margin} {
+    dict incr kept $lane
+    continue
+  }
+  $inst setLocation $new_x $y
   dict incr moved $lane
 }
 dict for {lane count} $moved {
   puts "channel_strays: $count cells moved out of lane $lane's channel, whose nets reach another lane's channel"
+}
+dict for {lane count} $kept {
+  puts "channel_strays: $count such cells kept in lane $lane's channel, whose setup slack would not cover the detour"
 }

@@ -74,3 +74,65 @@ proc hsr_clock_pull {min_distance} {
   puts "clock_pull: [llength $moved] leaf clock buffers moved to their loads"
   return $moved
 }
+
+# Clock gates to the trees that they drive
+#
+# The placer puts a clock gate by its enable logic and the tree builder puts the root of the gated tree
+# among its registers, so that the gate, a sg13g2_slgcp_1, can drive a long wire: on the routed layout of
+# commit b01c4e0, u_cdc.u_table_rdata_gate drove 142 fF to its tree's root 360 um away (0.90 ns of slew),
+# and the table read-back registers were clocked 1.3 ns after the lane registers that feed them, which broke
+# hold by 0.5 ns. Each clock gate whose loads' centroid stands over min_distance (um, Manhattan) from it is
+# moved to that centroid, so that the wire runs ahead of it, where a tree buffer drives it, and its enable,
+# a data net with the whole cycle, carries the distance instead. The caller legalizes the moved cells.
+# Returns the moved instances.
+proc hsr_gate_pull {min_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_s?lgcp_} [$master getName]] || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq "NULL"} {
+      continue
+    }
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {$distance <= $min_distance} {
+      continue
+    }
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    puts [format "gate_pull: %s %.0f um to its %d loads, from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
+      $distance $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+    lappend moved $inst
+  }
+  puts "gate_pull: [llength $moved] clock gates moved to their loads"
+  return $moved
+}

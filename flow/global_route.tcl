@@ -1,3 +1,7 @@
+# Wire parasitics at each corner as the sign-off extracts them, for the repairs on the global routes
+source $::env(HSR_ROOT)/flow/corner_rc.tcl
+hsr_corner_rc
+
 # Global routing layers
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -20,17 +20,14 @@ set hold_margin 0.05
 # Leaf clock buffers further than this from their registers' centroid are moved (um)
 set clock_pull_distance 150
 
-# TopMetal1's tracks at the layer's own pitch. The platform lays them 2.28 um apart, while TopMetal1's wires
-# are 1.64 um wide and 1.64 um apart (a 3.28 um pitch), so the detailed router can use only every other
-# track and the global router counts more room than there is. In the routing stage few nets crossed the
-# SRAMs on TopMetal1 and the router found its way. In a first trial of this stage, 192 of the 1,437
-# rerouted nets took TopMetal1 over the SRAMs, and after nine passes the router still had 1,285
-# violations, nearly all of them TopMetal1 spacing and shorts 0.64 um wide (2.28 less 1.64) between two of
-# those nets; halving TopMetal1 for the global router alone (174 such nets) left 2,466 after three passes,
-# as before. The wires already on the old tracks stay where they are.
-set top_layer [[ord::get_db_tech] findLayer TopMetal1]
-odb::dbTrackGrid_destroy [$block findTrackGrid $top_layer]
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+# TopMetal1's tracks must stand at the layer's own pitch, as the floorplan lays them (flow/make_tracks.tcl):
+# on a layout whose TopMetal1 tracks stood 2.28 um apart, a trial of this stage left 1,285 violations after
+# nine passes, nearly all TopMetal1 spacing and shorts 0.64 um wide between two rerouted nets
+set top_grid [$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]]
+set top_x [expr {$top_grid eq "NULL" ? {} : [$top_grid getGridX]}]
+if {[llength $top_x] < 2 || [lindex $top_x 1] - [lindex $top_x 0] != round(3.28 * [$block getDbUnitsPerMicron])} {
+  utl::error FLW 936 "TopMetal1's tracks are not laid at 3.28 um; the floorplan's track script was not run"
+}
 
 # The routing stage's global routing settings, which the database does not keep (flow/global_route.tcl),
 # with TopMetal1 given the same margin as Metal4
@@ -109,7 +106,10 @@ foreach inst $pulled {
 # global router takes a routed net's route from its wires, and the repair's rebuffering could not build a
 # tree from such a route for a net whose wires reach a pin outside the pin's routing cell (RSZ-0074 in a
 # trial). Without any estimate, the changed nets fall back to wire load models and are not rebuffered
-# (EST-0027 and RSZ-0075 in the stage's first version).
+# (EST-0027 and RSZ-0075 in the stage's first version). The estimate takes each corner's capacitance scaled
+# as the extracted files are (flow/corner_rc.tcl).
+source $::env(HSR_ROOT)/flow/corner_rc.tcl
+hsr_corner_rc
 estimate_parasitics -placement
 set net_list $::env(RESULTS_DIR)/5_3_repair_pulled_nets.txt
 set handle [open $net_list w]
@@ -129,7 +129,11 @@ report_tns -digits 3
 
 # Repair
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Setup repair sizes and buffers only. Pin swaps, gate clones and buffer removal reconnect routed nets, whose
+# routes the incremental global router takes from their wires: on the routed layout of the flow with the
+# tracks on the cells' grid, a pin swap stopped the stage with GRT-0703 (no segment was found in the
+# routing that connects to the pin position) after 70 iterations of setup repair.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 legalize_changed $insts_before
 puts "post_route_repair: after repair, in the estimate"
