@@ -78,7 +78,7 @@ cts: place
 
 # Global routing, with the overflow that it leaves reported for the detailed router
 grt: cts
-	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/corner_rc.tcl flow/port_diodes.tcl flow/grt_repair.tcl \
+	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/routing_obstructions.tcl flow/corner_rc.tcl flow/port_diodes.tcl flow/grt_repair.tcl \
 	  flow/rebuffer_chains.tcl flow/post_global_route.tcl flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
@@ -89,14 +89,18 @@ route: grt
 	$(STAGE) route --after grt --outputs $(RESULTS)/5_2_route.odb -- \
 	  $(ORFS) $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS)) do-5_2_route
 
-# Timing and electrical repair on the routed database, then incremental routing and fill; extraction runs
-# in a session of its own ahead of the repair (flow/post_route_extract.tcl says why)
+# Timing and electrical repair on the routed database, then incremental routing and fill, in two rounds: the
+# second starts from the first's finished database and its extraction (flow/repair_round.tcl). Extraction
+# runs in a session of its own ahead of each repair (flow/post_route_extract.tcl says why).
 repair: route
 	$(STAGE) repair --after route --inputs flow/post_route_extract.tcl flow/post_route_repair.tcl flow/routed_finish.tcl \
-	  flow/clock_pull.tcl flow/corner_rc.tcl scripts/spef_without_nets.py \
+	  flow/clock_pull.tcl flow/corner_rc.tcl flow/repair_round.tcl flow/routing_obstructions.tcl \
+	  scripts/spef_without_nets.py \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c "$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_3_extract && \
-	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair"
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair && \
+	    HSR_REPAIR_ROUND=2 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+	    HSR_REPAIR_ROUND=2 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair"
 
 # Fallback when the repair stage cannot finish: the routed database with fill and without repair, then the
 # final stage and the GDS, run outside the stage stamps (make gds reruns the repair stage as usual)

@@ -155,9 +155,12 @@ are named by their plusargs (see :doc:`verification`).
        0.842 ns late for setup at the slow corner. On the routed 50% outline
        without repair (:doc:`../runs/route_outline`) no SRAM input is
        reached either, and that path is 2.576 ns late; on the routed layout
-       of :doc:`../runs/route_repair` it is 2.532 ns late at the slow corner,
-       with no SRAM input reached, so this row stays open (see
-       :doc:`verification`).
+       of :doc:`../runs/route_repair` it is 2.532 ns late at the slow corner.
+       On the routed layouts of :doc:`../runs/route_grid` (ring and CDC at
+       the north, the reset trees sized behind the bypass), no SRAM input is
+       reached and that path meets setup (0.707 ns of slack on the layout of
+       commit 748db85 at the slow corner), which closes the row; the
+       ``make reset-paths`` result of the final layout is in that record.
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and

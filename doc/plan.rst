@@ -362,10 +362,26 @@ all eight SRAMs, and scan links between the lanes' registers. The
 obstructions are taken out before the final database is written. After the
 clock tree, ``flow/channel_strays.tcl`` moves each combinational cell in a
 channel whose nets reach another lane's channel, such as the gates of the
-table read-back selection, to the mirror of its place east of the stack.
+table read-back selection, just out of its channel's east mouth, at its own
+height, in a band a tenth as wide as the channel, unless its setup slack would
+not cover the detour (0.5 ns a millimetre and 0.3 ns in hand). An earlier
+version moved such cells to the mirror of their place east of the stack,
+which put read-back gates up to 1,500 um from the channel pins that they join
+(see the run record of the tracks on the cells' grid).
 The first layout let 404 nets cross the stack on Metal4, Metal5 and
 TopMetal1, where the router could not clear the spacing to the SRAM grid, and
 95% of its violations sat there (see the run record of closure placement).
+
+The routing tracks are laid on the cells' grid (``flow/make_tracks.tcl``):
+Metal1 to Metal5 at 0.48 um in x and 0.42 um in y from the origin, the
+technology LEF's pitches, so that a vertical track runs on each site's pin
+column and a horizontal one on each pin row, and TopMetal1 at 3.28 um, its
+width plus spacing. The platform's tracks (0.42 um across the vertical
+layers, 0.48 um across the horizontal ones, 2.28 um on TopMetal1) missed both;
+with them the same flow's global route ended with 192 overflowed edges, and
+with these with none, and detailed routing took five to seven passes and
+about 20 minutes where it had taken fifteen and 107 (see the run record of
+the tracks on the cells' grid).
 
 East of the sandwiches, the sixteen FIFO slices and road buffers form a row
 along the south edge, each about 100 um wide under its own sector's 51 pins
@@ -373,16 +389,17 @@ along the south edge, each about 100 um wide under its own sector's 51 pins
 sit above the row, and the lanes' buses run along it on Metal3 and Metal5.
 This row is the expected congestion point. The road merge sits above the row
 toward the notch, with the road output register at the notch's inner corner.
-The ring node, register file, status counters and CDC were planned at the
-north, beside the ring pins. Held there during placement, the table
-read-back from the SRAMs of all four channels reached the CDC registers too
-late (-2.79 ns after the tree and repair, see the run record of the lane
-channel mouths), so they lie where the placer puts them, in front of lanes 2
-and 3 and partly in their channels, beside the SRAM pins that they read; the
-ring pins stay on the north edge, reached by their port buffers. Their
-registers in lane 2's channel bring that channel's mouth to about 790
-crossing nets against about 230 at lane 0's, and the flow lowers Metal3's
-global routing reserve to 0.05 for it. The clock root is near the die
+The ring node, register file, status counters and CDC lie at the north,
+west of the notch and beside the ring pins: after the first placement,
+``flow/unit_registers.tcl`` deals their 1,603 registers and clock gates out
+over a box 640 um by 570 um there, in the order that the first placement gave
+them, and holds them while the rest is placed. Held there in an earlier flow,
+the table read-back from the SRAMs of all four channels reached the CDC
+registers 2.79 ns late after the tree (see the run record of the lane
+channel mouths), through gates that the stray move had mirrored far east;
+with the move to the channel mouths it was 0.55 ns late after the tree and
+was repaired. Left to the placer, those registers had gone into lane 2's
+channel, which brought its mouth to about 790 crossing nets. The clock root is near the die
 centre.
 
 .. list-table::
@@ -465,20 +482,32 @@ The kit's extraction rules are nominal only. The repair reads a file for each
 corner, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at
 the fast one, as the sign-off reads its corners, so that it aims at the
 sign-off's figures: unscaled, the routed layout of commit b01c4e0 read 0.8 ns
-better at the slow corner than the sign-off did. The nets that the repair
-makes or changes get a placement estimate, on which it can also buffer; the
-global routes' estimate cannot serve on a routed database (RSZ-0074).
+better at the slow corner than the sign-off did. The earlier repairs' estimates
+scale each corner's capacitance the same way (``flow/corner_rc.tcl``), and give
+TopMetal1, to which the platform's values give no resistance or capacitance,
+the technology LEF's. The nets that the repair makes or changes get a
+placement estimate, on which it can also buffer; the global routes' estimate
+cannot serve on a routed database (RSZ-0074). The repair's setup pass sizes
+and buffers but swaps no pins, clones no gates and removes no buffers: those
+moves reconnect routed nets, and a pin swap stopped the stage with GRT-0703.
 
-Before the repair, the leaf clock buffers that stand more than 150 um from
-the centroid of their registers are moved to it (``flow/clock_pull.tcl``).
-The tree builder left the leaf buffers of the gated clocks at the lane
-channels' east mouths, up to about 1,000 um from their registers (why
-there was not read), and the wire behind them put register clock pins over
-the 150 ps clock slew limit at the typical corner (61 pins on the layout of
-commit b01c4e0, a few of them behind buffers that also drive other clock
-cells, which stay where they are). Moved, the wire lies ahead
-of the leaf buffer, driven by its parent, and the stages on each clock path
-stay as they were.
+After the clock tree, clock gates that stand more than 100 um from the
+centroid of their loads and leaf clock buffers more than 150 um from that of
+their registers are moved to it (``flow/clock_pull.tcl``), and
+``repair_design`` buffers the nets that the moves lengthen before timing
+repair. The placer puts a clock gate by its enable logic, and the tree builder
+left the leaf buffers of the gated clocks at the lane channels' east mouths,
+up to about 1,000 um from their registers, so that a ``slgcp_1`` or a leaf
+drove a long wire: on the layout of commit b01c4e0, 61 register clock pins
+were over the 150 ps clock slew limit at the typical corner, and the table
+read-back registers were clocked 1.3 ns after the lane registers that feed
+them. Moved, the wire lies ahead of the gate or leaf, driven by a tree buffer,
+and the stages on each clock path stay as they were. The moves run before the
+SRAM clock taps are chosen, so that the taps see the moved tree. The repair
+stage runs the same leaf move before its repair, for leaves that the later
+stages leave far from their registers, and runs twice: the second round
+starts from the first round's finished database, takes its fill out and lays
+the routing obstructions again.
 
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'

@@ -728,7 +728,10 @@ in ``signoff/pending``.
   0b802b4 (see Reset paths into the table SRAMs above). The flow now sizes
   the reset trees' buffers for delay after the clock tree
   (``flow/reset_trees.tcl``); on the routed layouts built with them it
-  still misses, by 2.576 ns (the run record of the first route of the 50%
+  still missed, by 2.576 ns (the run record of the first route of the 50%
   outline) and by 2.532 ns at the slow corner (the run record of repair
-  before and after detailed routing). The clock gate sits in a lane channel,
-  far from the register that drives its enable.
+  before and after detailed routing), with the clock gate in a lane channel,
+  far from the register that drives its enable. With the CDC's registers and
+  gates at the north it meets setup (0.707 ns of slack at the slow corner on
+  the layout of commit 748db85, the run record of the tracks on the cells'
+  grid).

@@ -12,7 +12,8 @@
 # 0.8 ns better on the routed layout of commit b01c4e0 (-1.185 ns against -1.985 ns). Scaled, this
 # script read -1.985 ns setup and -0.511 ns hold on that layout, the sign-off's own figures.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(HSR_ROOT)/flow/repair_round.tcl
+load_design $::hsr_repair_input $::hsr_repair_input_sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
@@ -23,11 +24,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(CORNERS) {
   set scale [dict get {slow 1.12 fast 0.88} $corner]
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-  write_spef $::env(RESULTS_DIR)/5_3_repair_before_$corner.spef
+  write_spef $::env(RESULTS_DIR)/${::hsr_repair_tag}_before_$corner.spef
   puts "post_route_extract: $corner corner, capacitance scaled by $scale"
 }
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_before_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${::hsr_repair_tag}_before_$corner.spef
 }
 puts "post_route_extract: routed database before repair"
 report_worst_slack -max -digits 3
@@ -38,4 +39,4 @@ foreach corner $::env(CORNERS) {
 }
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas_before.log
+check_antennas -report_file $::env(REPORTS_DIR)/${::hsr_repair_tag}_antennas_before.log

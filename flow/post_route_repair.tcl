@@ -7,12 +7,21 @@
 # other wire stays as the routing stage laid it, and every cell that the repair did not touch stays locked
 # in its place through legalization.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(HSR_ROOT)/flow/repair_round.tcl
+load_design $::hsr_repair_input $::hsr_repair_input_sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 source $::env(HSR_ROOT)/flow/clock_pull.tcl
 set block [ord::get_db_block]
+
+# A later round starts from a finished database: take its fill out, so that legalization finds room, and lay
+# the routing obstructions again, which the finish took out
+if {$::hsr_repair_round > 1} {
+  remove_fillers
+  source $::env(HSR_ROOT)/flow/routing_obstructions.tcl
+  hsr_routing_obstructions post_route_repair
+}
 
 # Margins for the sign-off's extraction, which the corner files already follow (flow/post_route_extract.tcl)
 set setup_margin 0.05
@@ -111,14 +120,14 @@ foreach inst $pulled {
 source $::env(HSR_ROOT)/flow/corner_rc.tcl
 hsr_corner_rc
 estimate_parasitics -placement
-set net_list $::env(RESULTS_DIR)/5_3_repair_pulled_nets.txt
+set net_list $::env(RESULTS_DIR)/${::hsr_repair_tag}_pulled_nets.txt
 set handle [open $net_list w]
 puts $handle [join [dict keys $pulled_nets] "\n"]
 close $handle
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 foreach corner $::env(CORNERS) {
-  set spef $::env(RESULTS_DIR)/5_3_repair_before_$corner.spef
-  set kept $::env(RESULTS_DIR)/5_3_repair_kept_$corner.spef
+  set spef $::env(RESULTS_DIR)/${::hsr_repair_tag}_before_$corner.spef
+  set kept $::env(RESULTS_DIR)/${::hsr_repair_tag}_kept_$corner.spef
   exec $python $::env(HSR_ROOT)/scripts/spef_without_nets.py $spef $kept $net_list >@ stdout
   read_spef -corner $corner $kept
 }
@@ -175,20 +184,20 @@ global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 if {[env_var_exists_and_non_empty HSR_REPAIR_STOP_BEFORE_ROUTE]} {
   puts "post_route_repair: stopped before routing, as HSR_REPAIR_STOP_BEFORE_ROUTE asks"
-  write_db $::env(RESULTS_DIR)/5_3_repair_stop.odb
+  write_db $::env(RESULTS_DIR)/${::hsr_repair_tag}_stop.odb
   exit
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1 -drc_report_iter_step 5]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+file delete -force $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt
 detailed_route {*}$route_args
 
 # The router's violations in its last report
 proc router_violations {} {
-  set report $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+  set report $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt
   if {![file exists $report]} {
     utl::error FLW 934 "the detailed router wrote no violation report ($report)"
   }
@@ -207,15 +216,17 @@ set antenna_passes 0
 if {$violations > 0} {
   utl::warn FLW 935 "antenna repair skipped: the router left $violations violations"
 } else {
-  while {[check_antennas] && $antenna_passes < 3} {
+  # Three rounds left one net over the ratio on the layout of commit 748db85 (175, 9, 1 and 1 nets
+  # before each round); each round costs the router's first passes again, about eight minutes
+  while {[check_antennas] && $antenna_passes < 5} {
     repair_antennas -allow_congestion -ratio_margin 10
-    file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+    file delete -force $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt
     detailed_route {*}$route_args
     incr antenna_passes
   }
   set violations [router_violations]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${::hsr_repair_tag}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the repaired design has unrouted nets"
 }
@@ -241,10 +252,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(CORNERS) {
   adjust_rc -res_factor 1.0 -cc_factor [dict get {slow 1.12 fast 0.88} $corner] \
     -gndc_factor [dict get {slow 1.12 fast 0.88} $corner]
-  write_spef $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef
+  write_spef $::env(RESULTS_DIR)/${::hsr_repair_tag}_after_$corner.spef
 }
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${::hsr_repair_tag}_after_$corner.spef
 }
 puts "post_route_repair: after repair"
 report_worst_slack -max -digits 3

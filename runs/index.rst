@@ -199,3 +199,21 @@ Each run has its record beside this page.
      - 45 passed on; 0 router violations after fifteen passes
      - 0 DRC, LVS clean (without repair)
      - 1,228,182 (without repair)
+   * - :doc:`route_grid` (``flowY``, and the release run of commit 748db85, which repeated it)
+     - c2ed024 (flow 748db85)
+     - full sign-off
+     - -0.677 (signoff); -0.772 at global route
+     - -10.0 (flow's extraction); -2.1 (signoff)
+     - +0.006 (fast)
+     - 0; 0 router violations after five passes
+     - 0 DRC, LVS clean; 1 antenna net
+     - 1,236,466
+   * - :doc:`route_grid` (``flowC``, two repair rounds, the final layout)
+     - c2ed024 (flow of this record's commit)
+     - full sign-off
+     - -0.330 (signoff)
+     - -6.5 (signoff)
+     - -0.049 (fast, 2 endpoints)
+     - 0; 0 router violations after seven passes
+     - 0 DRC, LVS clean; no antenna net
+     - 1,237,116

@@ -9,65 +9,70 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of the 50% outline, flow of commit b01c4e0](runs/route_repair.png)
+![Routed layout of the 50% outline, the flow of this commit](runs/route_grid_final.png)
 
-The block is **not signed off**, and no release has been made. The latest
-layout of the frozen 50% outline ([repair before and after detailed
-routing](runs/route_repair.rst), flow of commit b01c4e0) repairs slew,
-capacitance, setup and hold on a first global route and antennas on the
-global routes, and is routed to zero router violations in fifteen passes. A
-sign-off of that routed database without the repair stage (`make
-gds-route-only`) found routing, DRC, LVS, IR drop, equivalence and the
-benches passing, and left setup
-(-1.985 ns, 132 endpoints), hold (-0.511 ns at the slow corner, on the table
-read-back registers), recovery, slew and capacitance, antennas (169 nets)
-and the clock slew at the typical corner open. The repair stage now works by
-engineering change on the routed database: it extracts in a session of its
-own, since the detailed router misreads the wires that extraction orders
-(the cause of DRT-1010, found in three trials), repairs, and routes only the
-nets that it touched. On this layout it took the flow's extraction from
--1.185 ns setup and -0.392 ns hold to -0.522 ns and +0.050 ns in its own
-estimate and its detailed route to two violations, then stopped on DRT-0352
-in its antenna pass, so no repaired layout exists, and `make gds` stops
-there; `make gds-route-only` writes the routed layout without repair that
-the sign-off read. The release run from a
-clean checkout repeated the flow line for line through pass 7 of detailed
-routing and was stopped. Every open item stands in `signoff/pending` with its
-figure, cause and the attempts made; the figures below come from the sign-off
-of the flow of commit b01c4e0 without repair unless the row names another
-run. The RTL is that of commit c2ed024. `make write-views` wrote the hand-off
-views from this layout and `make check-views` read them back (0 failed); the
-integration notes' figures were regenerated from them.
+The block is **not signed off**, and no release has been made. The figures
+below come from the sign-off of the final layout of the frozen 50% outline
+(`flowC` in [tracks on the cells' grid, units where the plan puts
+them](runs/route_grid.rst)), made by the flow of this commit from the RTL of
+commit c2ed024, unless a row names another run. That flow lays the routing
+tracks on the cells' grid, holds the ring, status and CDC registers at the
+north beside the ring pins, moves cells that join two lane channels just out
+of their channel's mouth, moves far clock gates and leaf clock buffers to
+their loads after the tree, sizes the reset trees for delay, scales each
+corner's capacitance in its estimates as the sign-off scales its extraction,
+routes to zero router violations in seven passes and about twenty minutes,
+and repairs the routed database by engineering change in two rounds. The
+sign-off reads:
 
-The setup and hold losses have causes found in the routed paths: the stray
-move after the clock tree (`flow/channel_strays.tcl`) mirrors gates up to
-1,500 um away from the channel pins that they join, the placer puts status
-counter registers at the far end of lane 2's channel, and the clock gates of
-the table read-back registers sit 345 and 465 um from their trees' roots, so
-those registers are clocked late (hold) and their gates' outputs switch
-slowly.
+```
+SIGNOFF FAIL hsr (not signed off): 26 passed; failed: antenna, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels
+```
+
+The antenna check failed there only on its pending row, which that run still
+held and which no net then needed (`nothing fails under the pending row
+hsr:antenna: remove the row`); the row is gone. The record check fails
+because `runs/signoff.csv` holds the release run's figures (below), whose
+setup differs by more than its 0.15 ns. Routing, DRC, LVS, IR drop, power,
+equivalence, crossings, the benches, the gate-level bench, coverage and
+mutants, the SDC, the exceptions and the antenna rule itself pass. Setup at the slow corner (the crossbar's write enables and
+transport clock gate enables), hold at the fast corner on two crossbar skid
+registers, a few slew and capacitance pins, the port skew and the clock slew
+at the typical corner stay open, and so do two of the project's own checks:
+the SRAM clock advance of lanes 1 to 3 and the views read-back's Liberty
+tolerance. Each open item stands in `signoff/pending` with its figure, cause
+and the attempts made.
+
+The release run (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
+with an empty home folder) ran the flow of commit 748db85, one step before
+this one: it built every stage again and its routed and repaired databases
+have the same SHA-1 as the trial's (`flowY` in the record), in about 90
+minutes from synthesis to GDS; `runs/signoff.csv` holds its figures. The
+flow of this commit changes the tree stage, the reset trees and the repair
+stage after it and has not had a release run of its own.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -1.985 ns in `func` (u_lane_2.token_word[33] to u_lane_2.credits[1]), 132 endpoints, TNS -43.7 ns; recovery -0.172 ns (lane reset into the crossbar, 16 endpoints); typical +1.254 ns, fast +2.433 ns; `shift` +5.398 ns; routed without repair (the repair stage's own estimate reached -0.522 ns before it stopped) | open | [repair before and after detailed routing](runs/route_repair.rst) |
-| Hold, every corner, extracted | no violation | -0.511 ns slow, -0.301 ns typical, -0.175 ns fast (about 31 endpoints, the table read-back registers), routed without repair (+0.050 ns in the repair stage's estimate) | open | [repair before and after detailed routing](runs/route_repair.rst) |
-| Ring clock, setup, slow corner, extracted | 40 ns | +20.5 ns in `func` on the layout of 0b802b4; not read separately on the 50% outline | met there | [first full sign-off](runs/signoff_first.rst) |
-| Slew and capacitance | Liberty and SDC limits | 286 slew pins (worst `_44739_/B` 4.884 ns against 2.507 ns) and 127 capacitance pins (worst 499.7 fF) at the slow corner, routed without repair; clock slew at the typical corner 314.6 ps against 150 ps on 61 pins | open | [repair before and after detailed routing](runs/route_repair.rst) |
-| Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, first full sign-off |
-| Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, first full sign-off |
-| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, first full sign-off |
-| Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers; the plan now states the measured count | within the size bar, above the estimate | [first full sign-off](runs/signoff_first.rst) |
-| Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure placement](runs/closure_placement.rst) |
-| Utilization over the notched core | 50% +- 5% | 50.9% routed (1,228,182 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [repair before and after detailed routing](runs/route_repair.rst) |
-| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | lanes 0, 2, 3 at 0.469, 0.499 and 0.377 ns; lane 1 at 0.259 ns (extracted, routed, `func`) | open for lane 1 | [repair before and after detailed routing](runs/route_repair.rst) |
-| Static IR drop per rail | 3% | 0.22% (2.68 mV), on the workload (81.2 mW) | met | [repair before and after detailed routing](runs/route_repair.rst) |
-| Routing, antenna | clean | 0 router violations after fifteen passes; 169 antenna nets without the repair stage (worst ratio 382 on Metal3) | routing met, antenna open | [repair before and after detailed routing](runs/route_repair.rst) |
-| Signal nets over the SRAMs, each with a reason | every one | 138 nets cross, all on TopMetal1 between the straps; 137 with a reason, one status clock net without | open | [repair before and after detailed routing](runs/route_repair.rst) |
-| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [repair before and after detailed routing](runs/route_repair.rst) |
-| Equivalence, crossings, gate-level bench, faults | pass | pass (equivalence, the size check and the gate-level bench rerun alone with the synthesized netlist that the copied flow folder lacked) | met | [repair before and after detailed routing](runs/route_repair.rst) |
-| Scan shift and reset simulations | pass | pass on the routed netlist without repair (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [repair before and after detailed routing](runs/route_repair.rst); CI (`make ci`) |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable 2.532 ns late at the slow corner (3.215 ns of slack at the fast corner), routed without repair | open | [repair before and after detailed routing](runs/route_repair.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [repair before and after detailed routing](runs/route_repair.rst); CI (`make ci`) |
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS -0.330 ns in `func` (`u_crossbar.g_transport[0].word[33]` to `u_crossbar.fifo_write[57]`), 33 of 21,407 endpoints, -6.48 ns in all, all in the crossbar; recovery met; typical +1.764 ns, fast +2.489 ns; `shift` +5.905 ns | open | [tracks on the cells' grid](runs/route_grid.rst) |
+| Hold, every corner, extracted | no violation | +0.110 ns slow, +0.012 ns typical, -0.049 ns fast (2 endpoints, `u_lane_3.token_word[0]` to `u_crossbar.g_transport[3].skid[0]`) | open at the fast corner | [tracks on the cells' grid](runs/route_grid.rst) |
+| Ring clock, setup, slow corner, extracted | 40 ns | met (the ring clock's paths are not among the failing ones) | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Slew and capacitance | Liberty and SDC limits | 7 slew pins at the slow corner (worst the write enables of lane 0's SRAMs, 0.780 ns against 0.595 ns) and 1 capacitance pin (307 fF against 300 fF); clock slew at the typical corner 218.2 ps against 150 ps on 10 pins; port skew 0.570 ns against 0.5 ns | open | [tracks on the cells' grid](runs/route_grid.rst) |
+| Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, [tracks on the cells' grid](runs/route_grid.rst) |
+| Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, [tracks on the cells' grid](runs/route_grid.rst) |
+| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, [tracks on the cells' grid](runs/route_grid.rst) |
+| Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers, 61,323 placed cells with the tree, repair, diodes and taps | within the size bar, above the estimate | [tracks on the cells' grid](runs/route_grid.rst) |
+| Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Utilization over the notched core | 50% +- 5% | 51.1% (1,237,116 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | lane 0 at 0.387 ns; lanes 1, 2, 3 at 0.249, 0.169 and 0.317 ns (extracted, routed, `func`) | open for lanes 1 to 3 | [tracks on the cells' grid](runs/route_grid.rst) |
+| Static IR drop per rail | 3% | 0.17% (2.06 mV), on the workload (79.2 mW) | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Routing, antenna | clean | 0 router violations after seven passes of the routing stage and both repair rounds; no net over the antenna ratio | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Signal nets over the SRAMs, each with a reason | every one | 96 nets cross, each with its reason ([list](runs/route_grid_macro_crossings.tsv)) | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Equivalence, crossings, gate-level bench, faults | pass | pass | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Scan shift and reset simulations | pass | pass on the routed netlist (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [tracks on the cells' grid](runs/route_grid.rst); CI (`make ci`) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable with 2.374 ns of setup slack at the slow corner | met | [tracks on the cells' grid](runs/route_grid.rst) |
+| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | LEF, SDCs and inputs pass; one Liberty output arc at the fast corner 20.0 ps off the flat timing (`sector12_layer[1]`, hold) | open | [tracks on the cells' grid](runs/route_grid.rst) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [tracks on the cells' grid](runs/route_grid.rst); CI (`make ci`) |
 
 ## What you need
 
