@@ -365,8 +365,17 @@ after routing::
 Setup in the crossbar resists sizing and buffering alone, since the repair
 may not swap pins, clone gates or remove buffers on the routed database. The
 two hold endpoints read +0.051 ns in both rounds' estimates and -0.049 ns in
-both rounds' extraction, so the repair's estimate and the routed wires
-disagree on that path; why was not read.
+both rounds' extraction. In the second round, ``repair_timing -hold``'s own
+table read::
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% |  -0.049 |  -0.064 | u_crossbar.g_transport[3].skid[0]$_DFF_P_/D
+       final |       0 |       0 |            0 |    +0.0% |   0.051 |   0.000 | u_road_2.second_word[5]$_DFF_P_/D
+
+so the session's timing moved by 0.100 ns at that endpoint with nothing
+resized or inserted, and the layout kept its -0.049 ns. The cause was not
+found; a delay cell put in by ``insert_buffer -load_pins`` at that endpoint
+is the next attempt.
 
 Sign-off of the final layout (``flowC``)
 ----------------------------------------
