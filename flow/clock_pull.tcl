@@ -1,3 +1,62 @@
+# Clock cells to their loads, after the tree: leaf clock buffers (hsr_clock_pull) and clock gates (hsr_gate_pull)
+
+# Return the net that a cell drives, or NULL
+proc hsr_output_net {inst} {
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out [$iterm getNet]
+    }
+  }
+  return $out
+}
+
+# Move a cell to the centroid of the cells that its output net drives when that centroid stands over
+# min_distance (um, Manhattan) from it, and log the move under prefix. With registers_only, a net that also
+# drives a cell other than a register or a macro leaves the cell where it is. Returns 1 if the cell moved.
+proc hsr_move_to_loads {inst min_distance registers_only prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set out [hsr_output_net $inst]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$out getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set load_master [$load getMaster]
+    if {$registers_only && ![$load_master isSequential] && ![$load_master isBlock]} {
+      return 0
+    }
+    set box [$load getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0
+  }
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+  if {$distance <= $min_distance} {
+    return 0
+  }
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  puts [format "%s: %s %.0f um to its %d loads, from (%.1f, %.1f) to (%.1f, %.1f)" $prefix [$inst getName] \
+    $distance $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+  return 1
+}
+
 # Leaf clock buffers to their registers
 #
 # The tree builder left the leaf buffers of the gated clocks at the east mouths of the lane channels
@@ -14,62 +73,15 @@
 # from the buffer to its loads' centroid). The caller legalizes the moved cells and routes their nets again.
 # Returns the moved instances.
 proc hsr_clock_pull {min_distance} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set moved {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [$master getName]]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+        [$inst getPlacementStatus] ni {PLACED}} {
       continue
     }
-    if {[$inst getPlacementStatus] ni {PLACED}} {
-      continue
+    if {[hsr_move_to_loads $inst $min_distance 1 clock_pull]} {
+      lappend moved $inst
     }
-    set out NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set out [$iterm getNet]
-      }
-    }
-    if {$out eq "NULL"} {
-      continue
-    }
-    set leaf 1
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$out getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set load_master [$load getMaster]
-      if {![$load_master isSequential] && ![$load_master isBlock]} {
-        set leaf 0
-        break
-      }
-      set box [$load getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
-    }
-    if {!$leaf || $count == 0} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
-    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
-    if {$distance <= $min_distance} {
-      continue
-    }
-    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-    puts [format "clock_pull: %s %.0f um to its %d loads, from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
-      $distance $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-    lappend moved $inst
   }
   puts "clock_pull: [llength $moved] leaf clock buffers moved to their loads"
   return $moved
@@ -86,52 +98,14 @@ proc hsr_clock_pull {min_distance} {
 # a data net with the whole cycle, carries the distance instead. The caller legalizes the moved cells.
 # Returns the moved instances.
 proc hsr_gate_pull {min_distance} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set moved {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^sg13g2_s?lgcp_} [$master getName]] || [$inst getPlacementStatus] ni {PLACED}} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ni {PLACED}} {
       continue
     }
-    set out NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set out [$iterm getNet]
-      }
+    if {[hsr_move_to_loads $inst $min_distance 0 gate_pull]} {
+      lappend moved $inst
     }
-    if {$out eq "NULL"} {
-      continue
-    }
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$out getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
-    }
-    if {$count == 0} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
-    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
-    if {$distance <= $min_distance} {
-      continue
-    }
-    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-    puts [format "gate_pull: %s %.0f um to its %d loads, from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
-      $distance $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-    lappend moved $inst
   }
   puts "gate_pull: [llength $moved] clock gates moved to their loads"
   return $moved

@@ -7,8 +7,6 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set keepout 10.0
-set site_width 0.48
-set row_height 3.78
 set margin 5.0
 
 # Take each lane's channel inside the keep-outs and a margin at both ends
@@ -27,31 +25,15 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^sg13g2_(s?df|s?lgcp)} [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    dict lappend registers $lane [list $y $x $inst]
+    dict lappend registers $lane [list $x $y $inst]
   }
 }
 
 # Deal them out column by column in the order of x, each column from the channel's top in the order of y
-set core_bottom [expr {[[$block getCoreArea] yMin] / double($units)}]
+source $::env(HSR_ROOT)/flow/deal_columns.tcl
 dict for {lane entries} $registers {
   set box [dict get $channels $lane]
-  set first_row [expr {ceil(([dict get $box y1] - $core_bottom) / $row_height)}]
-  set last_row [expr {floor(([dict get $box y2] - $core_bottom) / $row_height) - 1}]
-  set rows [expr {int($last_row - $first_row + 1)}]
-  set columns [expr {int(ceil([llength $entries] / double($rows)))}]
-  set pitch [expr {([dict get $box x2] - [dict get $box x1]) / $columns}]
-  set ordered [lsort -real -index 1 $entries]
-  for {set column 0} {$column < $columns} {incr column} {
-    set slice [lsort -real -decreasing -index 0 [lrange $ordered [expr {$column * $rows}] [expr {($column + 1) * $rows - 1}]]]
-    set x [expr {$site_width * round(([dict get $box x1] + $column * $pitch) / $site_width)}]
-    set row 0
-    foreach entry $slice {
-      set inst [lindex $entry 2]
-      set y [expr {$core_bottom + ($last_row - $row) * $row_height}]
-      $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-      $inst setPlacementStatus FIRM
-      incr row
-    }
-  }
+  lassign [hsr_deal_columns $entries [dict get $box x1] [dict get $box y1] [dict get $box x2] [dict get $box y2]] \
+    columns pitch
   puts "lane_registers: lane $lane, [llength $entries] registers in $columns columns of its channel, [format %.1f $pitch] um apart"
 }

@@ -20,11 +20,7 @@
 # buffer removal (signal 11 in the global router's removeNet); it was not taken (runs/route_grid.rst).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set site_width 0.48
-set row_height 3.78
-set core [$block getCoreArea]
-set core_bottom [expr {[$core yMin] / double($units)}]
-set core_top [expr {[$core yMax] / double($units)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($units)}]
 
 # The north box (um): west of the notch, under the ring pins
 set notch_left [lindex $::env(HSR_NOTCH) 0]
@@ -45,26 +41,12 @@ foreach inst [$block getInsts] {
 }
 
 # Deal them out in columns in the order of x, each column from the top row down in the order of y
-set first_row [expr {int(ceil(($box_y1 - $core_bottom) / $row_height))}]
-set last_row [expr {int(floor(($box_y2 - $core_bottom) / $row_height)) - 1}]
-set rows [expr {$last_row - $first_row + 1}]
-set columns [expr {int(ceil([llength $entries] / double($rows)))}]
-set pitch [expr {($box_x2 - $box_x1) / max(1, $columns)}]
-set ordered [lsort -real -index 0 $entries]
+source $::env(HSR_ROOT)/flow/deal_columns.tcl
+lassign [hsr_deal_columns $entries $box_x1 $box_y1 $box_x2 $box_y2] columns pitch
 set counts {}
-for {set column 0} {$column < $columns} {incr column} {
-  set slice [lsort -real -decreasing -index 1 [lrange $ordered [expr {$column * $rows}] [expr {($column + 1) * $rows - 1}]]]
-  set new_x [expr {$site_width * round(($box_x1 + $column * $pitch) / $site_width)}]
-  set row 0
-  foreach entry $slice {
-    set inst [lindex $entry 2]
-    set new_y [expr {$core_bottom + ($last_row - $row) * $row_height}]
-    $inst setLocation [expr {round($new_x * $units)}] [expr {round($new_y * $units)}]
-    $inst setPlacementStatus FIRM
-    regexp {^(u_[a-z]+)\.} [$inst getName] -> unit
-    dict incr counts $unit
-    incr row
-  }
+foreach entry $entries {
+  regexp {^(u_[a-z]+)\.} [[lindex $entry 2] getName] -> unit
+  dict incr counts $unit
 }
 dict for {unit count} $counts {
   puts "unit_registers: $unit, $count registers and clock gates moved to the north and held"

@@ -92,13 +92,14 @@ ci-checks:
 .PHONY: spef-filter-selftest
 spef-filter-selftest:
 	mkdir -p build/spef_filter
+	$(PYTHON_EXE) tests/spef/two_nets.py build/spef_filter/two_nets.spef
 	printf 'u_a.word[0]\n' > build/spef_filter/nets.txt
-	$(PYTHON_EXE) scripts/spef_without_nets.py tests/spef/two_nets.spef build/spef_filter/kept.spef \
+	$(PYTHON_EXE) scripts/spef_without_nets.py build/spef_filter/two_nets.spef build/spef_filter/kept.spef \
 	  build/spef_filter/nets.txt
 	grep -q '^\*D_NET \*1 ' build/spef_filter/kept.spef
 	! grep -q '^\*D_NET \*2 ' build/spef_filter/kept.spef
 	printf 'u_a.word[1]\n' > build/spef_filter/missing.txt
-	@if $(PYTHON_EXE) scripts/spef_without_nets.py tests/spef/two_nets.spef build/spef_filter/missing.spef \
+	@if $(PYTHON_EXE) scripts/spef_without_nets.py build/spef_filter/two_nets.spef build/spef_filter/missing.spef \
 	    build/spef_filter/missing.txt; then \
 	  echo "spef-filter-selftest: a net that the file lacks passed"; exit 1; \
 	fi

@@ -209,7 +209,7 @@ Each run has its record beside this page.
      - 0 DRC, LVS clean; 1 antenna net
      - 1,236,466
    * - :doc:`route_grid` (``flowC``, two repair rounds, the final layout)
-     - c2ed024 (flow of this record's commit)
+     - c2ed024 (flow 856b5ef)
      - full sign-off
      - -0.330 (signoff)
      - -6.5 (signoff)

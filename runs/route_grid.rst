@@ -484,3 +484,14 @@ What is left open
 - Seven slew pins, one capacitance pin, the port skew and ten clock pins over
   the typical corner's clock slew limit.
 - The views read-back's Liberty tolerance at one port.
+- The repair stage's own leaf clock move (``hsr_clock_pull`` before its
+  repair, and the filter that keeps the moved nets out of the extracted
+  files) moved no buffer in any round of ``flowY``, ``flowB`` or ``flowC``,
+  since the tree stage now makes that move; it is left in place, idle.
+
+After the sign-off, the shared code of the two clock moves
+(``flow/clock_pull.tcl``) and the column deal-out of the lane and unit
+registers (``flow/deal_columns.tcl``) were each factored into one procedure.
+The old and new scripts, run on the same databases (``4_cts.odb`` with both
+moves at 20 um, 908 moves; ``3_1_place_gp_skip_io.odb`` with both deal-outs,
+3,023 registers), put every cell in the same place.

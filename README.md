@@ -9,13 +9,16 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of the 50% outline, the flow of this commit](runs/route_grid_final.png)
+![Routed layout of the 50% outline, the flow of commit 856b5ef](runs/route_grid_final.png)
 
 The block is **not signed off**, and no release has been made. The figures
 below come from the sign-off of the final layout of the frozen 50% outline
 (`flowC` in [tracks on the cells' grid, units where the plan puts
-them](runs/route_grid.rst)), made by the flow of this commit from the RTL of
-commit c2ed024, unless a row names another run. That flow lays the routing
+them](runs/route_grid.rst)), made by the flow of commit 856b5ef from the RTL of
+commit c2ed024, unless a row names another run (later commits refactor the
+placement and clock move scripts without changing a placed cell, which a
+run of the old and new scripts on the same database showed, and change no
+other stage). That flow lays the routing
 tracks on the cells' grid, holds the ring, status and CDC registers at the
 north beside the ring pins, moves cells that join two lane channels just out
 of their channel's mouth, moves far clock gates and leaf clock buffers to
@@ -45,10 +48,10 @@ and the attempts made.
 
 The release run (`make signoff SIGNOFF_ARGS=--record` from a clean checkout
 with an empty home folder) ran the flow of commit 748db85, one step before
-this one: it built every stage again and its routed and repaired databases
+856b5ef: it built every stage again and its routed and repaired databases
 have the same SHA-1 as the trial's (`flowY` in the record), in about 90
 minutes from synthesis to GDS; `runs/signoff.csv` holds its figures. The
-flow of this commit changes the tree stage, the reset trees and the repair
+flow of commit 856b5ef changes the tree stage, the reset trees and the repair
 stage after it and has not had a release run of its own.
 
 | Target | Specification | Measured | Status | Run |
