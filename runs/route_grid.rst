@@ -213,6 +213,9 @@ tree (below).
 Sign-off of ``flowY``
 ---------------------
 
+.. image:: route_grid_y.png
+   :alt: Routed layout of flowY, the flow of commit 748db85
+
 ``make gds``'s final stage and GDS, then ``signoff run signoff/hsr.toml -D
 flow=build/flowY`` and ``make signoff-own`` on that folder::
 
