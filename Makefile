@@ -24,7 +24,7 @@ STAMPS := $(FLOW_DIR)/stamps
 STAGE = $(PYTHON_EXE) scripts/flow_stage.py --stamps $(STAMPS)
 RTL = $(if $(wildcard $(FILE_LIST)),$(shell sed -e 's/\#.*//' $(FILE_LIST)))
 
-.PHONY: kit synth outline floorplan gpl place cts grt route repair gds pictures
+.PHONY: kit synth outline floorplan gpl place cts grt route repair eco gds pictures
 
 kit:
 	scripts/kit_setup.sh $(KIT_DIR)
@@ -110,8 +110,20 @@ gds-route-only:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_only.tcl RUN_LOG_NAME_STEM=5_3_route_only
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 
-gds: repair
-	$(STAGE) gds --after repair --inputs flow/final_report.tcl \
+# Closure round on the repaired database: direct edits for the items that the repair rounds left, judged on
+# the extraction of the repair stage's layout (flow/closure_eco.tcl), with hold read at the fast corner alone
+# in a session of its own (flow/eco_hold_endpoints.tcl); writes 5_route.odb again
+eco: repair
+	$(STAGE) eco --after repair --inputs flow/closure_eco_stage.tcl flow/closure_eco.tcl flow/eco_hold_endpoints.tcl \
+	  scripts/eco_input.sh flow/routed_finish.tcl flow/corner_rc.tcl flow/routing_obstructions.tcl scripts/spef_without_nets.py \
+	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_5_eco_output.sha1 -- \
+	  bash -c "scripts/eco_input.sh $(RESULTS) && \
+	    $(ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_hold_endpoints.tcl RUN_LOG_NAME_STEM=5_5_eco_hold && \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/closure_eco_stage.tcl RUN_LOG_NAME_STEM=5_5_eco && \
+	    (cd $(RESULTS) && sha1sum 5_route.odb > 5_5_eco_output.sha1)"
+
+gds: eco
+	$(STAGE) gds --after eco --inputs flow/final_report.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 	$(MAKE) --no-print-directory check-withdrawn

@@ -509,6 +509,49 @@ stages leave far from their registers, and runs twice: the second round
 starts from the first round's finished database, takes its fill out and lays
 the routing obstructions again.
 
+A closure round follows the repair stage (``make eco``,
+``flow/closure_eco_stage.tcl`` with the edits of ``flow/closure_eco.tcl``).
+It reads the repair stage's finished database and its extraction, and mends
+each item that the general repair leaves with the edit that its cause asks
+for, measured on the extracted values, with the placement estimate on the
+nets that the edits make or change and the extracted files read again after
+each group of edits:
+
+- SRAM clock advance: the routed clock wires take 0.1 to 0.3 ns of the
+  advance that the tree stage chose on estimated wires. A lane whose SRAMs
+  come out less than 0.42 ns ahead has its SRAM clock driver tapped a tree
+  level nearer the root, up to three levels, judged on the estimate less
+  the estimate's own bias on the lane's present tap, aiming at 0.5 ns.
+- Port skew: a leaf net whose port registers are clocked more than 0.42 ns
+  ahead of the port registers' mean gets a clock buffer ahead of them.
+- Clock slew: register clock pins over 0.17 ns of slew at the slow corner
+  (0.14 ns at the typical one) move to a copy of their net's driver, placed
+  at their centroid with its input on the driver's own input net, so that
+  they keep their number of stages from the root. A buffer put ahead of
+  them instead clocked them 0.2 to 0.33 ns late in a trial.
+- Output ports: an output whose driver stands over 200 um from its pin gets
+  a buffer at the pin. The placer weighs wire length only, so a port's
+  buffer can sit anywhere on the line from its register to the pin; on the
+  layout of commit 856b5ef, 400 of the 455 outputs were driven from over
+  200 um away and 71 from over 2 mm, and the timing model's lumped load
+  read one of them 20 ps off the flat timing.
+- Slew and capacitance: macro inputs over 0.53 ns of slew, nine tenths of
+  their limit, get a buffer at the pins, and a driver over nine tenths of
+  its capacitance limit a buffer at its output.
+- Setup: on the paths under 0.05 ns of slack, a stage whose driver puts out
+  an edge slower than 0.6 ns gets a buffer at the driver. The kit has the
+  ``o21ai`` and other complex gates in one size only, so sizing cannot mend
+  such a gate on a long wire; the repair's own sizing and buffering then
+  takes what is left.
+- Hold: endpoints under 0.08 ns of hold at the fast corner get a delay
+  cell. The hold slack is read in a session with the fast corner alone
+  (``flow/eco_hold_endpoints.tcl``), and the round takes off each endpoint's
+  difference between its own reading and that one.
+
+The round writes ``5_route.odb`` again; its input is a copy of the repair
+stage's result (``scripts/eco_input.sh``), so that the round run again never
+starts from its own output.
+
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'
 nets must be allowed to pass congestion on, or the detailed router refuses

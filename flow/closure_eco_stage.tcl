@@ -1,0 +1,231 @@
+# Closure round after the repair stage (make eco)
+#
+# Reads the repair stage's finished database and its extraction (copied by scripts/eco_input.sh), makes the
+# direct edits of flow/closure_eco.tcl, legalizes only the new cells, takes the wires off every touched net,
+# routes those nets again, globally and in detail, repairs the antennas that remain, fills, and writes
+# 5_route.odb for the final stage. The procedures that find the touched cells and nets, legalize and count
+# the router's violations are those of the repair stage (flow/post_route_repair.tcl), repeated here so that
+# the repair stage's own script, and with it its results, stay as they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco_input.odb 5_5_eco_input.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(HSR_SDC)
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+
+# The input is a finished database: take its fill out, so that legalization finds room, and lay the routing
+# obstructions again, which the finish took out
+remove_fillers
+source $::env(HSR_ROOT)/flow/routing_obstructions.tcl
+hsr_routing_obstructions closure_eco
+
+# The routing stage's global routing settings, as the repair stage sets them
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMetal1 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc inst_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state [$net getName] [lsort $terms]
+  }
+  return $state
+}
+proc legalize_changed {insts_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} {
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $insts_before $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+# Put the nets whose pins the repair commands changed on the estimate
+proc touch_changed {nets_before} {
+  set block [ord::get_db_block]
+  dict for {name terms} [net_state] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
+      hsr_eco::touch [$block findNet $name]
+    }
+  }
+}
+set insts_before [inst_state]
+set nets_before [net_state]
+
+global_route -start_incremental -allow_congestion
+
+# Parasitics and the fast corner's hold reading
+source $::env(HSR_ROOT)/flow/corner_rc.tcl
+hsr_corner_rc
+source $::env(HSR_ROOT)/flow/closure_eco.tcl
+hsr_eco::read_parasitics $results/5_5_eco
+hsr_eco::hold_baseline $results/5_5_eco_hold_fast.tsv
+hsr_eco::report "the repair stage's layout, extracted"
+
+# Clock edits first, since they move the registers' clock arrivals that the data edits are judged on
+# SRAM clock advance, against the bound of 0.35 to 0.65 ns: taps are moved below 0.42 ns, aiming at 0.5 ns
+# within 0.62 ns. These read the late arrivals; make clock-report takes the mean of early and late, which
+# read 0.03 to 0.05 ns less in the trials. A trial that also chose the driver's size on the estimate, which
+# took the drivers down to sg13g2_buf_2 and the taps up to the tree's second level, read 0.31 to 0.46 ns
+# after routing where it expected 0.50 to 0.54 ns, and left the crossbar's clock gate enables 0.49 ns short.
+hsr_eco::fix_sram_advance 0.42 0.62 0.5
+# Port skew, against 0.5 ns from the mean: the groups that sit over 0.42 ns early
+hsr_eco::fix_port_skew clk 0.42
+# Clock slew, against 150 ps at the typical corner: 0.17 ns at the slow corner read 0.14 ns at the typical
+# one on the layout of commit 856b5ef, whose ten pins over the limit read 0.23 to 0.26 ns at the slow corner
+hsr_eco::fix_clock_slew 0.17
+# Output ports driven from over 200 um away get a buffer at the pin
+hsr_eco::fix_output_ports 200 sg13g2_buf_4
+# Macro pins within a tenth of their 0.595 ns slew limit, and drivers within a tenth of their capacitance
+# limit. The repair's own repair_design with a tenth in hand was tried here and strung buffers of strength 1
+# and 2 on nets that it read on the estimate; after routing, one drove 143 fF with 0.9 ns of slew on a
+# crossbar clock gate enable that then missed setup by 0.59 ns.
+hsr_eco::fix_macro_pins 0.53
+hsr_eco::fix_capacitance 0.9
+hsr_eco::report "after the clock and electrical edits"
+# Setup: slow edges over 0.6 ns on the paths under 0.05 ns of slack, then the repair's sizing and buffering
+# for what is left (on the layout of commit 856b5ef, buffers of strength 1 and 2 driving eight loads and a
+# nand2 on 0.33 pF, on paths that the clock edits had moved). Its moves are those of the repair stage, and
+# the nets whose pins it changes go on the estimate.
+hsr_eco::fix_setup 0.05 0.6
+set nets_before_repair [net_state]
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+touch_changed $nets_before_repair
+hsr_eco::refresh
+hsr_eco::report "after the setup edits and repair"
+# Hold: 0.08 ns of margin at the fast corner, for the estimate on the edited nets, where setup has 0.5 ns
+# to cover a delay cell
+hsr_eco::fix_hold 0.08 0.5
+hsr_eco::report "after the hold edits"
+dict for {lane pins} [hsr_eco::lane_clock_pins] {
+  puts "closure_eco: lane $lane SRAM clock advance [format %.3f [hsr_eco::sram_advance $lane $pins]] ns in the estimate"
+}
+
+legalize_changed $insts_before
+
+# Take the wires off the nets of every new, resized or moved cell, and off every net whose pins changed
+set insts_after [inst_state]
+set nets_after [net_state]
+set touched {}
+dict for {name state} $insts_after {
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name terms} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "closure_eco: [dict size $touched] nets touched, wires taken off $destroyed of them"
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+file delete -force $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+detailed_route {*}$route_args
+
+proc router_violations {} {
+  set report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 934 "the detailed router wrote no violation report ($report)"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Antennas that remain, with diodes and the router's incremental pass, on a clean route only
+set violations [router_violations]
+set antenna_passes 0
+if {$violations > 0} {
+  utl::warn FLW 935 "antenna repair skipped: the router left $violations violations"
+} else {
+  while {[check_antennas] && $antenna_passes < 5} {
+    repair_antennas -allow_congestion -ratio_margin 10
+    file delete -force $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+    detailed_route {*}$route_args
+    incr antenna_passes
+  }
+  set violations [router_violations]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 931 "the closure round left unrouted nets"
+}
+if {$violations > 0} {
+  utl::warn FLW 932 "the closure round's layout keeps $violations router violations"
+} else {
+  puts "closure_eco: no router violations after $antenna_passes antenna rounds"
+}
+
+source $::env(HSR_ROOT)/flow/routed_finish.tcl
+hsr_finish_routed closure_eco
+report_design_area
+orfs_write_db $results/5_route.odb
+write_sdc -no_timestamp $results/5_route.sdc
+
+# Extract the result at both corners' capacitance, for the report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach corner $::env(CORNERS) {
+  adjust_rc -res_factor 1.0 -cc_factor [dict get {slow 1.12 fast 0.88} $corner] \
+    -gndc_factor [dict get {slow 1.12 fast 0.88} $corner]
+  write_spef $results/5_5_eco_after_$corner.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_5_eco_after_$corner.spef
+}
+puts "closure_eco: after the closure round, extracted"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 3
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 3
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+dict for {lane pins} [hsr_eco::lane_clock_pins] {
+  puts "closure_eco: lane $lane SRAM clock advance [format %.3f [hsr_eco::sram_advance $lane $pins]] ns extracted"
+}
