@@ -471,8 +471,15 @@ proc hsr_eco::fix_output_ports {min_distance cell} {
     # At the pin; legalization puts it on the nearest free site in the core
     $inst setLocation [expr {$px - [$master getWidth] / 2}] $py
     $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${inst_name}_net]
+    # The net on the pin keeps the port's name: the netlist writer names a port's net after the port, so a
+    # driver's net left with the port's name would be merged with the pin's net in the written netlist (a
+    # trial wrote each buffer's input and output onto one net, 399 loops that equivalence rejected)
     touch $net
+    set port_name [$bterm getName]
+    if {[$net getName] eq $port_name} {
+      $net rename ${inst_name}_in
+    }
+    set new_net [odb::dbNet_create $block [expr {[$block findNet $port_name] eq "NULL" ? $port_name : "${inst_name}_out"}]]
     touch $new_net
     $bterm disconnect
     $bterm connect $new_net
