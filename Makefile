@@ -110,17 +110,19 @@ gds-route-only:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_only.tcl RUN_LOG_NAME_STEM=5_3_route_only
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 
-# Closure round on the repaired database: direct edits for the items that the repair rounds left, judged on
-# the extraction of the repair stage's layout (flow/closure_eco.tcl), with hold read at the fast corner alone
-# in a session of its own (flow/eco_hold_endpoints.tcl); writes 5_route.odb again
+# Closure rounds on the repaired database: direct edits for the items that the repair rounds left, judged
+# on the extraction of the layout before them (flow/closure_eco.tcl), with hold read at the fast corner alone
+# in a session of its own (flow/eco_hold_endpoints.tcl); each round writes 5_route.odb again, and the second
+# starts from the first's result (scripts/eco_input.sh)
+ECO_ROUND = scripts/eco_input.sh $(RESULTS) $(1) && \
+	    HSR_ECO_ROUND=$(1) $(ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_hold_endpoints.tcl RUN_LOG_NAME_STEM=$(2)_hold && \
+	    HSR_ECO_ROUND=$(1) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/closure_eco_stage.tcl RUN_LOG_NAME_STEM=$(2)
 eco: repair
 	$(STAGE) eco --after repair --inputs flow/closure_eco_stage.tcl flow/closure_eco.tcl flow/eco_hold_endpoints.tcl \
 	  scripts/eco_input.sh flow/routed_finish.tcl flow/corner_rc.tcl flow/routing_obstructions.tcl scripts/spef_without_nets.py \
-	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_5_eco_output.sha1 -- \
-	  bash -c "scripts/eco_input.sh $(RESULTS) && \
-	    $(ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_hold_endpoints.tcl RUN_LOG_NAME_STEM=5_5_eco_hold && \
-	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/closure_eco_stage.tcl RUN_LOG_NAME_STEM=5_5_eco && \
-	    (cd $(RESULTS) && sha1sum 5_route.odb > 5_5_eco_output.sha1)"
+	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_eco_output.sha1 -- \
+	  bash -c "$(call ECO_ROUND,1,5_5_eco) && $(call ECO_ROUND,2,5_6_eco) && \
+	    (cd $(RESULTS) && sha1sum 5_route.odb > 5_eco_output.sha1)"
 
 gds: eco
 	$(STAGE) gds --after eco --inputs flow/final_report.tcl \

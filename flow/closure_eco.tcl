@@ -26,6 +26,9 @@
 
 namespace eval hsr_eco {
   variable count 0
+  # New cells are named {prefix}{kind}_{count}; a later round takes its own prefix, so that its names do not
+  # meet the earlier round's (dbInst_create gives no cell for a name that is taken)
+  variable prefix eco_
   variable touched {}
   variable spef_nets {}
   variable spef_prefix ""
@@ -35,8 +38,9 @@ namespace eval hsr_eco {
 
 proc hsr_eco::name {kind} {
   variable count
+  variable prefix
   incr count
-  return "eco_${kind}_$count"
+  return "${prefix}${kind}_$count"
 }
 
 # Parasitics: the placement estimate on every net, and the extracted values over it on every net that the
@@ -385,6 +389,43 @@ proc hsr_eco::fix_port_skew {clock limit} {
     }
     refresh
   }
+}
+
+# Port registers clocked over the limit after the mean: each group on one net moves to the net's driver's
+# input net, one buffer stage nearer the root. The upstream net keeps its extracted values, on which the
+# moved pins read no wire. On the release run's first round, 7 of 1,027 port registers stood up to 0.507 ns
+# after the mean (lanes 2 and 3's input control registers at the end of long leaf nets), against 0.5 ns.
+proc hsr_eco::fix_late_ports {clock limit} {
+  variable block
+  set pins [port_register_clock_pins $clock]
+  set mean [mean_late $pins]
+  set groups {}
+  foreach pin $pins {
+    if {[late $pin] > $mean + $limit} {
+      dict lappend groups [get_full_name [driver_net $pin]] $pin
+    }
+  }
+  puts "closure_eco: [llength $pins] port registers of $clock, mean clock arrival [format %.3f $mean] ns,\
+    [dict size $groups] nets with registers over [format %.2f $limit] ns late"
+  dict for {net_name group} $groups {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      puts "closure_eco: $net_name has no buffer to step over; its [llength $group] late port registers stay"
+      continue
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set latest [tcl::mathfunc::max {*}[lmap pin $group {late $pin}]]
+    touch $net
+    foreach pin $group {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    puts "closure_eco: [llength $group] port registers on $net_name, latest at [format %.3f $latest] ns,\
+      moved to [$upstream getName] ahead of [[$driver getInst] getName]"
+  }
+  refresh
 }
 
 # Register clock pins whose edge a long wire slows: the net's driver is cloned at the pins' centroid, its input

@@ -7,7 +7,15 @@
 # the router's violations are those of the repair stage (flow/post_route_repair.tcl), repeated here so that
 # the repair stage's own script, and with it its results, stay as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco_input.odb 5_5_eco_input.sdc
+# Two rounds (HSR_ECO_ROUND): the second reads the first's result and extraction and mends what the first
+# round's routing left (on the release run's first round: two setup endpoints 0.06 ns short and a port
+# buffer's driver at 0.61 pF against 0.6 pF). Its SRAM clock advance moves only lanes under 0.39 ns, just
+# over the bound on the late arrivals, so that lanes that the first round brought within it stay.
+set eco_round [expr {[info exists ::env(HSR_ECO_ROUND)] ? $::env(HSR_ECO_ROUND) : 1}]
+set tag [dict get {1 5_5_eco 2 5_6_eco} $eco_round]
+set sram_low [dict get {1 0.42 2 0.39} $eco_round]
+puts "closure_eco: round $eco_round reads ${tag}_input.odb"
+load_design ${tag}_input.odb ${tag}_input.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
@@ -84,8 +92,9 @@ global_route -start_incremental -allow_congestion
 source $::env(HSR_ROOT)/flow/corner_rc.tcl
 hsr_corner_rc
 source $::env(HSR_ROOT)/flow/closure_eco.tcl
-hsr_eco::read_parasitics $results/5_5_eco
-hsr_eco::hold_baseline $results/5_5_eco_hold_fast.tsv
+set hsr_eco::prefix [dict get {1 eco_ 2 eco2_} $eco_round]
+hsr_eco::read_parasitics $results/$tag
+hsr_eco::hold_baseline $results/${tag}_hold_fast.tsv
 hsr_eco::report "the repair stage's layout, extracted"
 
 # Clock edits first, since they move the registers' clock arrivals that the data edits are judged on
@@ -94,9 +103,12 @@ hsr_eco::report "the repair stage's layout, extracted"
 # read 0.03 to 0.05 ns less in the trials. A trial that also chose the driver's size on the estimate, which
 # took the drivers down to sg13g2_buf_2 and the taps up to the tree's second level, read 0.31 to 0.46 ns
 # after routing where it expected 0.50 to 0.54 ns, and left the crossbar's clock gate enables 0.49 ns short.
-hsr_eco::fix_sram_advance 0.42 0.62 0.5
-# Port skew, against 0.5 ns from the mean: the groups that sit over 0.42 ns early
+hsr_eco::fix_sram_advance $sram_low 0.62 0.5
+# Port skew, against 0.5 ns from the mean: the groups that sit over 0.42 ns early, and those over 0.45 ns
+# late (this session read the late registers 0.05 ns further from the mean than the sign-off did on the
+# release run's first round, where the SRAM clock taps' new branches had moved them 0.05 ns later)
 hsr_eco::fix_port_skew clk 0.42
+hsr_eco::fix_late_ports clk 0.45
 # Clock slew, against 150 ps at the typical corner: 0.17 ns at the slow corner read 0.14 ns at the typical
 # one on the layout of commit 856b5ef, whose ten pins over the limit read 0.23 to 0.26 ns at the slow corner
 hsr_eco::fix_clock_slew 0.17
@@ -159,14 +171,14 @@ foreach name [dict keys $touched] {
 }
 puts "closure_eco: [dict size $touched] nets touched, wires taken off $destroyed of them"
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
-file delete -force $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::tag}_drc.rpt -verbose 1 -drc_report_iter_step 5]
+file delete -force $::env(REPORTS_DIR)/${::tag}_drc.rpt
 detailed_route {*}$route_args
 
 proc router_violations {} {
-  set report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  set report $::env(REPORTS_DIR)/${::tag}_drc.rpt
   if {![file exists $report]} {
     utl::error FLW 934 "the detailed router wrote no violation report ($report)"
   }
@@ -184,13 +196,13 @@ if {$violations > 0} {
 } else {
   while {[check_antennas] && $antenna_passes < 5} {
     repair_antennas -allow_congestion -ratio_margin 10
-    file delete -force $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+    file delete -force $::env(REPORTS_DIR)/${::tag}_drc.rpt
     detailed_route {*}$route_args
     incr antenna_passes
   }
   set violations [router_violations]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the closure round left unrouted nets"
 }
@@ -212,10 +224,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(CORNERS) {
   adjust_rc -res_factor 1.0 -cc_factor [dict get {slow 1.12 fast 0.88} $corner] \
     -gndc_factor [dict get {slow 1.12 fast 0.88} $corner]
-  write_spef $results/5_5_eco_after_$corner.spef
+  write_spef $results/${tag}_after_$corner.spef
 }
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_5_eco_after_$corner.spef
+  read_spef -corner $corner $results/${tag}_after_$corner.spef
 }
 puts "closure_eco: after the closure round, extracted"
 report_worst_slack -max -digits 3

@@ -7,16 +7,17 @@
 # endpoint under 0.4 ns of hold slack with its slack; the closure round measures its own reading of the same
 # endpoints against these and repairs only on the difference.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco_input.odb 5_5_eco_input.sdc
+set tag [dict get {1 5_5_eco 2 5_6_eco} [expr {[info exists ::env(HSR_ECO_ROUND)] ? $::env(HSR_ECO_ROUND) : 1}]]
+load_design ${tag}_input.odb ${tag}_input.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 if {$::env(CORNERS) ne "fast"} {
   utl::error FLW 955 "eco_hold_endpoints runs with the fast corner alone, not '$::env(CORNERS)'"
 }
-read_spef $::env(RESULTS_DIR)/5_5_eco_before_fast.spef
+read_spef $::env(RESULTS_DIR)/${tag}_before_fast.spef
 report_worst_slack -min -digits 3
-set handle [open $::env(RESULTS_DIR)/5_5_eco_hold_fast.tsv w]
+set handle [open $::env(RESULTS_DIR)/${tag}_hold_fast.tsv w]
 set count 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.4] {
   puts $handle "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"

@@ -1,0 +1,188 @@
+Closure round after the repair stage
+====================================
+
+This record covers a closure round added after the repair stage
+(``make eco``, ``flow/closure_eco_stage.tcl`` with the edits of
+``flow/closure_eco.tcl``), which takes the items that the sign-off of the
+final layout of :doc:`route_grid` (``flowC``, flow of commit 856b5ef) left
+open and mends each with the edit that its cause asks for. RTL of commit
+c2ed024, 8 threads a run. Every trial started from the same repaired
+database, ``flowC``'s ``5_route.odb`` and its extraction; the release run of
+commit 3e42e78 rebuilt the flow from synthesis to that database with the same
+SHA-1 (``df4aa0ae...``), so the trials' input is what a clean checkout
+builds.
+
+Causes carried in
+-----------------
+
+From the sign-off of ``flowC`` and its reports:
+
+- Setup -0.330 ns on 33 crossbar endpoints. All 33 ran through one
+  ``sg13g2_o21ai_1`` (``_37641_``) driving 138 fF with a 2.07 ns edge (1.63 ns
+  of delay): the gate sits at (1371, 1240) beside a FIFO credit register
+  (``u_crossbar.room[62]``) at the north, and its load at (1043, 915). The
+  kit has ``o21ai`` in one size only, so the repair's sizing could not mend
+  it, and its buffering did not take the net. The second group, the
+  transport clock gates' enables, missed by up to 0.27 ns.
+- Hold -0.049 ns at the fast corner on two skid registers of transport 3.
+  A session with both corners loaded read the same endpoints as the
+  sign-off did, one corner at a time (the round's baseline below found no
+  endpoint more than 0.05 ns apart), so the cause of the repair rounds'
+  "mended without change" is not the corners' mixing; the skid registers
+  now get delay cells.
+- 7 macro input pins over their 0.595 ns slew limit (lane 0's write
+  enables at 0.780 ns) and one flop output at 307 fF against 300 fF.
+- Port skew 0.570 ns against 0.5 ns: lane 3's 32 input registers, on eight
+  leaf nets of the lane's gated input clock, are clocked at 2.96 to 2.99 ns
+  against a mean of 3.53 ns.
+- Clock slew 218 ps against 150 ps at the typical corner on 10 register
+  clock pins, each on a tree net whose wire runs long to a few lane control
+  registers (0.23 to 0.26 ns at the slow corner).
+- SRAM clock advance of lanes 1 to 3 short (0.249, 0.169, 0.317 ns against
+  0.35 to 0.65 ns).
+- The hand-off views' read-back: one sector output's hold 20.0 ps off the
+  flat timing (tolerance 20 ps). Read here for the first time: 400 of the
+  455 outputs are driven from over 200 um away, 71 from over 2 mm; the
+  sector bus outputs' buffers sit by the FIFO logic in the middle of the
+  core (``output10959`` at (1108, 1516) for ``sector14_superstrip[13]`` at
+  (2489, 0)), and the timing model treats such a wire as a lumped load.
+
+The round
+---------
+
+The round reads the repair stage's database and extraction (a copy, by
+``scripts/eco_input.sh``, so that a round run again never starts from its
+own output), measures every item on the extracted values, and puts the nets
+that its edits make or change on the placement estimate; after each group
+of edits it estimates all nets and reads the extracted files again without
+the touched nets (``scripts/spef_without_nets.py``). The database's callbacks
+alone did not follow the edits: a buffer put at the output of ``_37641_``
+left the gate reading its old wire's 127 fF in the first trial. Then, in
+order:
+
+#. SRAM clock taps one tree level nearer the root at a time while a lane's
+   advance reads under 0.42 ns, judged on the estimate less the estimate's
+   bias on the lane's present tap (0.12 to 0.30 ns), aiming at 0.5 ns within
+   0.62 ns. The tree nets then go back to their extracted values.
+#. Port skew: a ``sg13g2_buf_4`` ahead of each leaf group of port registers
+   clocked over 0.42 ns before the mean, in up to two passes.
+#. Clock slew: register clock pins over 0.17 ns at the slow corner move to a
+   copy of their net's driver at their centroid, its input on the driver's
+   own input net.
+#. Output ports driven from over 200 um away get a ``sg13g2_buf_4`` at the
+   pin; the pin's net keeps the port's name.
+#. Macro inputs over 0.53 ns of slew get a ``sg13g2_buf_8`` at the pins;
+   drivers over nine tenths of their capacitance limit (0.3 pF times the
+   cell's strength) a ``sg13g2_buf_8`` at the output.
+#. Setup: on paths under 0.05 ns of slack, a driver with an edge over
+   0.6 ns gets a ``sg13g2_buf_8`` at its output, in up to three passes; then
+   ``repair_timing -setup`` with the repair stage's moves.
+#. Hold: ``flow/eco_hold_endpoints.tcl`` reads, in a session with the fast
+   corner alone, every endpoint under 0.4 ns of hold; the round takes each
+   endpoint's difference from its own reading, and puts a
+   ``sg13g2_dlygate4sd1_1`` ahead of each endpoint under 0.08 ns whose setup
+   has 0.5 ns to spare, in up to three passes. A delay cell at a load leaves
+   the driver's net on its extracted values: on the estimate, the first
+   trial read that net 0.26 ns faster and added cells that it did not need.
+
+The touched nets are then routed again as in the repair stage, with antenna
+repair on a clean route, fill, and a last extraction for the log.
+
+Trials
+------
+
+Each trial ran the round on a copy of ``flowC``'s repaired database; the
+figures are the sign-off's (``signoff run``) unless marked as the round's own
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it tried
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Electrical
+     - Clocks
+     - SRAM advance, lanes 0-3 (ns)
+   * - ``flowC`` (before)
+     - the repair stage's layout
+     - -0.330, 33 endpoints
+     - -0.049, 2
+     - 7 slew, 1 capacitance
+     - port skew 0.570; clock slew 218 ps, 10 pins
+     - 0.387, 0.249, 0.169, 0.317
+   * - ``flowD``
+     - buffers ahead of the slow clock pins (``sg13g2_buf_8``), hold margin
+       0.05 ns, no sizing after the setup buffers
+     - -0.243, 5 (clock gate enables)
+     - -0.014, 2 (registers behind the new clock buffers)
+     - 1 capacitance (``u_lane_0.token_word[23]``, 300.9 fF)
+     - port skew 0.562 (``u_lane_3.count_discard_word`` 0.56 ns late,
+       behind a clock slew buffer); clock slew met (111 ps)
+     - 0.388, 0.530, 0.347, 0.417 (lane 2 under)
+   * - ``flowE``
+     - hold read against the fast corner alone, margin 0.08 ns; delay cells
+       keep the driver's net extracted; ``repair_timing -setup`` after the
+       setup buffers; clock slew buffers ``sg13g2_buf_16``
+     - -0.144, 1 (``u_lane_3.table_read_done`` to
+       ``u_cdc.ring_table_rdata[63]``, launched 0.3 ns late behind a clock
+       slew buffer)
+     - -0.010, 1 (a lane 3 queue pointer behind a clock slew buffer)
+     - 1 capacitance (300.9 fF, as ``flowD``)
+     - port skew 0.551 (as ``flowD``); clock slew 195 ps on 1 pin
+     - 0.388, 0.524, 0.358, 0.424 (met)
+   * - ``flowF``
+     - ``flowE`` with the SRAM clock driver sized on the estimate and
+       ``repair_design`` with a tenth in hand
+     - stopped during routing; superseded by ``flowG``
+     -
+     -
+     -
+     -
+   * - ``flowG``
+     - ``flowF`` with the clock slew pins moved to a copy of their driver
+     - -0.490 (round's extraction; clock gate enables)
+     - -0.051 (round's extraction; lane 0 SRAM address)
+     - not signed off
+     - not signed off
+     - 0.306, 0.391, 0.341, 0.461 (round's extraction, late arrivals)
+   * - ``flowH``
+     - ``flowG`` with buffers at the output pins
+     - -0.594, 11
+     - -0.057, 32
+     - 1 capacitance (300.9 fF)
+     - not read (stopped)
+     - 0.298, 0.420, 0.351, 0.487 (round's extraction, late arrivals)
+
+What the trials showed:
+
+- ``flowD`` and ``flowE``: the buffers at the drivers of slow edges took
+  setup from -0.330 ns to -0.243 and, with ``repair_timing`` after them,
+  to -0.144 ns; the remaining miss and the remaining hold and port skew
+  misses were all registers behind the new clock slew buffers, which clocked
+  them 0.2 to 0.33 ns later than the rest of the tree. The SRAM clock taps
+  moved up the tree brought all four lanes within the bound in ``flowE``.
+- ``flowF`` to ``flowH``: sizing the SRAM clock driver on the estimate took
+  the drivers down to ``sg13g2_buf_2``, where the routed advance came out
+  0.1 to 0.2 ns below what the estimate promised, so lane 0's SRAM inputs
+  missed hold; and ``repair_design`` with a tenth in hand, on nets that it
+  read on the estimate, strung ``sg13g2_buf_1`` and ``sg13g2_buf_2`` fanout
+  buffers onto a crossbar enable path that then missed setup by 0.59 ns.
+  Both were dropped.
+- ``flowH``: the buffers at the output pins left the driver's net with the
+  port's name, and the netlist writer, which names a port's net after the
+  port, joined each buffer's input and output: the sign-off's structure and
+  equivalence checks failed on 399 loops. The round now renames the
+  driver's net and gives the pin's net the port's name; a netlist written
+  after the edit connects each buffer between two nets.
+- ``flowE`` read its hold baseline from the fast corner alone and found no
+  endpoint more than 0.05 ns apart from its own two-corner session, before
+  any edit. The 30 endpoints under 0.05 ns that a probe read after its clock
+  edits came from the tree nets on the placement estimate, which the round
+  now puts back on their extracted values.
+
+The release round combines ``flowE``'s SRAM taps and hold reading with the
+copied clock drivers of ``flowG``, the output pin buffers of ``flowH`` with
+the port's name kept, and the capacitance reading with a tenth in hand,
+without ``repair_design`` or the driver sizing.
