@@ -391,12 +391,16 @@ proc hsr_eco::fix_port_skew {clock limit} {
   }
 }
 
-# Port registers clocked over the limit after the mean: each group on one net moves to the net's driver's
-# input net, one buffer stage nearer the root. The upstream net keeps its extracted values, on which the
-# moved pins read no wire. On the release run's first round, 7 of 1,027 port registers stood up to 0.507 ns
-# after the mean (lanes 2 and 3's input control registers at the end of long leaf nets), against 0.5 ns.
+# Port registers clocked over the limit after the mean: each group on one leaf net gets its own copy of the
+# buffer that drives the leaf's driver, placed at the group's centroid with its input on that buffer's own
+# input net, so that the group skips one stage of the tree and drives a short wire. On the release run's
+# first round, 7 of 1,027 port registers stood up to 0.507 ns after the mean (lanes 2 and 3's input control
+# registers at the end of long leaf nets), against 0.5 ns. A trial that moved such a group onto the leaf
+# driver's input net, with no new driver, put them on that net's long wire: 249 ps of clock slew at the
+# typical corner and 13 loads on one buffer against the fanout limit of 8.
 proc hsr_eco::fix_late_ports {clock limit} {
   variable block
+  variable units
   set pins [port_register_clock_pins $clock]
   set mean [mean_late $pins]
   set groups {}
@@ -409,21 +413,36 @@ proc hsr_eco::fix_late_ports {clock limit} {
     [dict size $groups] nets with registers over [format %.2f $limit] ns late"
   dict for {net_name group} $groups {
     set net [$block findNet $net_name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-      puts "closure_eco: $net_name has no buffer to step over; its [llength $group] late port registers stay"
+    set leaf [$net getFirstOutput]
+    set upper ""
+    if {$leaf ne "NULL" && [regexp {^sg13g2_buf_} [[[$leaf getInst] getMaster] getName]]} {
+      set upper [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$upper eq "" || $upper eq "NULL" || ![regexp {^sg13g2_buf_} [[[$upper getInst] getMaster] getName]]} {
+      puts "closure_eco: $net_name has no buffered stage above it; its [llength $group] late port registers stay"
       continue
     }
-    set upstream [[[$driver getInst] findITerm A] getNet]
-    set latest [tcl::mathfunc::max {*}[lmap pin $group {late $pin}]]
+    set master [[$upper getInst] getMaster]
+    set source [[[$upper getInst] findITerm A] getNet]
+    set inst_name [name late]
+    set inst [odb::dbInst_create $block $master $inst_name]
+    lassign [centroid $group] x y
+    $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${inst_name}_net]
+    $new_net setSigType CLOCK
     touch $net
+    touch $new_net
+    set latest [tcl::mathfunc::max {*}[lmap pin $group {late $pin}]]
     foreach pin $group {
       set iterm [sta::sta_to_db_pin $pin]
       $iterm disconnect
-      $iterm connect $upstream
+      $iterm connect $new_net
     }
-    puts "closure_eco: [llength $group] port registers on $net_name, latest at [format %.3f $latest] ns,\
-      moved to [$upstream getName] ahead of [[$driver getInst] getName]"
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $new_net
+    puts "closure_eco: [llength $group] port registers on $net_name, latest at [format %.3f $latest] ns, moved to\
+      [$inst getName], a copy of [[$upper getInst] getName] on [$source getName]"
   }
   refresh
 }

@@ -121,11 +121,13 @@ hsr_eco::fix_output_ports 200 sg13g2_buf_4
 hsr_eco::fix_macro_pins 0.53
 hsr_eco::fix_capacitance 0.9
 hsr_eco::report "after the clock and electrical edits"
-# Setup: slow edges over 0.6 ns on the paths under 0.05 ns of slack, then the repair's sizing and buffering
+# Setup: slow edges over 0.6 ns on the paths under 0.25 ns of slack (a path launched behind a copied clock
+# driver read 0.1 ns better here than extracted after routing, as the copy's input reads no wire on its
+# net's extracted values), then the repair's sizing and buffering
 # for what is left (on the layout of commit 856b5ef, buffers of strength 1 and 2 driving eight loads and a
 # nand2 on 0.33 pF, on paths that the clock edits had moved). Its moves are those of the repair stage, and
 # the nets whose pins it changes go on the estimate.
-hsr_eco::fix_setup 0.05 0.6
+hsr_eco::fix_setup 0.25 0.6
 set nets_before_repair [net_state]
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 touch_changed $nets_before_repair

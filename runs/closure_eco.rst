@@ -186,3 +186,67 @@ The release round combines ``flowE``'s SRAM taps and hold reading with the
 copied clock drivers of ``flowG``, the output pin buffers of ``flowH`` with
 the port's name kept, and the capacitance reading with a tenth in hand,
 without ``repair_design`` or the driver sizing.
+
+Release run of commit 80890eb (one round)
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone, started at commit
+3e42e78 and continued at 80890eb in the same checkout: every stage through
+the repair stage was built at 3e42e78 (synthesis to the repaired database
+with ``flowC``'s SHA-1 at each stage) and the stage stamps, which hash each
+stage's inputs, kept them at 80890eb, whose commits changed none of those
+inputs; the closure round, the final stage, the GDS and the sign-off ran at
+80890eb. (An earlier start at c9d3de4 was stopped in its closure round when
+``flowH`` showed the output buffers' net names joining input and output.)
+
+The round's own extraction after routing read setup -0.056 ns and hold
++0.006 ns, and the SRAM clock advance 0.424, 0.515, 0.399 and 0.401 ns on
+the late arrivals; routing ended with no violation after two antenna rounds.
+``signoff run``::
+
+  SIGNOFF FAIL hsr (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``flowC`` (before)
+     - Release run of 80890eb
+   * - Setup, slow, ``func``
+     - -0.330 ns, 33 endpoints, -6.48 ns in all
+     - -0.056 ns, 2 endpoints (``u_crossbar.event_admitted`` to the
+       transport 0 skid clock gate's enable; ``u_cdc.ring_table_rdata[63]``),
+       -0.091 ns in all
+   * - Hold, fast
+     - -0.049 ns, 2 endpoints
+     - +0.006 ns (typical +0.009, slow +0.024)
+   * - Slew and capacitance
+     - 7 slew pins (0.780 ns), 1 capacitance pin (307 fF)
+     - 0 slew pins; 1 capacitance pin (``output10900/X``, the sector 12 end
+       flag's output buffer, 606.6 fF against 600 fF, driving the wire to the
+       new buffer at its pin)
+   * - Port skew, slow
+     - 0.570 ns (32 port registers early)
+     - 0.507 ns (7 port registers late: lanes 2 and 3's input control
+       registers, 0.05 ns later than in ``flowC`` behind the SRAM clock taps'
+       new branches)
+   * - Clock slew, typical
+     - 218.2 ps, 10 pins
+     - 167.7 ps, 3 pins (``u_lane_1.stage1_bank`` and two others behind
+       the copied drivers)
+   * - SRAM clock advance (``make clock-report``), slow
+     - 0.387, 0.249, 0.169, 0.317 ns
+     - 0.390, 0.476, 0.364, 0.378 ns (within 0.35 to 0.65)
+   * - Views read-back (``make check-views``)
+     - Liberty 20.0 ps off at ``sector12_layer[1]``
+     - pass; outputs within 2.2 ps at the fast corner
+   * - DRC, LVS, antenna, equivalence, crossings, benches, IR drop, power
+     - pass
+     - pass; IR drop 0.165%, power 79.9 mW
+   * - Cell area
+     - 1,237,116 um2
+     - 1,246,901 um2 (62,099 placed cells)
+
+The record check failed only on its own pending row (``nothing fails under
+the pending row hsr:record``), since ``--record`` writes the figures.
+
