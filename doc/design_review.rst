@@ -159,8 +159,10 @@ are named by their plusargs (see :doc:`verification`).
        On the routed layouts of :doc:`../runs/route_grid` (ring and CDC at
        the north, the reset trees sized behind the bypass), no SRAM input is
        reached and that path meets setup (0.707 ns of slack on the layout of
-       commit 748db85 at the slow corner), which closes the row; the
-       ``make reset-paths`` result of the final layout is in that record.
+       commit 748db85 at the slow corner), which closes the row. On the
+       final layout, the release run of commit 6a68efa
+       (:doc:`../runs/closure_eco`), no SRAM input is reached and that path
+       has 2.248 ns of setup slack at the slow corner.
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and

@@ -250,3 +250,146 @@ the late arrivals; routing ended with no violation after two antenna rounds.
 The record check failed only on its own pending row (``nothing fails under
 the pending row hsr:record``), since ``--record`` writes the figures.
 
+Second round (``flowI``)
+------------------------
+
+``flowI`` ran a second closure round (``HSR_ECO_ROUND=2``) on the release
+run's layout of commit 80890eb, in the flow of commit 52f9a57, which moved
+port registers clocked over 0.45 ns after the mean onto their leaf driver's
+input net. Its own extraction read setup -0.056 ns before and +0.055 ns in
+its estimate after the edits; the sign-off read:
+
+- setup -0.059 ns on one endpoint (``u_lane_3.table_read_done`` to
+  ``u_cdc.ring_table_rdata[63]``): a ``sg13g2_buf_1`` fanout buffer at 164 fF
+  and a ``nand2_2`` at 335 fF with edges of 1.0 and 1.7 ns, on a path that the
+  round read 0.1 ns better than the extraction after routing, since it is
+  launched behind a copied clock driver whose input reads no wire on its
+  net's extracted values, and so not among the paths under 0.05 ns that the
+  round buffers;
+- hold, the capacitance and the port skew met;
+- clock slew 248.6 ps at the typical corner on 9 register clock pins, and
+  13 loads on ``wire17085`` against the fanout limit of 8: the late port
+  registers that the round moved now hang on the long wires of their leaf
+  drivers' input nets.
+
+The flow of commit 6a68efa gives each late group its own copy of the buffer
+above its leaf driver, at the group's centroid, which a session on the same
+layout read as taking the latest port register from 0.564 to 0.367 ns after
+the mean; and it buffers slow edges on paths under 0.25 ns of slack.
+
+Release run of commit 6a68efa (two rounds, the final layout)
+------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the same clone at commit 6a68efa.
+Its first start read the previous round's output as its input: the
+closure rounds' output SHA-1 file had been renamed (``5_eco_output.sha1``),
+so ``scripts/eco_input.sh`` did not know the earlier round's
+``5_route.odb`` as a round's own output. It was stopped, the repair stage's
+``5_route.odb`` was put back from ``flowC``, whose SHA-1 (``df4aa0ae...``) is
+that of the release run's own repair stage, and the run started again: the
+two closure rounds, the final stage, the GDS, the sign-off and the
+project's own checks ran at 6a68efa. The run at 52f9a57 before it was
+stopped in its first round, when ``flowI`` showed the late port registers
+on long wires.
+
+The rounds' own extraction read setup -0.040 ns and hold -0.022 ns after
+the first round, and +0.058 ns and +0.044 ns after the second; routing ended
+with no violation after two antenna rounds in each. ``signoff run``::
+
+  SIGNOFF FAIL hsr (not signed off): 26 passed; failed: slack, electrical, record; open: clocks; not applicable: lock, frozen, rebuilt, levels
+
+Slack, electrical and record failed only on their pending rows, which no
+item needed any more (``nothing fails under the pending row hsr:slack:
+remove the row``, the same for ``hsr:electrical`` and ``hsr:record``); the
+rows are gone. One item stays open:
+
+- ``port_skew/func/slow_1p08V_125C/clk``: 0.517 ns against 0.5 ns,
+  ``u_lane_3.input_valid`` at 4.051 ns against a mean of 3.534 ns, one of
+  1,027 port registers over (``signoff/pending`` gives the cause).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``flowC`` (before)
+     - Release run of 80890eb (one round)
+     - Release run of 6a68efa (two rounds)
+   * - Setup, slow, ``func``
+     - -0.330 ns, 33 endpoints
+     - -0.056 ns, 2 endpoints
+     - +0.058 ns (``u_crossbar.g_transport[1].word[22]`` to the transport
+       0 skid clock gate's enable); typical +1.757, fast +2.455; ``shift``
+       +5.903; recovery +1.290
+   * - Hold
+     - -0.049 ns fast, 2 endpoints
+     - +0.006 ns fast
+     - +0.039 ns fast (``hit2_valid`` to ``u_lane_2.in_event``), +0.116
+       typical, +0.222 slow
+   * - Slew and capacitance
+     - 7 slew, 1 capacitance pin
+     - 1 capacitance pin (606.6 fF)
+     - none over (worst slew ``u_lane_3.u_bank_1.u_macro/A_REN`` 0.527 ns
+       against 0.595 ns)
+   * - Port skew, slow
+     - 0.570 ns (32 early)
+     - 0.507 ns (7 late)
+     - 0.517 ns (1 late: ``u_lane_3.input_valid``), open
+   * - Clock slew, typical
+     - 218.2 ps, 10 pins
+     - 167.7 ps, 3 pins
+     - 109.1 ps, none over
+   * - SRAM clock advance (``make clock-report``), slow, lanes 0 to 3
+     - 0.387, 0.249, 0.169, 0.317 ns
+     - 0.390, 0.476, 0.364, 0.378 ns
+     - 0.388, 0.460, 0.437, 0.418 ns (within 0.35 to 0.65)
+   * - Views read-back (``make check-views``)
+     - Liberty 20.0 ps off
+     - pass
+     - pass
+   * - Reset into the table capture gate's enable (``make reset-paths``)
+     - 2.374 ns of setup slack
+     - not read
+     - 2.248 ns of setup slack, no SRAM input behind a clear
+   * - Signal nets over the SRAMs, each with a reason
+     - 96
+     - pass
+     - 101 ([list](closure_eco_macro_crossings.tsv)), every one with its reason
+   * - Cell area, placed cells
+     - 1,237,116 um2, 61,323
+     - 1,246,901 um2, 62,099
+     - 1,249,897 um2, 62,246; utilization 51.5% over the notched core
+   * - Power on the workload, static IR drop
+     - 79.2 mW, 0.17%
+     - 79.9 mW, 0.165%
+     - 80.1 mW, 0.176% (2.11 mV)
+
+DRC (0 violations), LVS, the antenna rule, equivalence, crossings, the
+benches, the gate-level bench, coverage (100% of lines, 99.6% of branches),
+mutants (90%), faults, the SDC and exceptions checks pass; of the project's
+own checks, the floorplan and utilization, the withdrawn macro, the macro
+crossings, the SRAM clock advance, the reset paths, the scan shift (9
+chains, 10,222 flops) and reset simulations, and the views' read-back pass,
+each selftest failing as it must. ``runs/signoff.csv`` holds this run's
+figures.
+
+.. image:: closure_eco_final.png
+   :alt: Routed layout of the release run of commit 6a68efa
+
+.. image:: closure_eco_congestion.png
+   :alt: Global routing congestion of the release run of commit 6a68efa
+
+Noticed and left alone
+----------------------
+
+- Each round's estimate of a net that its edits touch reads the tree nets
+  above it 0.1 to 0.3 ns away from their extraction, so the round keeps
+  those nets on their extracted values and reads a new pin on them with no
+  wire. The port skew item that stays open comes from that: a register
+  behind a new copy reads too early in the round.
+- The round's repair_antennas put 16 diodes on one copied clock driver's
+  net (``eco_slew_19``); the sign-off counts diodes as capacitance and not
+  as fanout, and that net's pins pass the clock slew limit. OpenSTA's own
+  fanout report in the round's log lists such nets over the limit of 8.
+- The FIFOs still fill the middle of the core rather than the plan's row
+  along the south edge; the output buffers at the pins now carry the sector
+  buses' long wires inside the block.

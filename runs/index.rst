@@ -217,3 +217,30 @@ Each run has its record beside this page.
      - 0; 0 router violations after seven passes
      - 0 DRC, LVS clean; no antenna net
      - 1,237,116
+   * - :doc:`closure_eco` (trials ``flowD`` to ``flowI``)
+     - c2ed024 (flow c9d3de4 to 6a68efa, trials)
+     - closure round on ``flowC``'s repaired database; sign-off
+     - -0.243 (``flowD``), -0.144 (``flowE``), -0.594 (``flowH``), -0.059 (``flowI``, second round)
+     - -0.75 (``flowD``), -0.14 (``flowE``), -0.06 (``flowI``)
+     - -0.014 (``flowD``), -0.010 (``flowE``), met (``flowI``)
+     - 0; 0 router violations in every round
+     - ``flowH``: 399 loops at the output buffers (fixed); others clean
+     - 1,238,362 (``flowD``), 1,239,985 (``flowE``)
+   * - :doc:`closure_eco` (release run of commit 80890eb, one round)
+     - c2ed024 (flow 80890eb)
+     - full sign-off, recorded
+     - -0.056 (signoff)
+     - -0.09 (signoff)
+     - +0.006 (fast)
+     - 0; 0 router violations after two antenna rounds
+     - 0 DRC, LVS clean; no antenna net
+     - 1,246,901
+   * - :doc:`closure_eco` (release run of commit 6a68efa, two rounds, the final layout)
+     - c2ed024 (flow 6a68efa)
+     - full sign-off, recorded
+     - +0.058 (signoff)
+     - 0.0 (signoff)
+     - +0.039 (fast)
+     - 0; 0 router violations after two antenna rounds in each round
+     - 0 DRC, LVS clean; no antenna net
+     - 1,249,897
