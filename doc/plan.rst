@@ -523,7 +523,10 @@ each group of edits:
   level nearer the root, up to three levels, judged on the estimate less
   the estimate's own bias on the lane's present tap, aiming at 0.5 ns.
 - Port skew: a leaf net whose port registers are clocked more than 0.42 ns
-  ahead of the port registers' mean gets a clock buffer ahead of them.
+  ahead of the port registers' mean gets a clock buffer ahead of them; a
+  group clocked more than 0.45 ns after the mean gets its own copy of the
+  buffer above its leaf driver, at the group's centroid, so that it skips a
+  stage of the tree.
 - Clock slew: register clock pins over 0.17 ns of slew at the slow corner
   (0.14 ns at the typical one) move to a copy of their net's driver, placed
   at their centroid with its input on the driver's own input net, so that
@@ -548,9 +551,17 @@ each group of edits:
   (``flow/eco_hold_endpoints.tcl``), and the round takes off each endpoint's
   difference between its own reading and that one.
 
-The round writes ``5_route.odb`` again; its input is a copy of the repair
-stage's result (``scripts/eco_input.sh``), so that the round run again never
-starts from its own output.
+The round runs twice: the second round starts from the first's result and
+extraction and mends what the first round's routing left, and moves only
+SRAM clock taps whose lane reads under 0.39 ns. Each round writes
+``5_route.odb`` again; the first round's input is a copy of the repair
+stage's result (``scripts/eco_input.sh``), so that the stage run again never
+starts from its own output. On the final layout (the release run of commit
+6a68efa, see the run record of the closure round) the rounds took setup from
+-0.330 ns to +0.058 ns and hold from -0.049 ns to +0.039 ns, cleared every
+slew, capacitance and clock slew pin, and brought the SRAM clock advance of
+all four lanes within its bound; the port skew reads 0.517 ns against
+0.5 ns on one register.
 
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'
