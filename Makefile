@@ -93,7 +93,7 @@ route: grt
 # second starts from the first's finished database and its extraction (flow/repair_round.tcl). Extraction
 # runs in a session of its own ahead of each repair (flow/post_route_extract.tcl says why).
 repair: route
-	$(STAGE) repair --after route --inputs flow/post_route_extract.tcl flow/post_route_repair.tcl flow/routed_finish.tcl \
+	$(STAGE) repair --after route --inputs flow/post_route_extract.tcl flow/post_route_repair.tcl flow/routed_eco.tcl flow/routed_finish.tcl \
 	  flow/clock_pull.tcl flow/corner_rc.tcl flow/repair_round.tcl flow/routing_obstructions.tcl \
 	  scripts/spef_without_nets.py \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
@@ -118,7 +118,7 @@ ECO_ROUND = scripts/eco_input.sh $(RESULTS) $(1) && \
 	    HSR_ECO_ROUND=$(1) $(ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_hold_endpoints.tcl RUN_LOG_NAME_STEM=$(2)_hold && \
 	    HSR_ECO_ROUND=$(1) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/closure_eco_stage.tcl RUN_LOG_NAME_STEM=$(2)
 eco: repair
-	$(STAGE) eco --after repair --inputs flow/closure_eco_stage.tcl flow/closure_eco.tcl flow/eco_hold_endpoints.tcl \
+	$(STAGE) eco --after repair --inputs flow/closure_eco_stage.tcl flow/closure_eco.tcl flow/routed_eco.tcl flow/eco_hold_endpoints.tcl \
 	  scripts/eco_input.sh flow/routed_finish.tcl flow/corner_rc.tcl flow/routing_obstructions.tcl scripts/spef_without_nets.py \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_eco_output.sha1 -- \
 	  bash -c "$(call ECO_ROUND,1,5_5_eco) && $(call ECO_ROUND,2,5_6_eco) && \

@@ -167,6 +167,32 @@ proc hsr_eco::buffer_loads {pins cell xy kind {clock 0} {keep_old 1}} {
   return $inst
 }
 
+# A copy of a clock buffer at some of a net's loads (STA pins): the copy, of the given master, stands at the
+# pins' centroid with its input on the source net and drives the pins on a net of its own. The pins' old net
+# and the new one go on the estimate; the source net keeps its extracted values, on which the copy's input
+# reads no wire (on the estimate, a tree net moved the arrivals below it by up to 0.3 ns).
+proc hsr_eco::clock_copy {master source pins old kind} {
+  variable block
+  variable units
+  set inst_name [name $kind]
+  set inst [odb::dbInst_create $block $master $inst_name]
+  lassign [centroid $pins] x y
+  $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${inst_name}_net]
+  $new_net setSigType CLOCK
+  touch $old
+  touch $new_net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $source
+  [$inst findITerm X] connect $new_net
+  return $inst
+}
+
 # Insert a buffer between a net's driver and all its loads, at a place in um
 proc hsr_eco::buffer_net {net cell xy kind} {
   set loads {}
@@ -333,7 +359,20 @@ proc hsr_eco::register_clock_pin {inst} {
   return {}
 }
 
+# The set is found once a round and kept: the edits put buffers on clock nets and leave the registers and
+# their clock pins as they are
 proc hsr_eco::port_register_clock_pins {clock} {
+  variable port_pins
+  if {![info exists port_pins]} {
+    set port_pins {}
+  }
+  if {![dict exists $port_pins $clock]} {
+    dict set port_pins $clock [find_port_register_clock_pins $clock]
+  }
+  return [dict get $port_pins $clock]
+}
+
+proc hsr_eco::find_port_register_clock_pins {clock} {
   set insts {}
   set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
     {^(scan_|test_mode|rst_n|ring_rst_n)}]
@@ -400,7 +439,6 @@ proc hsr_eco::fix_port_skew {clock limit} {
 # typical corner and 13 loads on one buffer against the fanout limit of 8.
 proc hsr_eco::fix_late_ports {clock limit} {
   variable block
-  variable units
   set pins [port_register_clock_pins $clock]
   set mean [mean_late $pins]
   set groups {}
@@ -422,25 +460,9 @@ proc hsr_eco::fix_late_ports {clock limit} {
       puts "closure_eco: $net_name has no buffered stage above it; its [llength $group] late port registers stay"
       continue
     }
-    set master [[$upper getInst] getMaster]
     set source [[[$upper getInst] findITerm A] getNet]
-    set inst_name [name late]
-    set inst [odb::dbInst_create $block $master $inst_name]
-    lassign [centroid $group] x y
-    $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${inst_name}_net]
-    $new_net setSigType CLOCK
-    touch $net
-    touch $new_net
     set latest [tcl::mathfunc::max {*}[lmap pin $group {late $pin}]]
-    foreach pin $group {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$inst findITerm A] connect $source
-    [$inst findITerm X] connect $new_net
+    set inst [clock_copy [[$upper getInst] getMaster] $source $group $net late]
     puts "closure_eco: [llength $group] port registers on $net_name, latest at [format %.3f $latest] ns, moved to\
       [$inst getName], a copy of [[$upper getInst] getName] on [$source getName]"
   }
@@ -454,7 +476,6 @@ proc hsr_eco::fix_late_ports {clock limit} {
 # A driver that is not a buffer (a clock gate) gets a buffer ahead of the pins instead.
 proc hsr_eco::fix_clock_slew {limit} {
   variable block
-  variable units
   set groups {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $limit} {
@@ -473,24 +494,7 @@ proc hsr_eco::fix_clock_slew {limit} {
       continue
     }
     set upstream [[[$driver getInst] findITerm A] getNet]
-    set inst_name [name slew]
-    set inst [odb::dbInst_create $block $master $inst_name]
-    lassign [centroid $group] x y
-    $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${inst_name}_net]
-    $new_net setSigType CLOCK
-    # The upstream net keeps its extracted values, as the SRAM clock taps' nets do (on the estimate, a tree
-    # net moved the arrivals below it by up to 0.3 ns); the copy's input then reads no wire
-    touch $net
-    touch $new_net
-    foreach pin $group {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$inst findITerm A] connect $upstream
-    [$inst findITerm X] connect $new_net
+    set inst [clock_copy $master $upstream $group $net slew]
     puts "closure_eco: [llength $group] clock pins on $net_name at [format %.3f $worst] ns of slew moved to\
       [$inst getName], a copy of [[$driver getInst] getName] on [$upstream getName]"
   }

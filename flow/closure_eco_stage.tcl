@@ -3,9 +3,8 @@
 # Reads the repair stage's finished database and its extraction (copied by scripts/eco_input.sh), makes the
 # direct edits of flow/closure_eco.tcl, legalizes only the new cells, takes the wires off every touched net,
 # routes those nets again, globally and in detail, repairs the antennas that remain, fills, and writes
-# 5_route.odb for the final stage. The procedures that find the touched cells and nets, legalize and count
-# the router's violations are those of the repair stage (flow/post_route_repair.tcl), repeated here so that
-# the repair stage's own script, and with it its results, stay as they are.
+# 5_route.odb for the final stage. The snapshots, the legalization, the unrouting of touched nets, the
+# antenna rounds and the extraction are the repair stage's, in flow/routed_eco.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 # Two rounds (HSR_ECO_ROUND): the second reads the first's result and extraction and mends what the first
 # round's routing left (on the release run's first round: two setup endpoints 0.06 ns short and a port
@@ -34,46 +33,8 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMe
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc inst_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-proc net_state {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set state [$net getName] [lsort $terms]
-  }
-  return $state
-}
-proc legalize_changed {insts_before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} {
-      continue
-    }
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict get $insts_before $name] eq $now} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+# Snapshots, legalization, unrouting, antenna rounds and extraction, as in the repair stage
+source $::env(HSR_ROOT)/flow/routed_eco.tcl
 # Put the nets whose pins the repair commands changed on the estimate
 proc touch_changed {nets_before} {
   set block [ord::get_db_block]
@@ -144,34 +105,8 @@ dict for {lane pins} [hsr_eco::lane_clock_pins] {
 legalize_changed $insts_before
 
 # Take the wires off the nets of every new, resized or moved cell, and off every net whose pins changed
-set insts_after [inst_state]
-set nets_after [net_state]
-set touched {}
-dict for {name state} $insts_after {
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name terms} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
-    dict set touched $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "closure_eco: [dict size $touched] nets touched, wires taken off $destroyed of them"
+lassign [hsr_unroute_touched $insts_before $nets_before] touched_count destroyed
+puts "closure_eco: $touched_count nets touched, wires taken off $destroyed of them"
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}.rpt
 
@@ -179,31 +114,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/${::tag}_drc.rpt -verbose 1
 file delete -force $::env(REPORTS_DIR)/${::tag}_drc.rpt
 detailed_route {*}$route_args
 
-proc router_violations {} {
-  set report $::env(REPORTS_DIR)/${::tag}_drc.rpt
-  if {![file exists $report]} {
-    utl::error FLW 934 "the detailed router wrote no violation report ($report)"
-  }
-  set handle [open $report]
-  set count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  return $count
-}
-
-# Antennas that remain, with diodes and the router's incremental pass, on a clean route only
-set violations [router_violations]
-set antenna_passes 0
-if {$violations > 0} {
-  utl::warn FLW 935 "antenna repair skipped: the router left $violations violations"
-} else {
-  while {[check_antennas] && $antenna_passes < 5} {
-    repair_antennas -allow_congestion -ratio_margin 10
-    file delete -force $::env(REPORTS_DIR)/${::tag}_drc.rpt
-    detailed_route {*}$route_args
-    incr antenna_passes
-  }
-  set violations [router_violations]
-}
+lassign [hsr_antenna_rounds $route_args $::env(REPORTS_DIR)/${tag}_drc.rpt] violations antenna_passes
 check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the closure round left unrouted nets"
@@ -221,16 +132,7 @@ orfs_write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
 
 # Extract the result at both corners' capacitance, for the report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner $::env(CORNERS) {
-  adjust_rc -res_factor 1.0 -cc_factor [dict get {slow 1.12 fast 0.88} $corner] \
-    -gndc_factor [dict get {slow 1.12 fast 0.88} $corner]
-  write_spef $results/${tag}_after_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/${tag}_after_$corner.spef
-}
+hsr_extract_corners $results/${tag}_after
 puts "closure_eco: after the closure round, extracted"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

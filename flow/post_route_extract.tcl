@@ -17,19 +17,8 @@ load_design $::hsr_repair_input $::hsr_repair_input_sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-# adjust_rc scales the extracted values themselves, not the last adjustment: a first trial that took each
-# factor relative to the one before wrote the fast corner at 0.79 of the nominal capacitance
-foreach corner $::env(CORNERS) {
-  set scale [dict get {slow 1.12 fast 0.88} $corner]
-  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-  write_spef $::env(RESULTS_DIR)/${::hsr_repair_tag}_before_$corner.spef
-  puts "post_route_extract: $corner corner, capacitance scaled by $scale"
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${::hsr_repair_tag}_before_$corner.spef
-}
+source $::env(HSR_ROOT)/flow/routed_eco.tcl
+hsr_extract_corners $::env(RESULTS_DIR)/${::hsr_repair_tag}_before
 puts "post_route_extract: routed database before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -45,52 +45,10 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMe
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each cell's master, place and orientation, and each net's pins, to find what the stage touched
-proc inst_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-proc net_state {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set state [$net getName] [lsort $terms]
-  }
-  return $state
-}
+# Snapshots, legalization, unrouting, antenna rounds and extraction shared with the closure rounds
+source $::env(HSR_ROOT)/flow/routed_eco.tcl
 set insts_before [inst_state]
 set nets_before [net_state]
-
-# Legalize only the cells that the stage moved, added or resized: every other placed cell is locked
-# meanwhile, so that legalization does not push the neighbours of a new buffer off their routed pins
-proc legalize_changed {insts_before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} {
-      continue
-    }
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict get $insts_before $name] eq $now} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 
 # The global router follows every net that the stage changes, from here to the detailed route. On this
 # routed database it takes each untouched net's route from its wires.
@@ -152,34 +110,8 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Take the wires off the nets of every new, resized or moved cell, and off every net whose pins changed
-set insts_after [inst_state]
-set nets_after [net_state]
-set touched {}
-dict for {name state} $insts_after {
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name terms} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
-    dict set touched $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "post_route_repair: [dict size $touched] nets touched, wires taken off $destroyed of them"
+lassign [hsr_unroute_touched $insts_before $nets_before] touched_count destroyed
+puts "post_route_repair: $touched_count nets touched, wires taken off $destroyed of them"
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 if {[env_var_exists_and_non_empty HSR_REPAIR_STOP_BEFORE_ROUTE]} {
@@ -195,37 +127,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 file delete -force $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt
 detailed_route {*}$route_args
 
-# The router's violations in its last report
-proc router_violations {} {
-  set report $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt
-  if {![file exists $report]} {
-    utl::error FLW 934 "the detailed router wrote no violation report ($report)"
-  }
-  set handle [open $report]
-  set count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  return $count
-}
-
-# Antennas that remain, with diodes and the router's incremental pass. The global router's incremental
-# route of the diodes' nets must be allowed to pass congestion on, or it marks their guides congested and
-# the detailed router refuses them (DRT-0352, which stopped the first version of this stage). Antenna repair
-# runs only on a clean route: on top of the router's own violations it would only add to them.
-set violations [router_violations]
-set antenna_passes 0
-if {$violations > 0} {
-  utl::warn FLW 935 "antenna repair skipped: the router left $violations violations"
-} else {
-  # Three rounds left one net over the ratio on the layout of commit 748db85 (175, 9, 1 and 1 nets
-  # before each round); each round costs the router's first passes again, about eight minutes
-  while {[check_antennas] && $antenna_passes < 5} {
-    repair_antennas -allow_congestion -ratio_margin 10
-    file delete -force $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt
-    detailed_route {*}$route_args
-    incr antenna_passes
-  }
-  set violations [router_violations]
-}
+# Antennas that remain, with diodes and the router's incremental pass (flow/routed_eco.tcl)
+lassign [hsr_antenna_rounds $route_args $::env(REPORTS_DIR)/${::hsr_repair_tag}_drc.rpt] violations antenna_passes
 check_antennas -report_file $::env(REPORTS_DIR)/${::hsr_repair_tag}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 931 "the repaired design has unrouted nets"
@@ -243,20 +146,11 @@ source $::env(HSR_ROOT)/flow/routed_finish.tcl
 hsr_finish_routed post_route_repair
 
 # Write the database ahead of extraction, which drops the router's patches, then extract the repaired
-# layout for the report, at the slow corner's capacitance
+# layout for the report, at each corner's capacitance
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner $::env(CORNERS) {
-  adjust_rc -res_factor 1.0 -cc_factor [dict get {slow 1.12 fast 0.88} $corner] \
-    -gndc_factor [dict get {slow 1.12 fast 0.88} $corner]
-  write_spef $::env(RESULTS_DIR)/${::hsr_repair_tag}_after_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${::hsr_repair_tag}_after_$corner.spef
-}
+hsr_extract_corners $::env(RESULTS_DIR)/${::hsr_repair_tag}_after
 puts "post_route_repair: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
