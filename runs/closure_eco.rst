@@ -187,6 +187,53 @@ copied clock drivers of ``flowG``, the output pin buffers of ``flowH`` with
 the port's name kept, and the capacitance reading with a tenth in hand,
 without ``repair_design`` or the driver sizing.
 
+Trial report lines
+------------------
+
+The sign-off's summary line and failing items of each trial that was signed
+off (``signoff run signoff/hsr.toml -D flow=build/flowX``); ``flowD``'s
+errors on gatesim, size and equivalence came from the trial folder, into
+which the synthesised netlist had not been copied, and not from the layout::
+
+  flowD: SIGNOFF FAIL hsr (not signed off): 24 passed; failed: gatesim, size, equiv; open: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels
+    fail setup/func/slow_1p08V_125C: -0.24314 ns (at least 0), u_crossbar.event_admitted$_DFF_PN0_/Q to u_crossbar.g_transport[0].u_skid_gate.u_cell/GATE; 5 of 21407 endpoints miss, by 0.7482 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.014368 ns (at least 0), u_lane_3.g_queue[0].word[14]$_DFF_P_/Q to u_lane_3.queue_read_pointer[0]$_DFFE_PN0P_/SCD; 2 of 20876 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/clk: 0.56156 ns (at most 0.5), u_lane_3.count_discard_word$_SDFF_PN0_/CLK at 4.096, mean 3.535; 1 of 1027 port registers over
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_lane_0.token_word[23]$_DFF_P_/Q 300.9 fF (at most 300)
+  flowE: SIGNOFF OPEN hsr (not signed off): 27 passed; open: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels
+    fail setup/func/slow_1p08V_125C: -0.14408 ns (at least 0), u_lane_3.table_read_done$_DFF_PN0_/Q to u_cdc.ring_table_rdata[63]$_DFF_P_/D; 1 of 21407 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.009673 ns (at least 0), u_lane_3.g_queue[0].word[14]$_DFF_P_/Q to u_lane_3.queue_read_pointer[0]$_DFFE_PN0P_/SCD; 1 of 20876 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/clk: 0.55083 ns (at most 0.5), u_lane_3.count_discard_word$_SDFF_PN0_/CLK at 4.086, mean 3.535; 1 of 1027 port registers over
+    fail slew/func/typ_1p20V_25C: 195.13 ps (at most 150), u_lane_1.queue_count[1]$_DFF_PN0_/CLK; 1 of 10222 pins over
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_lane_0.token_word[23]$_DFF_P_/Q 300.9 fF (at most 300)
+  flowH (stopped after these lines):
+    fail loop: 399 combinational loops not listed under [[allow]] what = "loop": (eco_port_100), (eco_port_101), ...
+    fail outputs: 395 of 446 outputs differ from the synthesised netlist: hit0_ready, hit1_ready, hit2_ready, sector0_end, ...
+    fail setup/func/slow_1p08V_125C: -0.59354 ns (at least 0), u_crossbar.g_transport[1].word[19]$_DFF_P_/Q to u_crossbar.g_transport[0].u_skid_gate.u_cell/GATE; 11 of 21407 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.057247 ns (at least 0), u_lane_0.input_word[24]$_DFF_P_/Q to u_lane_0.u_bank_1.u_macro/A_ADDR[4]; 32 of 20876 endpoints miss
+  flowI: SIGNOFF OPEN hsr (not signed off): 27 passed; open: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels
+    fail setup/func/slow_1p08V_125C: -0.058678 ns (at least 0), u_lane_3.table_read_done$_DFF_PN0_/Q to u_cdc.ring_table_rdata[63]$_DFF_P_/D; 1 of 21407 endpoints miss
+    fail slew/func/typ_1p20V_25C: 248.55 ps (at most 150), u_lane_3.hit_ready$_DFF_PN0_/CLK; 9 of 10222 pins over
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst wire17085/X 13 (at most 8)
+
+In every trial the record check also failed against the figures of the
+release run of commit 748db85, which ``runs/signoff.csv`` then held. ``flowG``
+was read on its round's own extraction only and has no sign-off or picture;
+``flowF`` was stopped during routing. The routed pictures of the trials that
+were signed off:
+
+.. image:: closure_eco_flowD.png
+   :alt: Routed layout of flowD
+
+.. image:: closure_eco_flowE.png
+   :alt: Routed layout of flowE
+
+.. image:: closure_eco_flowH.png
+   :alt: Routed layout of flowH
+
+.. image:: closure_eco_flowI.png
+   :alt: Routed layout of flowI
+
 Release run of commit 80890eb (one round)
 -----------------------------------------
 
@@ -248,7 +295,9 @@ the late arrivals; routing ended with no violation after two antenna rounds.
      - 1,246,901 um2 (62,099 placed cells)
 
 The record check failed only on its own pending row (``nothing fails under
-the pending row hsr:record``), since ``--record`` writes the figures.
+the pending row hsr:record``), since ``--record`` writes the figures. This
+run's routed picture was not kept: the next run in the same clone wrote its
+own over it.
 
 Second round (``flowI``)
 ------------------------
@@ -393,3 +442,10 @@ Noticed and left alone
 - The FIFOs still fill the middle of the core rather than the plan's row
   along the south edge; the output buffers at the pins now carry the sector
   buses' long wires inside the block.
+
+The shared steps of the repair stage and the closure rounds (snapshots,
+legalization, unrouting, antenna rounds, extraction) were later factored
+into ``flow/routed_eco.tcl`` (commit d90271b) with their bodies unchanged; a
+session on ``flowI``'s database made the same late port and clock slew
+edits through the new procedures, but neither stage was run again end to
+end with them, so the figures above are those of commit 6a68efa's scripts.

@@ -18,7 +18,9 @@ run of commit 6a68efa (`make signoff SIGNOFF_ARGS=--record` in a clean
 clone, with the stages up to the repair stage built at commit 3e42e78 from
 the same inputs; see [closure round after the repair
 stage](runs/closure_eco.rst)), on the RTL of commit c2ed024, unless a row
-names another run. That flow lays the routing tracks on the cells' grid,
+names another run. Commit d90271b later moved the steps that the repair
+stage and the closure rounds share into `flow/routed_eco.tcl` with their
+bodies unchanged; the flow has not been run again end to end since. That flow lays the routing tracks on the cells' grid,
 holds the ring, status and CDC registers at the north, moves cells that join
 two lane channels just out of their channel's mouth, moves far clock gates
 and leaf clock buffers to their loads after the tree, sizes the reset trees
