@@ -168,15 +168,21 @@ proc hsr_eco::buffer_loads {pins cell xy kind {clock 0} {keep_old 1}} {
 }
 
 # A copy of a clock buffer at some of a net's loads (STA pins): the copy, of the given master, stands at the
-# pins' centroid with its input on the source net and drives the pins on a net of its own. The pins' old net
-# and the new one go on the estimate; the source net keeps its extracted values, on which the copy's input
-# reads no wire (on the estimate, a tree net moved the arrivals below it by up to 0.3 ns).
-proc hsr_eco::clock_copy {master source pins old kind} {
+# pins' centroid (or at the place given, in um) with its input on the source net and drives the pins on a net
+# of its own. The pins' old net and the new one go on the estimate; the source net keeps its extracted
+# values, on which the copy's input reads no wire (on the estimate, a tree net moved the arrivals below it by
+# up to 0.3 ns). A copy placed away from the source net's wires therefore adds wire and load to that net that
+# the round does not see.
+proc hsr_eco::clock_copy {master source pins old kind {xy {}}} {
   variable block
   variable units
   set inst_name [name $kind]
   set inst [odb::dbInst_create $block $master $inst_name]
-  lassign [centroid $pins] x y
+  if {[llength $xy]} {
+    lassign $xy x y
+  } else {
+    lassign [centroid $pins] x y
+  }
   $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units)}]
   $inst setPlacementStatus PLACED
   set new_net [odb::dbNet_create $block ${inst_name}_net]
@@ -431,14 +437,24 @@ proc hsr_eco::fix_port_skew {clock limit} {
 }
 
 # Port registers clocked over the limit after the mean: each group on one leaf net gets its own copy of the
-# buffer that drives the leaf's driver, placed at the group's centroid with its input on that buffer's own
-# input net, so that the group skips one stage of the tree and drives a short wire. On the release run's
-# first round, 7 of 1,027 port registers stood up to 0.507 ns after the mean (lanes 2 and 3's input control
-# registers at the end of long leaf nets), against 0.5 ns. A trial that moved such a group onto the leaf
-# driver's input net, with no new driver, put them on that net's long wire: 249 ps of clock slew at the
-# typical corner and 13 loads on one buffer against the fanout limit of 8.
+# buffer that drives the leaf's driver, placed beside that buffer with its input on that buffer's own input
+# net, so that the group skips one stage of the tree. On the release run's first round, 7 of 1,027 port
+# registers stood up to 0.507 ns after the mean (lanes 2 and 3's input control registers at the end of long
+# leaf nets), against 0.5 ns. A trial that moved such a group onto the leaf driver's input net, with no new
+# driver, put them on that net's long wire: 249 ps of clock slew at the typical corner and 13 loads on one
+# buffer against the fanout limit of 8.
+#
+# The copy stands beside the buffer that it copies, where the source net's wires already reach, and drives
+# the long wire to the group on its own net, which the round reads on the estimate. On the release run of
+# commit 6a68efa the copies stood at the groups' centroids: each hung 450 to 700 um of new wire on a tree net
+# that the round kept on its extracted values and so read without it. The second round's two copies on
+# clknet_5_0_0_clk_regs loaded its driver with 0.28 pF and, read on the sign-off's extraction, moved the
+# registers under that driver's other branches 0.11 to 0.13 ns later, among them the first round's copies
+# for lanes 2 and 3 (u_lane_3.input_valid from 0.42 to 0.55 ns after the mean of the flow's reading, which
+# sign-off read as 0.517 ns against its limit of 0.5 ns).
 proc hsr_eco::fix_late_ports {clock limit} {
   variable block
+  variable units
   set pins [port_register_clock_pins $clock]
   set mean [mean_late $pins]
   set groups {}
@@ -462,9 +478,14 @@ proc hsr_eco::fix_late_ports {clock limit} {
     }
     set source [[[$upper getInst] findITerm A] getNet]
     set latest [tcl::mathfunc::max {*}[lmap pin $group {late $pin}]]
-    set inst [clock_copy [[$upper getInst] getMaster] $source $group $net late]
+    lassign [[$upper getInst] getLocation] ux uy
+    set beside [list [expr {(double($ux) + 1.5 * [[[$upper getInst] getMaster] getWidth]) / $units}] \
+      [expr {double($uy) / $units}]]
+    set inst [clock_copy [[$upper getInst] getMaster] $source $group $net late $beside]
     puts "closure_eco: [llength $group] port registers on $net_name, latest at [format %.3f $latest] ns, moved to\
-      [$inst getName], a copy of [[$upper getInst] getName] on [$source getName]"
+      [$inst getName], a copy of [[$upper getInst] getName] on [$source getName], beside it at\
+      [format {%.1f %.1f} {*}$beside] um, [format %.0f [expr {hypot([lindex $beside 0] - [lindex [centroid $group] 0],\
+      [lindex $beside 1] - [lindex [centroid $group] 1])}]] um from the group"
   }
   refresh
 }
