@@ -160,9 +160,11 @@ are named by their plusargs (see :doc:`verification`).
        the north, the reset trees sized behind the bypass), no SRAM input is
        reached and that path meets setup (0.707 ns of slack on the layout of
        commit 748db85 at the slow corner), which closes the row. On the
-       final layout, the release run of commit 6a68efa
-       (:doc:`../runs/closure_eco`), no SRAM input is reached and that path
-       has 2.248 ns of setup slack at the slow corner.
+       layout of the release run of commit 6a68efa it had 2.248 ns. On the
+       final layout, the release run of commit 85f7b3b (release 1.0,
+       :doc:`../runs/closure_eco`), no SRAM input is reached at the slow or
+       the fast corner and that path has 2.249 ns of setup slack at the slow
+       corner.
    * - R11
      - A ring reset alone replaced the running core's configuration. The
        free-running transfer copied the reset values of ``ENABLE_MASK`` and

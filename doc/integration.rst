@@ -8,10 +8,11 @@ the track fitter in its northeast notch. These notes give what you need to
 place, route, time and power it. The ports and their protocols are specified
 in :doc:`interface`, and the structure and floorplan in :doc:`plan`.
 
-The block is not signed off yet (see the README), so the layout that these
-views come from is not final. Every figure below that depends on the layout
-is in a table that ``make views`` writes into ``doc/integration_figures.inc``,
-and each such table names the layout that it was measured on. The other
+These views come from the release 1.0 layout, the release run of commit
+85f7b3b, which the sign-off passes (see the README). Every figure below that
+depends on the layout is in a table that ``make views`` writes into
+``doc/integration_figures.inc``, and each such table names the layout that it
+was measured on. The other
 figures come from the constraints and the sign-off limits, and do not change
 with the layout.
 

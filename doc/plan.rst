@@ -19,6 +19,10 @@ The ports, words, registers and the outcome of every conflict are given in
 :doc:`interface`. This page gives the structure, the clocking, the floorplan
 and the budgets behind them.
 
+Release 1.0 is commit 85f7b3b: its release run, from a clean checkout,
+passed the sign-off and its release bars on the layout that this page
+describes (see the run record of the closure round).
+
 The block is one flat level, with top module ``hsr``, in IHP SG13G2 with the
 kit's standard cells and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros.
 About 31,000 cells and eight macros place and route flat in one run. A
@@ -525,8 +529,13 @@ each group of edits:
 - Port skew: a leaf net whose port registers are clocked more than 0.42 ns
   ahead of the port registers' mean gets a clock buffer ahead of them; a
   group clocked more than 0.45 ns after the mean gets its own copy of the
-  buffer above its leaf driver, at the group's centroid, so that it skips a
-  stage of the tree.
+  buffer above its leaf driver, so that it skips a stage of the tree. The
+  copy stands beside the buffer that it copies, where the tree net above
+  already has its wires, and drives the long wire to the group on its own
+  net. The round reads the tree nets on their extracted values, so a copy
+  at the group's centroid, 650 to 760 um in a straight line from the driver
+  of such a net, hung wire on it that the round did not see, and the other
+  branches under that driver came out up to 0.13 ns later than read.
 - Clock slew: register clock pins over 0.17 ns of slew at the slow corner
   (0.14 ns at the typical one) move to a copy of their net's driver, placed
   at their centroid with its input on the driver's own input net, so that
@@ -557,11 +566,11 @@ SRAM clock taps whose lane reads under 0.39 ns. Each round writes
 ``5_route.odb`` again; the first round's input is a copy of the repair
 stage's result (``scripts/eco_input.sh``), so that the stage run again never
 starts from its own output. On the final layout (the release run of commit
-6a68efa, see the run record of the closure round) the rounds took setup from
--0.330 ns to +0.058 ns and hold from -0.049 ns to +0.039 ns, cleared every
-slew, capacitance and clock slew pin, and brought the SRAM clock advance of
-all four lanes within its bound; the port skew reads 0.517 ns against
-0.5 ns on one register.
+85f7b3b, release 1.0, see the run record of the closure round) the rounds
+took setup from -0.330 ns to +0.031 ns and hold from -0.049 ns to
++0.061 ns, cleared every slew, capacitance and clock slew pin, brought the
+SRAM clock advance of all four lanes within its bound (0.388 to 0.465 ns)
+and the port skew from 0.570 ns to 0.426 ns against 0.5 ns.
 
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'

@@ -633,7 +633,10 @@ and two hold delay cells to the enable of ``u_cdc.u_table_capture_gate``.
 When a core reset meets a table access, that enable can change inside the
 gate's setup window, and the registers that hold the table address, data and
 write command can be clocked off an edge while a table cycle is at the
-SRAMs. The miss stands in ``signoff/pending``.
+SRAMs. That miss belongs to the layout of commit 0b802b4. On the final
+layout, the release run of commit 85f7b3b (release 1.0), no SRAM input is
+reached at either corner and the path has 2.249 ns of setup slack at the slow
+corner (review row R10).
 
 Faults
 ------
@@ -701,8 +704,9 @@ routed layout of commit 0b802b4, copied into the build. The findings were:
 Open weaknesses
 ---------------
 
-These are known and not yet closed. Each failing sign-off item also stands
-in ``signoff/pending``.
+These are known and not yet closed. No sign-off item fails on the release
+1.0 layout (release run of commit 85f7b3b), and ``signoff/pending`` is empty;
+the weaknesses below are the project's own.
 
 * Every simulation of signoff uses the bench's own model of the 256x64 SRAM
   (``tb/hsr_sram_model.sv``), which carries the monitor of the SRAM inputs,

@@ -427,14 +427,139 @@ figures.
 .. image:: closure_eco_congestion.png
    :alt: Global routing congestion of the release run of commit 6a68efa
 
+Late port copies beside the copied buffer (commit a4b652e)
+----------------------------------------------------------
+
+Cause of the open port skew, read on the release run of commit 6a68efa
+with the project's own reading of each register's clock arrival (the mean
+of its early and late arrival at the slow corner, over the 1,011 port
+registers that the round finds; the sign-off's mean over its 1,027 port
+registers lies 0.032 ns higher):
+
+- the repair stage's layout: ``u_lane_3.input_valid`` 0.489 ns after the
+  mean, lane 3's other input control registers 0.496 ns;
+- after the first round: 0.421 ns, on its copy ``eco_late_16`` of
+  ``wire17085``, which stood at the register, 646 um in a straight line
+  from the driver of its input net ``clknet_6_0_0_clk_regs``;
+- after the second round: 0.549 ns (the sign-off's 0.517 ns). The second
+  round's copies ``eco2_late_1`` and ``eco2_late_4`` stood at their groups,
+  about 755 um in a straight line from the driver of their input net
+  ``clknet_5_0_0_clk_regs``,
+  which then drove 0.282 pF. That net stays on its extracted values in the
+  round, which read the new pins with no wire, and the registers under the
+  net's other branches came out 0.11 to 0.13 ns later than the round read
+  them: lane 3's ``input_valid`` and lane 2's group on ``eco_late_15``
+  (0.414 to 0.525 ns).
+
+The flow of commit a4b652e places each copy beside the buffer that it
+copies, where its input net's wires already reach, and lets the copy drive
+the long wire to the group on its own net, which the round reads on the
+estimate. Commit 85f7b3b only took the pending row out.
+
+Trial ``flowJ`` ran both rounds of commit a4b652e at 6 threads on a copy of
+``flowC``'s repaired database and was signed off (``signoff run``)::
+
+  SIGNOFF FAIL hsr (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, levels
+
+``clocks`` failed only on its pending row (``nothing fails under the pending
+row hsr:clocks: remove the row``): the port skew read 0.426 ns, the
+earliest register now setting it. The closure rounds' database of the
+release run below, routed at 8 threads, has the same SHA-1 as ``flowJ``'s
+(``83846935...``).
+
+Release run of commit 85f7b3b (release 1.0)
+-------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the same clean clone. The repair
+stage ran again at commit 0374f9b, since commit d90271b had moved its shared
+steps into ``flow/routed_eco.tcl``, and wrote a database with the same SHA-1
+as before (``df4aa0ae...``), which runs the factored repair stage end to end
+for the first time; the closure rounds, the final stage, the GDS, the
+sign-off and the project's own checks then ran at commit a4b652e, with the
+sign-off reading the configuration and the empty pending list of commit
+85f7b3b (the two commits differ only in ``signoff/pending``). ``signoff
+run``::
+
+  SIGNOFF PASS hsr: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+``lock`` is not applicable in the clone, which has no locked limits beside
+it; in the working checkout it passes. ``record`` wrote the figures to
+``runs/signoff.csv``. The release bars were then applied to the same build
+(``signoff run signoff/hsr.toml -D flow=build/flow --release``)::
+
+  SIGNOFF PASS hsr: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+with ``record`` comparing the figures that the first run wrote. The
+per-check lines of both runs are in ``release_1_0_signoff.txt``. ``signoff run
+signoff/hsr.toml --only lock`` in the working checkout passes (2 of 2
+items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release run of 6a68efa
+     - Release run of 85f7b3b (release 1.0)
+   * - Setup, slow, ``func``
+     - +0.058 ns
+     - +0.031 ns (``u_crossbar.g_transport[2].word[22]`` to the transport
+       0 skid clock gate's enable); typical +1.786, fast +2.472; ``shift``
+       +5.903; recovery +1.262
+   * - Hold
+     - +0.039 ns fast, +0.116 typical, +0.222 slow
+     - +0.061 ns fast (``u_fifo_4.g_entry[3].word[18]`` to
+       ``u_fifo_4.layer[2]``), +0.114 typical, +0.224 slow
+   * - Slew and capacitance
+     - none over
+     - none over (worst slew ``u_lane_3.u_bank_1.u_macro/A_REN`` 0.527 ns
+       against 0.595 ns)
+   * - Port skew, slow
+     - 0.517 ns (``u_lane_3.input_valid`` late), open
+     - 0.426 ns (``u_lane_3.input_word[4]`` early, at 3.106 ns against a
+       mean of 3.532 ns); typical 0.261, fast 0.178
+   * - Clock slew, typical
+     - 109.1 ps
+     - 105.6 ps (``u_status.increment[0]``)
+   * - SRAM clock advance (``make clock-report``), slow, lanes 0 to 3
+     - 0.388, 0.460, 0.437, 0.418 ns
+     - 0.388, 0.465, 0.446, 0.412 ns (within 0.35 to 0.65); fast 0.189,
+       0.252, 0.243, 0.182 ns
+   * - Cell area, placed cells
+     - 1,249,897 um2, 62,246
+     - 1,249,771 um2, 62,238
+   * - Power on the workload, static IR drop
+     - 80.1 mW, 0.176%
+     - 80.2 mW, 0.206% (2.47 mV, VSS)
+
+DRC (0 violations), LVS, the antenna rule, routing (0 violations),
+equivalence, crossings, the benches, the gate-level bench, coverage (100% of
+lines, 99.6% of branches), mutants (90%), faults, the SDC and exceptions
+checks pass. Of the project's own checks, the floorplan and utilization
+(51.5%), the withdrawn macro, the macro crossings (101 nets, each with its
+reason, listed in ``release_1_0_macro_crossings.tsv``), the SRAM clock advance,
+the reset paths (no SRAM input behind a clear; the lane reset reaches the
+table capture gate's enable with 2.249 ns of setup slack), the scan shift
+(9 chains, 10,222 flops) and reset simulations, and the views' read-back
+(outputs within 2.2 ps, every mode's SDC within 1.4 ps of the block's worst
+slack) pass, each selftest failing as it must. ``runs/signoff.csv`` holds
+this run's figures.
+
+.. image:: release_1_0.png
+   :alt: Routed layout of the release run of commit 85f7b3b, release 1.0
+
 Noticed and left alone
 ----------------------
 
 - Each round's estimate of a net that its edits touch reads the tree nets
   above it 0.1 to 0.3 ns away from their extraction, so the round keeps
   those nets on their extracted values and reads a new pin on them with no
-  wire. The port skew item that stays open comes from that: a register
-  behind a new copy reads too early in the round.
+  wire. The late port copies now stand beside the buffer that they copy,
+  but two edits still hang new wire on such nets: the SRAM clock taps moved
+  up the tree (the second round moved lane 2's driver onto
+  ``clknet_2_0_1_clk_regs``, some 500 um from that net's driver) and the
+  clock slew copies, which stand at their pins. Neither broke a limit on
+  the final layout; a later edit near a bound would need the net's added
+  wire in the round's reading.
 - The round's repair_antennas put 16 diodes on one copied clock driver's
   net (``eco_slew_19``); the sign-off counts diodes as capacitance and not
   as fanout, and that net's pins pass the clock slew limit. OpenSTA's own
@@ -445,7 +570,6 @@ Noticed and left alone
 
 The shared steps of the repair stage and the closure rounds (snapshots,
 legalization, unrouting, antenna rounds, extraction) were later factored
-into ``flow/routed_eco.tcl`` (commit d90271b) with their bodies unchanged; a
-session on ``flowI``'s database made the same late port and clock slew
-edits through the new procedures, but neither stage was run again end to
-end with them, so the figures above are those of commit 6a68efa's scripts.
+into ``flow/routed_eco.tcl`` (commit d90271b) with their bodies unchanged.
+The release run of commit 85f7b3b ran both stages end to end with them: the
+repair stage rebuilt the database of commit 3e42e78 bit for bit.

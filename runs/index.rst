@@ -235,7 +235,7 @@ Each run has its record beside this page.
      - 0; 0 router violations after two antenna rounds
      - 0 DRC, LVS clean; no antenna net
      - 1,246,901
-   * - :doc:`closure_eco` (release run of commit 6a68efa, two rounds, the final layout)
+   * - :doc:`closure_eco` (release run of commit 6a68efa, two rounds)
      - c2ed024 (flow 6a68efa)
      - full sign-off, recorded
      - +0.058 (signoff)
@@ -244,3 +244,21 @@ Each run has its record beside this page.
      - 0; 0 router violations after two antenna rounds in each round
      - 0 DRC, LVS clean; no antenna net
      - 1,249,897
+   * - :doc:`closure_eco` (trial ``flowJ``, late port copies beside the copied buffer)
+     - c2ed024 (flow a4b652e)
+     - two closure rounds on ``flowC``'s repaired database; sign-off
+     - +0.031 (signoff)
+     - 0.0 (signoff)
+     - +0.061 (fast)
+     - 0; 0 router violations after the antenna rounds of each round
+     - 0 DRC, LVS clean; no antenna net
+     - 1,249,771
+   * - :doc:`closure_eco` (release run of commit 85f7b3b, release 1.0, the final layout)
+     - c2ed024 (flow a4b652e)
+     - full sign-off, recorded: SIGNOFF PASS, and PASS with ``--release``
+     - +0.031 (signoff)
+     - 0.0 (signoff)
+     - +0.061 (fast)
+     - 0; 0 router violations after the antenna rounds of each round
+     - 0 DRC, LVS clean; no antenna net
+     - 1,249,771

@@ -9,66 +9,73 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of the final layout, the release run of commit 6a68efa](runs/closure_eco_final.png)
+![Routed layout of the final layout, release 1.0 (release run of commit 85f7b3b)](runs/release_1_0.png)
 
-The block is **not signed off**, and release 1.0 has not been made: one
-item stays open, the port skew at the slow corner (0.517 ns against 0.5 ns,
-one of 1,027 port registers over). The figures below come from the release
-run of commit 6a68efa (`make signoff SIGNOFF_ARGS=--record` in a clean
-clone, with the stages up to the repair stage built at commit 3e42e78 from
-the same inputs; see [closure round after the repair
-stage](runs/closure_eco.rst)), on the RTL of commit c2ed024, unless a row
-names another run. Commit d90271b later moved the steps that the repair
-stage and the closure rounds share into `flow/routed_eco.tcl` with their
-bodies unchanged; the flow has not been run again end to end since. That flow lays the routing tracks on the cells' grid,
-holds the ring, status and CDC registers at the north, moves cells that join
-two lane channels just out of their channel's mouth, moves far clock gates
-and leaf clock buffers to their loads after the tree, sizes the reset trees
-for delay, routes to zero router violations, repairs the routed database in
-two rounds, and then runs two closure rounds (`make eco`), which mend each
-item that the repair left with a direct edit judged on the extracted timing:
-SRAM clock taps moved up the tree, clock buffers or driver copies for early,
-late and slow clock pins, buffers at output pins driven from afar, at macro
-pins and drivers near their limits and at slow edges on near-critical paths,
-and delay cells at hold misses read at the fast corner alone. The sign-off
-reads:
+**Release 1.0 is commit 85f7b3b.** Its release run (`make signoff
+SIGNOFF_ARGS=--record` in a clean clone) signs the block off, and the same
+build passes the release bars (`signoff run signoff/hsr.toml -D
+flow=build/flow --release`):
 
 ```
-SIGNOFF FAIL hsr (not signed off): 26 passed; failed: slack, electrical, record; open: clocks; not applicable: lock, frozen, rebuilt, levels
+SIGNOFF PASS hsr: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+SIGNOFF PASS hsr: 30 passed; not applicable: lock, frozen, rebuilt, levels
 ```
 
-Slack, electrical and record failed there only on their pending rows, which
-no item needed any more (`nothing fails under the pending row hsr:slack:
-remove the row`, and the same for `hsr:electrical` and `hsr:record`); the
-rows are gone. Setup, hold and recovery at every corner, slew, capacitance
-and fanout, the clock slew, routing, DRC, LVS, the antenna rule, IR drop,
-power, equivalence, crossings, the benches, the gate-level bench, coverage,
-mutants and faults pass, and so do all of the project's own checks on the
-final layout. The open item stands in `signoff/pending` with its figure,
-cause and the attempts made. `runs/signoff.csv` holds this run's figures.
+The first line is the recorded run, whose `record` wrote `runs/signoff.csv`;
+the second is the `--release` run, whose `record` compared against it. `lock`
+is not applicable in the clone, which has no locked limits beside it, and
+passes in the working checkout. Nothing stands in `signoff/pending`. The
+figures below come from that release run, on the RTL of commit c2ed024,
+unless a row names another run (see [closure round after the repair
+stage](runs/closure_eco.rst)). The repair stage ran end to end there at
+commit 0374f9b, with the steps that it shares with the closure rounds in
+`flow/routed_eco.tcl`, and rebuilt the earlier repaired database bit for
+bit; the closure rounds, the final stage, the GDS, the sign-off and all of
+the project's own checks ran at commit a4b652e, which differs from 85f7b3b
+only in the emptied pending list.
+
+The flow lays the routing tracks on the cells' grid, holds the ring, status
+and CDC registers at the north, moves cells that join two lane channels just
+out of their channel's mouth, moves far clock gates and leaf clock buffers
+to their loads after the tree, sizes the reset trees for delay, routes to
+zero router violations, repairs the routed database in two rounds, and then
+runs two closure rounds (`make eco`), which mend each item that the repair
+left with a direct edit judged on the extracted timing: SRAM clock taps
+moved up the tree, clock buffers ahead of early port registers, copies of
+the buffer above the leaf for late ones (placed beside the buffer that they
+copy, so that the tree net above reads its new pin on its own wires), copies
+of a clock net's driver for slow clock pins, buffers at output pins driven
+from afar, at macro pins and drivers near their limits and at slow edges on
+near-critical paths, and delay cells at hold misses read at the fast corner
+alone. Setup, hold and recovery at every corner, slew, capacitance and
+fanout, the clock slew and port skew, routing, DRC, LVS, the antenna rule,
+IR drop, power, equivalence, crossings, the benches, the gate-level bench,
+coverage, mutants and faults pass, and so do all of the project's own
+checks on the final layout. `runs/signoff.csv` holds the release run's
+figures.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS +0.058 ns in `func` (`u_crossbar.g_transport[1].word[22]` to the transport 0 skid clock gate's enable); recovery +1.290 ns; typical +1.757 ns, fast +2.455 ns; `shift` +5.903 ns | met | [closure round](runs/closure_eco.rst) |
-| Hold, every corner, extracted | no violation | +0.222 ns slow, +0.116 ns typical, +0.039 ns fast (`hit2_valid` to `u_lane_2.in_event`) | met | [closure round](runs/closure_eco.rst) |
+| Core clock, setup, slow corner, extracted | 7.5 ns | WNS +0.031 ns in `func` (`u_crossbar.g_transport[2].word[22]` to the transport 0 skid clock gate's enable); recovery +1.262 ns; typical +1.786 ns, fast +2.472 ns; `shift` +5.903 ns | met | [closure round](runs/closure_eco.rst) |
+| Hold, every corner, extracted | no violation | +0.224 ns slow, +0.114 ns typical, +0.061 ns fast (`u_fifo_4.g_entry[3].word[18]` to `u_fifo_4.layer[2]`) | met | [closure round](runs/closure_eco.rst) |
 | Ring clock, setup, slow corner, extracted | 40 ns | met | met | [closure round](runs/closure_eco.rst) |
-| Slew and capacitance | Liberty and SDC limits | no pin over (worst slew `u_lane_3.u_bank_1.u_macro/A_REN` 0.527 ns against 0.595 ns); clock slew at the typical corner 109.1 ps against 150 ps | met | [closure round](runs/closure_eco.rst) |
-| Port skew, slow corner | 0.5 ns from the mean register arrival | 0.517 ns, 1 of 1,027 port registers over (`u_lane_3.input_valid` at 4.051 ns against a mean of 3.534 ns); `ring_clk` met | open | [closure round](runs/closure_eco.rst) |
+| Slew and capacitance | Liberty and SDC limits | no pin over (worst slew `u_lane_3.u_bank_1.u_macro/A_REN` 0.527 ns against 0.595 ns); clock slew at the typical corner 105.6 ps against 150 ps | met | [closure round](runs/closure_eco.rst) |
+| Port skew, slow corner | 0.5 ns from the mean register arrival | 0.426 ns (`u_lane_3.input_word[4]` at 3.106 ns against a mean of 3.532 ns), none of 1,027 port registers over; typical 0.261 ns, fast 0.178 ns; `ring_clk` 0.057 ns against 1.2 ns | met | [closure round](runs/closure_eco.rst) |
 | Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, [closure round](runs/closure_eco.rst) |
 | Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, [closure round](runs/closure_eco.rst) |
 | Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, [closure round](runs/closure_eco.rst) |
-| Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers, 62,246 placed cells with the tree, repair, diodes and taps | within the size bar, above the estimate | [closure round](runs/closure_eco.rst) |
+| Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers, 62,238 placed cells with the tree, repair, diodes and taps | within the size bar, above the estimate | [closure round](runs/closure_eco.rst) |
 | Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure round](runs/closure_eco.rst) |
-| Utilization over the notched core | 50% +- 5% | 51.5% (1,249,897 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [closure round](runs/closure_eco.rst) |
-| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.388, 0.460, 0.437 and 0.418 ns for lanes 0 to 3 (extracted, routed, `func`) | met | [closure round](runs/closure_eco.rst) |
-| Static IR drop per rail | 3% | 0.176% (2.11 mV), on the workload (80.1 mW) | met | [closure round](runs/closure_eco.rst) |
+| Utilization over the notched core | 50% +- 5% | 51.5% (1,249,771 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [closure round](runs/closure_eco.rst) |
+| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.388, 0.465, 0.446 and 0.412 ns for lanes 0 to 3 (extracted, routed, `func`) | met | [closure round](runs/closure_eco.rst) |
+| Static IR drop per rail | 3% | 0.206% (2.47 mV, VSS) and 0.161% (VDD), on the workload (80.2 mW) | met | [closure round](runs/closure_eco.rst) |
 | Routing, antenna | clean | 0 router violations after the routing stage, both repair rounds and both closure rounds; no net over the antenna ratio | met | [closure round](runs/closure_eco.rst) |
-| Signal nets over the SRAMs, each with a reason | every one | 101 nets cross, each with its reason ([list](runs/closure_eco_macro_crossings.tsv)) | met | [closure round](runs/closure_eco.rst) |
+| Signal nets over the SRAMs, each with a reason | every one | 101 nets cross, each with its reason ([list](runs/release_1_0_macro_crossings.tsv)) | met | [closure round](runs/closure_eco.rst) |
 | DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [closure round](runs/closure_eco.rst) |
 | Equivalence, crossings, gate-level bench, faults | pass | pass | met | [closure round](runs/closure_eco.rst) |
 | Scan shift and reset simulations | pass | pass on the routed netlist (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable with 2.248 ns of setup slack at the slow corner | met | [closure round](runs/closure_eco.rst) |
-| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | pass (outputs within 2.2 ps at the fast corner, since every output far from its driver now has a buffer at its pin) | met | [closure round](runs/closure_eco.rst) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable with 2.249 ns of setup slack at the slow corner | met | [closure round](runs/closure_eco.rst) |
+| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | pass (outputs within 2.2 ps at both corners; each mode's SDC on the views within 1.4 ps of the block's worst slack) | met | [closure round](runs/closure_eco.rst) |
 | Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
 
 ## What you need
