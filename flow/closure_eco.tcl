@@ -446,12 +446,12 @@ proc hsr_eco::fix_port_skew {clock limit} {
 #
 # The copy stands beside the buffer that it copies, where the source net's wires already reach, and drives
 # the long wire to the group on its own net, which the round reads on the estimate. On the release run of
-# commit 6a68efa the copies stood at the groups' centroids: each hung 450 to 700 um of new wire on a tree net
-# that the round kept on its extracted values and so read without it. The second round's two copies on
-# clknet_5_0_0_clk_regs loaded its driver with 0.28 pF and, read on the sign-off's extraction, moved the
-# registers under that driver's other branches 0.11 to 0.13 ns later, among them the first round's copies
-# for lanes 2 and 3 (u_lane_3.input_valid from 0.42 to 0.55 ns after the mean of the flow's reading, which
-# sign-off read as 0.517 ns against its limit of 0.5 ns).
+# commit 6a68efa the copies stood at the groups' centroids, 650 to 760 um in a straight line from the driver
+# of their input net: each hung that wire on a tree net that the round kept on its extracted values and so
+# read without it. The second round's two copies on clknet_5_0_0_clk_regs loaded its driver with 0.28 pF
+# and, read on the sign-off's extraction, moved the registers under that driver's other branches 0.11 to
+# 0.13 ns later, among them the first round's copies for lanes 2 and 3 (u_lane_3.input_valid from 0.42 to
+# 0.55 ns after the mean of the flow's reading, which sign-off read as 0.517 ns against its limit of 0.5 ns).
 proc hsr_eco::fix_late_ports {clock limit} {
   variable block
   variable units
