@@ -388,7 +388,9 @@ Three mutants survive. None of them changes a port in any run that keeps to
 here. signoff's prover cuts the FIFO instances out, treats their ``free`` and
 ``empty`` outputs as free inputs, and takes ``rst_n`` as an input that may fall
 for a single cycle, so it cannot use these facts and leaves all three
-undecided.
+undecided. For mutant 32 the project's own proof (``make room-proofs``, below)
+supplies the FIFO fact and shows that the mutant changes no port and no
+register; mutants 5 and 27 rest on the arguments in the table.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +424,33 @@ undecided.
        second into stage 1, which is still held in reset, and ``input_valid``
        is 0 at the release as without the mutant. All that remains is one SRAM
        read during the reset, whose data no register takes.
+
+``make room-proofs`` (``scripts/prove_room_mutants.sh``, with
+``tests/proofs/``) runs two proofs in Yosys. The first shows that in
+``hsr_sector_fifo`` the empty flag equals ``free == 8`` after every clock edge,
+from any state and with every input free, and during its reset (``sat -seq 2``
+on the FIFO, the first step's state unconstrained). ``hsr.sv`` wires each
+FIFO's ``free`` and ``empty`` outputs straight to the crossbar. The second
+reads the crossbar and a copy with the term of mutant 32 held at 1, each
+wrapped so that its ``fifo_empty`` is driven as ``fifo_free == 8``, and proves
+with ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` that every port and
+every register of the two agree (2,726 matched bits) whenever their registers
+agreed in the cycle before. Started from the same state, as a design and its
+mutant are compared, they therefore agree in every cycle. Only the two intermediate variables of the changed
+expression, ``free_next`` and ``room_left``, are left unmatched, so that the
+copy's room bits come from its own arithmetic. The kit's clock gate is a black
+box in these proofs and the registers behind it load in every step; the step
+from equal registers to equal registers does not depend on when they load. The
+same proof with ``fifo_empty`` left free, run once by hand, leaves 64
+``room_next`` bits unproven, which is why signoff's prover cannot decide the
+mutant. ``make room-proofs-selftest`` runs both proofs on broken copies, a
+FIFO whose flag follows the old free count and a crossbar with the term held
+at 0, and both fail. Both targets run in CI and take under a second.
+
+Mutant 5 would need more than this: the proof that the writes granted to a
+FIFO never exceed its free entries (the crossbar assertion ``a_room_kept``
+and the FIFO assertion ``a_no_overflow``), which spans the crossbar's grant
+registers and the sixteen FIFOs over several cycles and was not attempted.
 
 For mutant 27 a copy of the bench, not kept in the repository, was built from
 signoff's mutated netlist with a core reset 60 cycles into the first event of
@@ -715,10 +744,11 @@ the weaknesses below are the project's own.
   has two states and ignores the kit's timing checks and output delay, so
   unknown values and the kit's ``$setuphold`` messages were not compared.
 * Three mutants survive, two in the crossbar's room prediction and one on
-  the lane reset of lane 2. They are argued above to change no port under
-  the interface's rules. The argument rests on FIFO and crossbar assertions
-  that run only in the separate assertion build, and on the minimum length of
-  a core reset, and it is not a formal proof.
+  the lane reset of lane 2. Mutant 32 is proved to change no port or
+  register (``make room-proofs``). Mutants 5 and 27 are argued above to
+  change no port under the interface's rules; that argument rests on FIFO and
+  crossbar assertions that run only in the separate assertion build, and on
+  the minimum length of a core reset, and it is not a formal proof.
 * The RTL's clocked assertions run only in a separate build, not in
   signoff's bench.
 * The four fault entries run in the full sign-off and with ``make faults``,

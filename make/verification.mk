@@ -49,6 +49,15 @@ sram-model-compare-selftest:
 	grep -q "^FAIL functional view" $(SRAM_COMPARE_DIR)/data.log
 	@echo "sram-model-compare-selftest: a model with an inverted data bit failed as it must"
 
+# The proofs about the crossbar's room prediction (mutant 32 of the sign-off's draw), and their selftest on
+# a broken FIFO flag and a crossbar whose prediction term is held at 0
+.PHONY: room-proofs room-proofs-selftest
+room-proofs:
+	scripts/prove_room_mutants.sh build/room_proofs/prove
+
+room-proofs-selftest:
+	scripts/prove_room_mutants.sh build/room_proofs/selftest selftest
+
 # What CI runs on every landing
 ci:
 	scripts/ci.sh
@@ -76,8 +85,9 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/ci_early
 
 ci-checks:
-	@echo "ci: own checks of the floorplan, scan, the withdrawn macro, the reset paths and the bench's SRAM model"
+	@echo "ci: own checks of the floorplan, scan, the withdrawn macro, the reset paths, the bench's SRAM model and the room proofs"
 	$(MAKE) --no-print-directory sram-model-compare sram-model-compare-selftest
+	$(MAKE) --no-print-directory room-proofs room-proofs-selftest
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB) CELL_GROWTH=$(PLACED_CELL_GROWTH)
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest \

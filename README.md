@@ -101,6 +101,7 @@ the protocol models (and the two that must fail), the flow through global
 placement, `signoff run --early` on the placed database, the project's own
 checks of the floorplan, the scan chains and the withdrawn 512x64 SRAM, the
 comparison of the bench's SRAM model with the kit's (`make sram-model-compare`),
+the proofs about the crossbar's room prediction (`make room-proofs`),
 and the scan shift and four-state reset simulations on the placed netlist, each
 with a selftest that must fail. The check of the reset paths into the SRAMs
 reads the routed layout, so CI runs only its selftest. `.ci/run` calls it on
@@ -122,6 +123,7 @@ the final netlist has been built.
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/cases/` | bench vectors written by the reference model, and inputs of the project's own checks |
 | `tests/faults/` | patches and the netlist script of the sign-off fault entries |
+| `tests/proofs/` | wrappers of the crossbar and the sector FIFO for the room prediction proofs (`make room-proofs`) |
 | `constraints/` | timing constraints for the modes `func` and `shift` and the flow |
 | `flow/` | ORFS settings and Tcl hooks, floorplan generator, pin order, power grid, scan stitching |
 | `scripts/` | kit set-up and the project's own checks |
