@@ -388,9 +388,9 @@ Three mutants survive. None of them changes a port in any run that keeps to
 here. signoff's prover cuts the FIFO instances out, treats their ``free`` and
 ``empty`` outputs as free inputs, and takes ``rst_n`` as an input that may fall
 for a single cycle, so it cannot use these facts and leaves all three
-undecided. For mutant 32 the project's own proof (``make room-proofs``, below)
-supplies the FIFO fact and shows that the mutant changes no port and no
-register; mutants 5 and 27 rest on the arguments in the table.
+undecided. For mutants 32 and 5 the project's own proofs (``make room-proofs``,
+below) supply the FIFO facts and show that neither mutant changes a port or a
+register; mutant 27 rests on the argument in the table.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ register; mutants 5 and 27 rest on the arguments in the table.
        read during the reset, whose data no register takes.
 
 ``make room-proofs`` (``scripts/prove_room_mutants.sh``, with
-``tests/proofs/``) runs two proofs in Yosys. The first shows that in
+``tests/proofs/``) runs four proofs in Yosys. The first shows that in
 ``hsr_sector_fifo`` the empty flag equals ``free == 8`` after every clock edge,
 from any state and with every input free, and during its reset (``sat -seq 2``
 on the FIFO, the first step's state unconstrained). ``hsr.sv`` wires each
@@ -443,14 +443,36 @@ box in these proofs and the registers behind it load in every step; the step
 from equal registers to equal registers does not depend on when they load. The
 same proof with ``fifo_empty`` left free, run once by hand, leaves 64
 ``room_next`` bits unproven, which is why signoff's prover cannot decide the
-mutant. ``make room-proofs-selftest`` runs both proofs on broken copies, a
-FIFO whose flag follows the old free count and a crossbar with the term held
-at 0, and both fail. Both targets run in CI and take under a second.
+mutant.
 
-Mutant 5 would need more than this: the proof that the writes granted to a
-FIFO never exceed its free entries (the crossbar assertion ``a_room_kept``
-and the FIFO assertion ``a_no_overflow``), which spans the crossbar's grant
-registers and the sixteen FIFOs over several cycles and was not attempted.
+Mutant 5 changes a room bit only where ``room_left`` reads 16 to 31, which
+needs the predicted free count to wrap. The third proof takes the crossbar and
+the sixteen FIFOs wired as in ``hsr.sv`` (``tests/proofs/room_system.sv``),
+with a reset for the crossbar and one for the FIFOs that may each rise and
+fall in any cycle, and shows by temporal induction from both resets asserted
+(``sat -tempinduct``, which closes at length 2) that in every cycle each
+FIFO's free count is at most 8, its flag equals ``free == 8``, and the
+writes that the crossbar sends it fit its free entries and the entry that it
+reads or passes on, so that the predicted free count never wraps. This is
+the content of the FIFO assertion ``a_no_overflow``. The registers behind the
+kit's clock gates (the lane head and skid words and the enable snapshot) are
+cut loose and take any value in every cycle, which covers every time that
+their gates open; a check in the script fails if any register behind a
+clock gate is left. The fourth proof pairs that system with the same system
+built on the mutant, with the cut registers shared as inputs, and proves with
+``equiv_induct`` that every port and register agree (5,698 matched bits)
+from equal registers, assuming the third proof's invariant in the design's
+system; without the assumption the 64 ``room_next`` bits stay unproven.
+
+``make room-proofs-selftest`` runs the proofs on broken copies, and each
+fails: a FIFO whose flag follows the old free count, a crossbar with the
+term of mutant 32 held at 0, a crossbar whose room bits are all held at 1 (the
+third proof finds a FIFO overfilled), and one with bit 2 of ``room_left``
+held at 0 (the fourth proof finds the room bits changed). A crossbar that
+grants one copy beyond its room bits, tried once by hand, still kept the
+third proof's invariant: the entry that a FIFO reads or passes on in the
+same cycle absorbs it, so the prediction keeps a margin of one entry. Both
+targets run in CI and take about 20 seconds each.
 
 For mutant 27 a copy of the bench, not kept in the repository, was built from
 signoff's mutated netlist with a core reset 60 cycles into the first event of
@@ -744,11 +766,13 @@ the weaknesses below are the project's own.
   has two states and ignores the kit's timing checks and output delay, so
   unknown values and the kit's ``$setuphold`` messages were not compared.
 * Three mutants survive, two in the crossbar's room prediction and one on
-  the lane reset of lane 2. Mutant 32 is proved to change no port or
-  register (``make room-proofs``). Mutants 5 and 27 are argued above to
-  change no port under the interface's rules; that argument rests on FIFO and
-  crossbar assertions that run only in the separate assertion build, and on
-  the minimum length of a core reset, and it is not a formal proof.
+  the lane reset of lane 2. Mutants 32 and 5 are proved to change no port or
+  register (``make room-proofs``); the proofs rest on Yosys's own SAT
+  engine and on the wiring of ``hsr.sv`` as copied into
+  ``tests/proofs/room_system.sv``, which no check compares with ``hsr.sv``.
+  Mutant 27 is argued above to change no port under the interface's rules;
+  that argument rests on the minimum length of a core reset, and it is not a
+  formal proof.
 * The RTL's clocked assertions run only in a separate build, not in
   signoff's bench.
 * The four fault entries run in the full sign-off and with ``make faults``,
