@@ -393,6 +393,13 @@ along the south edge, each about 100 um wide under its own sector's 51 pins
 sit above the row, and the lanes' buses run along it on Metal3 and Metal5.
 This row is the expected congestion point. The road merge sits above the row
 toward the notch, with the road output register at the notch's inner corner.
+The placer has not formed this row in any flow so far, release 1.0
+included: the FIFO slices fill the middle of the core, east of the lanes'
+channels and south of the ring and CDC registers (see the placement by unit
+in the run record of the routed grid), and the sector buses reach their pins
+through the buffers that the closure rounds put at the output pins. No fence
+or region was tried for them; the crossbar's setup paths among the FIFO
+logic were closed after routing instead.
 The ring node, register file, status counters and CDC lie at the north,
 west of the notch and beside the ring pins: after the first placement,
 ``flow/unit_registers.tcl`` deals their 1,603 registers and clock gates out
