@@ -32,7 +32,11 @@ commit 0374f9b, with the steps that it shares with the closure rounds in
 `flow/routed_eco.tcl`, and rebuilt the earlier repaired database bit for
 bit; the closure rounds, the final stage, the GDS, the sign-off and all of
 the project's own checks ran at commit a4b652e, which differs from 85f7b3b
-only in the emptied pending list.
+only in the emptied pending list. Later commits change documents, correct a
+figure in a comment of `flow/closure_eco.tcl`, and add the proofs about the
+crossbar's room prediction (`make room-proofs`); the comment's change makes a
+build at a later commit run the closure rounds again, and the release 1.0
+layout has not been rebuilt at a later commit.
 
 The flow lays the routing tracks on the cells' grid, holds the ring, status
 and CDC registers at the north, moves cells that join two lane channels just
