@@ -426,53 +426,48 @@ register; mutant 27 rests on the argument in the table.
        read during the reset, whose data no register takes.
 
 ``make room-proofs`` (``scripts/prove_room_mutants.sh``, with
-``tests/proofs/``) runs four proofs in Yosys. The first shows that in
-``hsr_sector_fifo`` the empty flag equals ``free == 8`` after every clock edge,
-from any state and with every input free, and during its reset (``sat -seq 2``
-on the FIFO, the first step's state unconstrained). ``hsr.sv`` wires each
-FIFO's ``free`` and ``empty`` outputs straight to the crossbar. The second
-reads the crossbar and a copy with the term of mutant 32 held at 1, each
-wrapped so that its ``fifo_empty`` is driven as ``fifo_free == 8``, and proves
-with ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` that every port and
-every register of the two agree (2,726 matched bits) whenever their registers
-agreed in the cycle before. Started from the same state, as a design and its
-mutant are compared, they therefore agree in every cycle. Only the two intermediate variables of the changed
-expression, ``free_next`` and ``room_left``, are left unmatched, so that the
-copy's room bits come from its own arithmetic. The kit's clock gate is a black
-box in these proofs and the registers behind it load in every step; the step
-from equal registers to equal registers does not depend on when they load. The
-same proof with ``fifo_empty`` left free, run once by hand, leaves 64
-``room_next`` bits unproven, which is why signoff's prover cannot decide the
-mutant.
+``tests/proofs/``) runs three proofs in Yosys, all on the crossbar and the
+sixteen FIFOs wired as in ``hsr.sv`` (``tests/proofs/room_system.sv``), with a
+reset for the crossbar and one for the FIFOs that may each rise and fall in
+any cycle. The registers behind the kit's clock gates (the lane head and skid
+words and the enable snapshot) are cut loose, and a check in the script fails
+if any register behind a clock gate is left.
 
-Mutant 5 changes a room bit only where ``room_left`` reads 16 to 31, which
-needs the predicted free count to wrap. The third proof takes the crossbar and
-the sixteen FIFOs wired as in ``hsr.sv`` (``tests/proofs/room_system.sv``),
-with a reset for the crossbar and one for the FIFOs that may each rise and
-fall in any cycle, and shows by temporal induction from both resets asserted
+The first proof shows by temporal induction from both resets asserted
 (``sat -tempinduct``, which closes at length 2) that in every cycle each
-FIFO's free count is at most 8, its flag equals ``free == 8``, and the
-writes that the crossbar sends it fit its free entries and the entry that it
-reads or passes on, so that the predicted free count never wraps. This is
-the content of the FIFO assertion ``a_no_overflow``. The registers behind the
-kit's clock gates (the lane head and skid words and the enable snapshot) are
-cut loose and take any value in every cycle, which covers every time that
-their gates open; a check in the script fails if any register behind a
-clock gate is left. The fourth proof pairs that system with the same system
-built on the mutant, with the cut registers shared as inputs, and proves with
-``equiv_induct`` that every port and register agree (5,698 matched bits)
-from equal registers, assuming the third proof's invariant in the design's
-system; without the assumption the 64 ``room_next`` bits stay unproven.
+FIFO's free count is at most 8, its flag equals ``free == 8``, and the writes
+that the crossbar sends it fit its free entries and the entry that it reads
+or passes on, so that the predicted free count never wraps. This is the
+content of the FIFO assertions ``a_empty_flag`` and ``a_no_overflow``. The cut
+registers take any value in every cycle here, which covers every time that
+their gates open.
+
+The second and third proofs pair that system with the same system built on
+mutant 32 and on mutant 5, with the cut registers shared as inputs, and prove
+with ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` that every port and
+every register agree (5,693 matched bits) whenever their registers agreed in
+the cycles before, assuming the first proof's invariant in the design's
+system. Started from the same state, as a design and its mutant are compared,
+they therefore agree in every cycle. Only the intermediate variables of the
+changed expressions, ``free_next`` and ``room_left``, are left unmatched, so
+that the mutant's room bits come from its own arithmetic. Mutant 32 needs
+only the FIFOs in the model: the flag relation follows from the FIFO's own
+update a cycle earlier, and the proof holds without the assumption too
+(checked once by hand), where the crossbar alone with free flags, as
+signoff's prover sees it, leaves 64 ``room_next`` bits unproven. Mutant 5
+changes a room bit only where ``room_left`` reads 16 to 31, which needs the
+predicted free count to wrap; it needs the assumption, and without it the 64
+``room_next`` bits stay unproven.
 
 ``make room-proofs-selftest`` runs the proofs on broken copies, and each
-fails: a FIFO whose flag follows the old free count, a crossbar with the
-term of mutant 32 held at 0, a crossbar whose room bits are all held at 1 (the
-third proof finds a FIFO overfilled), and one with bit 2 of ``room_left``
-held at 0 (the fourth proof finds the room bits changed). A crossbar that
-grants one copy beyond its room bits, tried once by hand, still kept the
-third proof's invariant: the entry that a FIFO reads or passes on in the
-same cycle absorbs it, so the prediction keeps a margin of one entry. Both
-targets run in CI and take about 20 seconds each.
+fails: a FIFO whose flag follows the old free count and a crossbar whose room
+bits are all held at 1 (the first proof finds the invariant broken), and a
+crossbar with the term of mutant 32 held at 0 and one with bit 2 of
+``room_left`` held at 0 (the pairing finds the room bits changed). A crossbar
+that grants one copy beyond its room bits, tried once by hand, still kept the
+first proof's invariant: the entry that a FIFO reads or passes on in the same
+cycle absorbs it, so the prediction keeps a margin of one entry. The two
+targets run in CI and take about 20 and 45 seconds.
 
 For mutant 27 a copy of the bench, not kept in the repository, was built from
 signoff's mutated netlist with a core reset 60 cycles into the first event of

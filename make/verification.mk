@@ -49,8 +49,8 @@ sram-model-compare-selftest:
 	grep -q "^FAIL functional view" $(SRAM_COMPARE_DIR)/data.log
 	@echo "sram-model-compare-selftest: a model with an inverted data bit failed as it must"
 
-# The proofs about the crossbar's room prediction (mutant 32 of the sign-off's draw), and their selftest on
-# a broken FIFO flag and a crossbar whose prediction term is held at 0
+# The proofs about the crossbar's room prediction (mutants 32 and 5 of the sign-off's draw), and their
+# selftest on four broken copies
 .PHONY: room-proofs room-proofs-selftest
 room-proofs:
 	scripts/prove_room_mutants.sh build/room_proofs/prove

@@ -80,7 +80,7 @@ figures.
 | Scan shift and reset simulations | pass | pass on the routed netlist (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
 | Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable with 2.249 ns of setup slack at the slow corner | met | [closure round](runs/closure_eco.rst) |
 | Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | pass (outputs within 2.2 ps at both corners; each mode's SDC on the views within 1.4 ps of the block's worst slack) | met | [closure round](runs/closure_eco.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30); of the three survivors, 32 and 5 are proved to change no port or register (`make room-proofs`, CI), 27 is argued in the [verification notes](doc/verification.rst) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
 
 ## What you need
 
@@ -127,7 +127,7 @@ the final netlist has been built.
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/cases/` | bench vectors written by the reference model, and inputs of the project's own checks |
 | `tests/faults/` | patches and the netlist script of the sign-off fault entries |
-| `tests/proofs/` | wrappers of the crossbar and the sector FIFO for the room prediction proofs (`make room-proofs`) |
+| `tests/proofs/` | the crossbar with the sixteen sector FIFOs, and the interface of the kit's clock gate, for the room prediction proofs (`make room-proofs`) |
 | `constraints/` | timing constraints for the modes `func` and `shift` and the flow |
 | `flow/` | ORFS settings and Tcl hooks, floorplan generator, pin order, power grid, scan stitching |
 | `scripts/` | kit set-up and the project's own checks |
