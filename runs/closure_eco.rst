@@ -465,7 +465,8 @@ Trial ``flowJ`` ran both rounds of commit a4b652e at 6 threads on a copy of
 row hsr:clocks: remove the row``): the port skew read 0.426 ns, the
 earliest register now setting it. The closure rounds' database of the
 release run below, routed at 8 threads, has the same SHA-1 as ``flowJ``'s
-(``83846935...``).
+(``83846935...``), so the release run's routed picture below is ``flowJ``'s
+layout too; ``flowJ``'s own picture was not committed.
 
 Release run of commit 85f7b3b (release 1.0)
 -------------------------------------------
