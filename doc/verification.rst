@@ -384,13 +384,12 @@ equivalent, and two (2 and 10) were set aside by signoff's rule for idle RAM
 pins and scan mode and drawn again.
 
 Three mutants survive. None of them changes a port in any run that keeps to
-:doc:`interface`, so no bench test can catch them, and the reasons are given
-here. signoff's prover cuts the FIFO instances out, treats their ``free`` and
-``empty`` outputs as free inputs, and takes ``rst_n`` as an input that may fall
-for a single cycle, so it cannot use these facts and leaves all three
-undecided. For mutants 32 and 5 the project's own proofs (``make room-proofs``,
-below) supply the FIFO facts and show that neither mutant changes a port or a
-register; mutant 27 rests on the argument in the table.
+:doc:`interface`, so no bench test can catch them. signoff's prover cuts the
+FIFO instances out, treats their ``free`` and ``empty`` outputs as free
+inputs, and takes ``rst_n`` as an input that may fall for a single cycle, so
+it cannot use the facts below and leaves all three undecided. The project's
+own proofs (``make room-proofs`` and ``make reset-proofs``, below) supply
+these facts and show that none of the three changes a port.
 
 .. list-table::
    :header-rows: 1
@@ -425,58 +424,200 @@ register; mutant 27 rests on the argument in the table.
        is 0 at the release as without the mutant. All that remains is one SRAM
        read during the reset, whose data no register takes.
 
-``make room-proofs`` (``scripts/prove_room_mutants.sh``, with
-``tests/proofs/``) runs three proofs in Yosys, all on the crossbar and the
-sixteen FIFOs wired as in ``hsr.sv`` (``tests/proofs/room_system.sv``), with a
-reset for the crossbar and one for the FIFOs that may each rise and fall in
-any cycle. The registers behind the kit's clock gates (the lane head and skid
-words and the enable snapshot) are cut loose, and a check in the script fails
-if any register behind a clock gate is left.
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The first proof shows by temporal induction from both resets asserted
-(``sat -tempinduct``, which closes at length 2) that in every cycle each
-FIFO's free count is at most 8, its flag equals ``free == 8``, and the writes
-that the crossbar sends it fit its free entries and the entry that it reads
-or passes on, so that the predicted free count never wraps. This is the
-content of the FIFO assertions ``a_empty_flag`` and ``a_no_overflow``. The cut
-registers take any value in every cycle here, which covers every time that
-their gates open.
+You run the proofs and their selftests with::
 
-The second and third proofs pair that system with the same system built on
-mutant 32 and on mutant 5, with the cut registers shared as inputs, and prove
-with ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` that every port and
-every register agree (5,693 matched bits) whenever their registers agreed in
-the cycles before, assuming the first proof's invariant in the design's
-system. Started from the same state, as a design and its mutant are compared,
-they therefore agree in every cycle. Only the intermediate variables of the
-changed expressions, ``free_next`` and ``room_left``, are left unmatched, so
+   make room-proofs room-proofs-selftest
+   make reset-proofs reset-proofs-selftest
+
+``scripts/prove_room_mutants.sh`` and ``scripts/prove_lane_reset.sh`` run
+them in Yosys and write everything into ``build/room_proofs/``. Both read
+``rtl/hsr.sv`` and the other sources of ``rtl/files.f`` with Yosys's
+SystemVerilog frontend (``read_slang``), so the wiring is that of the design.
+Each proof keeps the units that it needs and reads the others as black boxes,
+which are then cut. A cut unit's outputs become inputs that take any value in
+every cycle, and where a design is paired with a mutant, the same value on
+both sides. Its inputs become outputs that must agree, so a real unit would
+give both sides the same outputs as well. The kit's clock gate and table
+SRAM are black boxes too (``tests/proofs/kit_cells.sv``). Every mutant copy
+is made by the script from the RTL file and is checked to differ from it in
+exactly the one line changed, and in the module line where the copy takes
+another name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Kept from ``hsr.sv``
+     - Method
+     - Result
+   * - room invariant
+     - the crossbar and the sixteen FIFOs
+     - ``sat -tempinduct`` from both resets asserted
+     - proved, induction length 2
+   * - mutant 32, mutant 5
+     - the crossbar and the sixteen FIFOs
+     - ``equiv_make``, ``equiv_simple``, ``equiv_induct``
+     - proved, 22,792 matched bits each
+   * - mutant 27
+     - lane 2 and the reset synchronizers
+     - ``sat -tempinduct`` on a miter of the two sides
+     - proved, induction length 4
+
+In ``hsr.sv`` the crossbar takes the lane reset and the FIFOs take the core
+reset, which come from two reset synchronizers. Both synchronizers are cut in
+the room proofs, so each reset is an input that may rise and fall in any
+cycle, independently of the other.
+
+The room invariant (``tests/proofs/room_check.sv``, bound into ``hsr``) holds
+when every FIFO's free count is at most 8, its flag equals ``free == 8``, and
+the writes that the crossbar sends it fit its free entries and the entry that
+it reads or passes on, so that the predicted free count never wraps. This is
+the content of the FIFO assertions ``a_empty_flag`` and ``a_no_overflow``. The
+154 registers behind the kit's clock gates (the crossbar's head, skid and
+write data words, its enable snapshot and event tag, and the 128 FIFO
+entries) are cut and take any value in every cycle, which covers every time
+that their gates open. The run stops if a clock gate drives anything but
+plain registers.
+
+The pairings compare ``hsr`` built on the crossbar with ``hsr`` built on
+mutant 32 and on mutant 5. The registers behind clock gates become inputs
+shared by both sides. The enables of the gates and the data inputs of those
+registers become outputs that must agree, so that the shared registers stand
+for real ones. Every port, register, gate enable, gated register input and
+input of a cut unit agrees (22,792 matched bits) whenever the two sides
+agreed in the cycles before, assuming the room invariant on the design's
+side. Started from the same state, as a design and its mutant are compared,
+they therefore agree in every cycle. Only ``free_next`` and ``room_left``, the
+intermediate variables of the changed expressions, are left unmatched, so
 that the mutant's room bits come from its own arithmetic. Mutant 32 needs
-only the FIFOs in the model: the flag relation follows from the FIFO's own
-update a cycle earlier, and the proof holds without the assumption too
-(checked once by hand), where the crossbar alone with free flags, as
-signoff's prover sees it, leaves 64 ``room_next`` bits unproven. Mutant 5
-changes a room bit only where ``room_left`` reads 16 to 31, which needs the
-predicted free count to wrap; it needs the assumption, and without it the 64
-``room_next`` bits stay unproven.
+only the FIFOs: run without the assumption (``HSR_ROOM_ASSUME`` at 0, not part
+of the target), its pairing is still proved, while that of mutant 5 leaves
+the 64 ``room_next`` bits unproven.
 
-``make room-proofs-selftest`` runs the proofs on broken copies, and each
-fails: a FIFO whose flag follows the old free count and a crossbar whose room
-bits are all held at 1 (the first proof finds the invariant broken), and a
-crossbar with the term of mutant 32 held at 0 and one with bit 2 of
-``room_left`` held at 0 (the pairing finds the room bits changed). A crossbar
-that grants one copy beyond its room bits, tried once by hand, still kept the
-first proof's invariant: the entry that a FIFO reads or passes on in the same
-cycle absorbs it, so the prediction keeps a margin of one entry. The two
-targets run in CI and take about 20 and 45 seconds.
+For mutant 27, lane 2 is read from a copy of ``hsr_lane.sv`` under the module
+name ``hsr_lane_2``, and ``hsr.sv`` from a copy whose ``u_lane_2`` takes that
+module, so that the other three lanes can be cut. The crossbar, the FIFOs,
+the road buffers, the merge, the status counters, the ring node and the CDC
+are cut as well. The mutant copy replaces the reset value of ``input_valid``
+(``input_valid <= 1'b0;``, line 158) with its normal update
+``input_valid_next``, which is what mutant 27 does to that register. The
+clock gates get the kit cell's function (``tests/proofs/kit_gate_model.v``),
+and their registers become clock enable registers. The table SRAMs are cut,
+so their read data is an input shared by both sides in every cycle. The
+inputs obey these rules:
 
-For mutant 27 a copy of the bench, not kept in the repository, was built from
-signoff's mutated netlist with a core reset 60 cycles into the first event of
-``test=backpressure``, where all four lanes send every hit to one FIFO and
-stall. With a reset of one cycle, shorter than the interface allows, the
-mutant's stale word stopped lane 2 once the lanes had opened again, and every
-``hit<L>_ready`` stayed low from 305 cycles after the release on. With resets
-of 2 and 3 cycles, the sector buses, ``hit<L>_ready`` and the lane positions
-were the same with and without the mutant for the 400 cycles that followed.
+* ``rst_n`` is taken once per ``clk`` cycle, and every run of cycles in
+  which it is low lasts at least 2 cycles. The monitor ``hsr_reset_rule``
+  (``tests/proofs/lane_reset_check.sv``) assumes this.
+* ``test_mode`` and ``scan_en`` are 0, as in functional mode.
+* Every other input, output of a cut unit and SRAM read word takes any value
+  in every cycle.
+* Both sides start from the same arbitrary state, with the core and lane
+  reset synchronizers at 1, as after ``rst_n`` has been high for 2 cycles.
+  ``rst_n`` may fall in the first cycle or in any later one.
+
+Under these rules, in every cycle, the two sides agree on every port of lane
+2, every input of a cut unit and every register except three, which agree
+in the states in which they are used. They write the same data to the same
+SRAM address, and they drive the same SRAM pins outside the lane reset. On
+both sides, read data is taken only in the cycle after a read made outside
+the lane reset (assertion ``a_read_taken``). The SRAM contents therefore
+stay equal, and read data that is taken comes from the same read on both
+sides, so the shared read word stands for the real macro. What differs is
+this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or pin
+     - Agrees
+     - Why the difference is harmless
+   * - ``input_valid``
+     - outside the lane reset
+     - The mutant can keep a word at the first edge of the lane reset. At
+       the second, the credits are full and the table cycle is over, so it
+       issues the word and clears.
+   * - ``stage1_kind``, ``stage1_word``
+     - while ``stage1_valid`` is 1
+     - The mutant loads them when it issues the kept word, but
+       ``stage1_valid`` is held at 0 by the reset, and stage 2 loads them
+       only when it is 1.
+   * - ``A_MEN`` and ``A_REN`` of one table SRAM
+     - outside the lane reset
+     - That issue reads the SRAM. ``stage1_read`` is held at 0 by the reset,
+       so no register takes the data.
+
+The selftests run the proofs on broken copies and under a weaker rule, and
+each must fail. Both cases of ``reset-proofs-selftest`` also search 12 cycles
+for a difference at the ports alone, where the token fields count only while
+``token_valid`` is high. A search that finds no difference fails the
+selftest, because it proves nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy or rule
+     - Failure that must be seen
+   * - ``room-proofs-selftest``
+     - a FIFO whose flag follows the old free count
+     - the room invariant breaks
+   * - ``room-proofs-selftest``
+     - a crossbar whose room bits are all held at 1
+     - the room invariant breaks
+   * - ``room-proofs-selftest``
+     - a crossbar whose snapshot register is clocked through logic behind its
+       clock gate
+     - the run stops at the check of the clock gates
+   * - ``room-proofs-selftest``
+     - the term of mutant 32 held at 0, and bit 2 of ``room_left`` held at 0
+     - 64 ``room_next`` bits unproven in each pairing
+   * - ``reset-proofs-selftest``
+     - mutant 27 with resets of one cycle allowed
+     - the proof fails in cycle 5 on ``input_valid`` outside the lane reset,
+       and the port search finds ``count_drop_table`` of lane 2 different in
+       cycle 8
+   * - ``reset-proofs-selftest``
+     - the reset value of ``accept`` replaced by ``ready_next``, with resets
+       of 2 cycles
+     - the proof fails in cycle 5 on ``accept``, and the port search finds
+       ``count_discard_word`` of lane 2 different in cycle 7, because the
+       lane takes a word while ``hit2_ready`` is low
+
+A crossbar that grants one copy beyond its room bits, tried once on the
+earlier model of the room proofs, still kept the room invariant: the entry
+that a FIFO reads or passes on in the same cycle absorbs it, so the
+prediction keeps a margin of one entry.
+
+All four targets run in CI. Each script runs its independent proofs side by
+side, with up to three Yosys processes. The wall times below are the range
+of two runs of each target, which shared the machine with other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time
+   * - ``room-proofs``
+     - 42 to 44 s
+   * - ``room-proofs-selftest``
+     - 57 to 72 s
+   * - ``reset-proofs``
+     - 11 to 14 s
+   * - ``reset-proofs-selftest``
+     - 51 to 60 s
+
+Before the proof, a copy of the bench, not kept in the repository, was built
+from signoff's mutated netlist with a core reset 60 cycles into the first
+event of ``test=backpressure``, where all four lanes send every hit to one
+FIFO and stall. With a reset of one cycle, the mutant's stale word stopped
+lane 2 once the lanes had opened again, and every ``hit<L>_ready`` stayed low
+from 305 cycles after the release on. With resets of 2 and 3 cycles, the
+sector buses, ``hit<L>_ready`` and the lane positions were the same with and
+without the mutant for the 400 cycles that followed.
 
 The configuration's ``mutants.keep`` is not used for them, because it would
 take all of ``hsr_crossbar`` or ``hsr_lane`` out of the draw.
@@ -760,14 +901,26 @@ the weaknesses below are the project's own.
   the design. The comparison with the kit's model runs in Verilator, which
   has two states and ignores the kit's timing checks and output delay, so
   unknown values and the kit's ``$setuphold`` messages were not compared.
-* Three mutants survive, two in the crossbar's room prediction and one on
-  the lane reset of lane 2. Mutants 32 and 5 are proved to change no port or
-  register (``make room-proofs``); the proofs rest on Yosys's own SAT
-  engine and on the wiring of ``hsr.sv`` as copied into
-  ``tests/proofs/room_system.sv``, which no check compares with ``hsr.sv``.
-  Mutant 27 is argued above to change no port under the interface's rules;
-  that argument rests on the minimum length of a core reset, and it is not a
-  formal proof.
+* The three surviving mutants are proved to change no port, mutant 27 under
+  the interface's rule on the length of a core reset (``make room-proofs``,
+  ``make reset-proofs``). The proofs rest on Yosys's own SAT engine and
+  SystemVerilog frontend, and no second prover has checked them. They run on
+  ``hsr.sv`` with the other units cut, so they hold for any behaviour of
+  those units. Each mutant is a one-line edit of the RTL with the effect
+  that signoff names, not signoff's mutated design itself. The proof for
+  mutant 27 holds only with ``test_mode`` and ``scan_en`` at 0, takes
+  ``rst_n`` once a cycle, and starts with the reset synchronizers as after
+  ``rst_n`` has been high, so a power-up state in which the lane reset
+  synchronizer holds a pulse of one cycle is not covered. It leaves out the
+  RTL's own assertions, and it takes undefined values of the RTL (the token
+  queue read at pointer 3) as 0 on both sides.
+* For the two cycles after ``rst_n`` falls, before the lane reset reaches
+  it, a lane's ``accept`` register still follows its update while
+  ``hit<L>_ready`` is already low, so the lane can take a word inside that
+  the port did not hand over. The lane reset and the counter reset follow,
+  so nothing of it reaches a port in the runs and proofs above, but no test
+  checks it against the interface's rule that a port takes no transfer while
+  the logic behind it is in reset.
 * The RTL's clocked assertions run only in a separate build, not in
   signoff's bench.
 * The four fault entries run in the full sign-off and with ``make faults``,

@@ -49,14 +49,20 @@ sram-model-compare-selftest:
 	grep -q "^FAIL functional view" $(SRAM_COMPARE_DIR)/data.log
 	@echo "sram-model-compare-selftest: a model with an inverted data bit failed as it must"
 
-# The proofs about the crossbar's room prediction (mutants 32 and 5 of the sign-off's draw), and their
-# selftest on four broken copies
-.PHONY: room-proofs room-proofs-selftest
+# Proofs that the surviving mutants change no port: 32 and 5 in the crossbar's room prediction, 27 on the
+# lane reset of lane 2. The selftests run them on broken copies, which must fail.
+.PHONY: room-proofs room-proofs-selftest reset-proofs reset-proofs-selftest
 room-proofs:
 	scripts/prove_room_mutants.sh build/room_proofs/prove
 
 room-proofs-selftest:
 	scripts/prove_room_mutants.sh build/room_proofs/selftest selftest
+
+reset-proofs:
+	scripts/prove_lane_reset.sh build/room_proofs/lane_reset/prove
+
+reset-proofs-selftest:
+	scripts/prove_lane_reset.sh build/room_proofs/lane_reset/selftest selftest
 
 # What CI runs on every landing
 ci:
@@ -85,9 +91,9 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/ci_early
 
 ci-checks:
-	@echo "ci: own checks of the floorplan, scan, the withdrawn macro, the reset paths, the bench's SRAM model and the room proofs"
+	@echo "ci: own checks of the floorplan, scan, the withdrawn macro, the reset paths, the bench's SRAM model and the mutant proofs"
 	$(MAKE) --no-print-directory sram-model-compare sram-model-compare-selftest
-	$(MAKE) --no-print-directory room-proofs room-proofs-selftest
+	$(MAKE) --no-print-directory room-proofs room-proofs-selftest reset-proofs reset-proofs-selftest
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB) CELL_GROWTH=$(PLACED_CELL_GROWTH)
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest \

@@ -1,90 +1,42 @@
 #!/usr/bin/env bash
-# Proofs about the crossbar's room prediction: prove_room_mutants.sh OUTDIR [selftest]
-#
-# Two mutants of the sign-off's draw survive in the crossbar's room prediction (rtl/hsr_crossbar.sv):
-# mutant 32 holds the term '~fifo_empty[sector] | (writes != 3'd0)' of free_next at 1, and mutant 5 holds
-# bit 4 of room_left at 0. The sign-off's prover cuts the FIFOs out and takes their flags and counts as free
-# inputs, so it leaves both undecided. Both proofs here use the crossbar and the sixteen FIFOs wired as in
-# hsr.sv (tests/proofs/room_system.sv), with a reset for the crossbar and one for the FIFOs that may each
-# change in any cycle:
-#
-#  1. system: from both resets asserted, in every cycle each FIFO's free count is at most 8, its empty flag
-#     equals (free == 8), and the writes sent to it fit its free entries and the entry that it reads or
-#     passes on, so that the crossbar's predicted free count never wraps ('sat -tempinduct'). The registers
-#     behind the kit's clock gates (the lane head and skid words, the enable snapshot) take any value in
-#     every cycle, which covers every time that their gates open; the run fails if a register behind a
-#     clock gate is left.
-#  2. mutants 32 and 5: the system built on the crossbar and the one built on the mutant, with the cut
-#     registers shared as inputs, agree on every port and register from equal registers, assuming proof 1's
-#     invariant in the design's system (equiv_make, equiv_simple, equiv_induct). Only free_next and
-#     room_left, the intermediate variables of the changed expressions, are left unmatched, so that the
-#     mutant's room bits come from its own arithmetic. Mutant 32 needs only the FIFOs in the model: the
-#     flag relation follows from the FIFO's own update one cycle earlier, and the proof holds without the
-#     assumption too. Mutant 5 needs the assumption: without it the 64 room bits stay unproven.
-#
-# With selftest, the proofs run on broken copies and must each fail: a FIFO whose empty flag is loaded from
-# the old free count and a crossbar whose room bits are all held at 1 (proof 1), and a crossbar whose term
-# is held at 0 and one with bit 2 of room_left held at 0 (proof 2).
-#
-# Every proof's log is kept under OUTDIR; a proof that Yosys does not finish, or whose result line is
-# missing, fails.
+# Room prediction proofs: prove_room_mutants.sh OUTDIR [selftest]
 set -euo pipefail
 out=$1
 mode=${2:-prove}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 cd "$root"
+source scripts/proof_copies.sh
 
-# The one line of a file that holds a text, or a stop
-line_of() {
-  local text=$1 file=$2
-  if [[ $(grep -c -F "$text" "$file") -ne 1 ]]; then
-    echo "FAIL room proofs: '$text' is not on exactly one line of $file" >&2
-    exit 1
-  fi
-  grep -n -F "$text" "$file" | cut -d: -f1
-}
+# Keep the crossbar and the sixteen FIFOs of hsr.sv and cut every other unit
+cut_modules="hsr_lane hsr_road_buffer hsr_road_merge hsr_status hsr_ring_node hsr_cdc hsr_reset_sync"
+blackboxes=""
+cut_cells=""
+for module in $cut_modules; do
+  blackboxes+=" --blackboxed-module $module"
+  cut_cells+=" t:$module"
+done
 
 term="{4'd0, ~fifo_empty[sector] | (writes != 3'd0)}"
 room_assignment="room_left = {1'b0, free_next}"
 room_bits="room_next[sector][level] = ~room_left[5] & (room_left[4:0] >= 5'(level + 1));"
 
-# A copy of a source with one line replaced or one line added after it, checked to differ from the source in
-# exactly that line (and in the module name, where the copy takes another)
-variant() {
-  local source=$1 file=$2 module=$3 at=$4 action=$5 text=$6
-  local line
-  line=$(line_of "$at" "$source")
-  sed -e "${line}${action}\\
-${text}" -e "s/^module \([a-z_]*\) (/module ${module} (/" "$source" > "$file"
-  local expected=1
-  grep -q -E "^module ${module}( |\$)" "$source" || expected=2
-  if [[ $(diff "$source" "$file" | grep -c '^>') -ne $expected ]] || ! grep -q -F -x -- "$text" "$file"; then
-    echo "FAIL room proofs: the copy $file does not differ from $source in the one line given"
-    exit 1
-  fi
-}
-
-# The whole line of a file that holds a text
-whole_line() {
-  local line
-  line=$(line_of "$1" "$2")
-  sed -n "${line}p" "$2"
-}
-
 crossbar_variant() {
-  local kind=$1 module=$2 file=$3
+  local kind=$1 file=$2
   local text
   case $kind in
     term1|term0)
       text=$(whole_line "$term" rtl/hsr_crossbar.sv)
-      variant rtl/hsr_crossbar.sv "$file" "$module" "$term" c "${text/"$term"/"{4'd0, 1'b${kind#term}}"}" ;;
+      variant rtl/hsr_crossbar.sv "$file" hsr_crossbar "$term" c "${text/"$term"/"{4'd0, 1'b${kind#term}}"}" ;;
     bit4|bit2)
       text=$(whole_line "$room_assignment" rtl/hsr_crossbar.sv)
-      variant rtl/hsr_crossbar.sv "$file" "$module" "$room_assignment" a "${text%%[^ ]*}room_left[${kind#bit}] = 1'b0;" ;;
+      variant rtl/hsr_crossbar.sv "$file" hsr_crossbar "$room_assignment" a "${text%%[^ ]*}room_left[${kind#bit}] = 1'b0;" ;;
     room1)
       text=$(whole_line "$room_bits" rtl/hsr_crossbar.sv)
-      variant rtl/hsr_crossbar.sv "$file" "$module" "$room_bits" c "${text/"$room_bits"/"room_next[sector][level] = 1'b1;"}" ;;
+      variant rtl/hsr_crossbar.sv "$file" hsr_crossbar "$room_bits" c "${text/"$room_bits"/"room_next[sector][level] = 1'b1;"}" ;;
+    gate_logic)
+      text="  always_ff @(posedge snapshot_clock) begin"
+      variant rtl/hsr_crossbar.sv "$file" hsr_crossbar "$text" c "${text/snapshot_clock/(snapshot_clock \& clk)}" ;;
   esac
 }
 
@@ -92,28 +44,50 @@ run_yosys() {
   timeout 600 yosys -q -l "$2" "$1" > /dev/null 2>&1 || true
 }
 
-# The sources of a system: the kit's clock gate interface, the crossbar and the FIFO (the design's or copies)
-sources() {
-  echo "tests/proofs/kit_cells.sv rtl/hsr_clock_gate.sv $1 $2 tests/proofs/room_system.sv"
+# Read hsr.sv with the given copies in place, and stop unless every cell behind a clock gate is a plain
+# register, because only those are cut below
+read_system() {
+  local sources=$1 assume=$2
+  cat <<YOSYS
+read_slang -D HSR_ROOM_ASSUME=$assume tests/proofs/kit_cells.sv $sources tests/proofs/room_check.sv --top hsr$blackboxes
+hierarchy -top hsr
+proc
+opt_clean
+select -assert-none t:sg13g2_slgcp_1 %co2 t:sg13g2_slgcp_1 %d w:* %d t:\$dff %d
+select -set gated t:sg13g2_slgcp_1 %co2 t:\$dff %i
+YOSYS
+}
+
+# Status 3 for a stop at the check of the clock gates, 2 for any other run that did not finish
+verdict_unfinished() {
+  if grep -q "Assertion failed: selection is not empty: t:sg13g2_slgcp_1" "$1"; then
+    echo "FAIL $2: a cell other than a plain register is behind a clock gate; see $1"
+    return 3
+  fi
+  echo "FAIL $2: the proof did not finish; see $1"
+  return 2
 }
 
 system_proof() {
-  local crossbar=$1 fifo=$2 tag=$3
-  cat > "$out/system_$tag.ys" <<YOSYS
-read_slang -D HSR_CROSSBAR=hsr_crossbar $(sources "$crossbar" "$fifo") --top room_system
-proc
-opt_clean
-select -set gated_wires w:*.word w:*.skid w:*.enable_snapshot w:*.event_open_tag
-select -set gated @gated_wires %ci1 t:\$dff %i
+  local tag=$1
+  shift
+  local sources
+  sources=$(rtl_sources "$@")
+  {
+    read_system "$sources" 0
+    cat <<YOSYS
 tee -o $out/system_gated_$tag.txt select -list @gated
 delete @gated
-select -assert-none t:sg13g2_slgcp_1 %co2 t:\$dff %i
 delete t:sg13g2_slgcp_1
+delete$cut_cells
+select -assert-none t:* t:\$* %d
 async2sync
 setundef -undriven -anyseq
 opt_clean
-sat -tempinduct -prove ok 1 -set-at 1 xbar_rst_n 0 -set-at 1 fifo_rst_n 0 -maxsteps 8 -verify room_system
+sat -tempinduct -prove u_room_check.ok 1 -set-at 1 lane_reset_n 0 -set-at 1 core_reset_n 0 -maxsteps 8 -verify
 YOSYS
+  } > "$out/system_$tag.ys"
+  echo "room proofs: system ($tag)"
   run_yosys "$out/system_$tag.ys" "$out/system_$tag.log"
   local gated
   gated=$(grep -c . "$out/system_gated_$tag.txt" 2>/dev/null || true)
@@ -125,96 +99,156 @@ YOSYS
     echo "FAIL system ($tag): the invariant breaks in a reachable cycle; see $out/system_$tag.log"
     return 1
   fi
-  echo "FAIL system ($tag): the proof did not finish; see $out/system_$tag.log"
-  return 2
+  verdict_unfinished "$out/system_$tag.log" "system ($tag)"
+}
+
+# Prepare one side of the pairing: the registers behind clock gates and the outputs of the cut units
+# become inputs shared by both sides, and the gate enables, the data of the gated registers and the inputs
+# of the cut units become outputs that must agree
+prepared_side() {
+  local sources=$1 assume=$2 side=$3 tag=$4
+  read_system "$sources" "$assume"
+  cat <<YOSYS
+tee -o $out/mutant_inputs_${tag}_$side.txt select -list @gated
+expose t:sg13g2_slgcp_1 %ci1:+[GATE] w:* %i
+expose -evert-dff @gated
+delete t:sg13g2_slgcp_1
+expose -evert$cut_cells
+select -assert-none t:* t:\$* %d
+rename hsr $side
+hierarchy -top $side
+YOSYS
 }
 
 mutant_proof() {
-  local gate=$1 module=$2 tag=$3
-  local read="read_slang -D HSR_CROSSBAR=$module $(sources "rtl/hsr_crossbar.sv $gate" rtl/hsr_sector_fifo.sv) --top system_gold --top system_gate"
+  local copy=$1 tag=$2
+  local gold_sources gate_sources
+  gold_sources=$(rtl_sources)
+  gate_sources=$(rtl_sources "rtl/hsr_crossbar.sv=$copy")
+  echo "room proofs: pairing ($tag)"
   cat > "$out/names_$tag.ys" <<YOSYS
-$read
-tee -o $out/names_$tag.txt select -list system_gold/w:*.free_next system_gold/w:*.room_left
+read_slang tests/proofs/kit_cells.sv $gold_sources tests/proofs/room_check.sv --top hsr$blackboxes
+tee -o $out/names_$tag.txt select -list hsr/w:*.free_next hsr/w:*.room_left
 YOSYS
   run_yosys "$out/names_$tag.ys" "$out/names_$tag.log"
-  sed -e 's|^system_gold/||' "$out/names_$tag.txt" 2>/dev/null \
+  sed -e 's|^hsr/||' "$out/names_$tag.txt" 2>/dev/null \
     | grep '^u_crossbar\.\$[0-9]*\.\(free_next\|room_left\)$' > "$out/unmatched_$tag.txt" || true
   if [[ $(wc -l < "$out/unmatched_$tag.txt") -ne 2 ]]; then
     echo "FAIL mutant ($tag): the crossbar's free_next and room_left were not found once each; see $out/names_$tag.log"
     return 2
   fi
-  cat > "$out/mutant_$tag.ys" <<YOSYS
-$read
-proc
-opt_clean
-expose -input w:*.word w:*.skid w:*.enable_snapshot w:*.event_open_tag
-tee -o $out/mutant_inputs_$tag.txt select -list system_gold/i:*.word system_gold/i:*.skid system_gold/i:*.enable_snapshot
-opt_clean
-select -assert-none t:sg13g2_slgcp_1 %co2 t:\$dff %i
-delete t:sg13g2_slgcp_1
+  {
+    prepared_side "$gold_sources" 1 gold "$tag"
+    echo "design -stash gold_side"
+    prepared_side "$gate_sources" 0 gate "$tag"
+    cat <<YOSYS
+design -copy-from gold_side -as gold gold
 async2sync
 setundef -undriven -zero
 opt_clean
-equiv_make -blacklist $out/unmatched_$tag.txt system_gold system_gate equiv
+equiv_make -blacklist $out/unmatched_$tag.txt gold gate equiv
 hierarchy -top equiv
 equiv_simple -seq 2
 equiv_induct -set-assumes -seq 2
 equiv_status -assert
 YOSYS
+  } > "$out/mutant_$tag.ys"
   run_yosys "$out/mutant_$tag.ys" "$out/mutant_$tag.log"
   local inputs
-  inputs=$(grep -c . "$out/mutant_inputs_$tag.txt" 2>/dev/null || true)
+  inputs=$(grep -c . "$out/mutant_inputs_${tag}_gold.txt" 2>/dev/null || true)
   if grep -q "Of those cells [0-9]* are proven and 0 are unproven" "$out/mutant_$tag.log"; then
     local count
     count=$(grep -o "Of those cells [0-9]* are proven" "$out/mutant_$tag.log" | tail -1 | grep -o "[0-9]*")
-    echo "PASS mutant ($tag): the system with the crossbar and with its copy ($module) agree on every port and register ($count matched bits; ${inputs:-0} gated registers shared as inputs)"
+    echo "PASS mutant ($tag): hsr.sv with the crossbar and with its copy agree on every port, register, gate enable and input of a cut unit ($count matched bits; ${inputs:-0} gated registers shared as inputs)"
     return 0
   fi
   if grep -q "Of those cells [0-9]* are proven and [1-9][0-9]* are unproven" "$out/mutant_$tag.log"; then
-    echo "FAIL mutant ($tag): the system with the crossbar and with its copy ($module) can differ; see $out/mutant_$tag.log"
+    echo "FAIL mutant ($tag): hsr.sv with the crossbar and with its copy can differ; see $out/mutant_$tag.log"
     grep "Unproven \$equiv" "$out/mutant_$tag.log" | head -5 || true
     return 1
   fi
-  echo "FAIL mutant ($tag): the proof did not finish; see $out/mutant_$tag.log"
-  return 2
+  verdict_unfinished "$out/mutant_$tag.log" "mutant ($tag)"
 }
 
-# A selftest case: the proof must find the broken copy wrong (status 1), not stop (status 2)
+# A selftest case: the proof must find the broken copy wrong (status 1), or stop at the check of the clock
+# gates (status 3) where asked
 must_fail() {
-  local what=$1
-  shift
+  local expected=$1 what=$2
+  shift 2
   local result=0
   "$@" || result=$?
-  if [[ $result -ne 1 ]]; then
+  if [[ $result -ne $expected ]]; then
     echo "room proofs selftest: the proof did not find $what"
-    exit 1
+    return 1
   fi
+}
+
+# Run the given functions side by side, each into a report of its own, and print the reports in order
+side_by_side() {
+  local pids=()
+  local name
+  for name in "$@"; do
+    "$name" > "$out/report_$name.txt" 2>&1 &
+    pids+=($!)
+  done
+  local status=0 index
+  for index in "${!pids[@]}"; do
+    wait "${pids[$index]}" || status=1
+    cat "$out/report_${*:index+1:1}.txt"
+  done
+  return $status
+}
+
+prove_system() {
+  system_proof design
+}
+
+prove_m32() {
+  mutant_proof "$out/crossbar_m32.sv" m32
+}
+
+prove_m5() {
+  mutant_proof "$out/crossbar_m5.sv" m5
+}
+
+selftest_systems() {
+  must_fail 1 "the FIFO whose flag follows the old count" \
+    system_proof fifo_flag "rtl/hsr_sector_fifo.sv=$out/fifo_flag.sv" || return 1
+  must_fail 1 "the crossbar whose room bits are all held at 1" \
+    system_proof room1 "rtl/hsr_crossbar.sv=$out/crossbar_room1.sv" || return 1
+  must_fail 3 "the snapshot register clocked through logic behind its clock gate" \
+    system_proof gate_logic "rtl/hsr_crossbar.sv=$out/crossbar_gate_logic.sv"
+}
+
+selftest_term0() {
+  must_fail 1 "the crossbar whose term is held at 0" mutant_proof "$out/crossbar_term0.sv" term0
+}
+
+selftest_bit2() {
+  must_fail 1 "bit 2 of room_left held at 0" mutant_proof "$out/crossbar_bit2.sv" bit2
 }
 
 case $mode in
   prove)
-    crossbar_variant term1 hsr_crossbar_m32 "$out/crossbar_m32.sv"
-    crossbar_variant bit4 hsr_crossbar_m5 "$out/crossbar_m5.sv"
-    status=0
-    system_proof rtl/hsr_crossbar.sv rtl/hsr_sector_fifo.sv design || status=1
-    mutant_proof "$out/crossbar_m32.sv" hsr_crossbar_m32 m32 || status=1
-    mutant_proof "$out/crossbar_m5.sv" hsr_crossbar_m5 m5 || status=1
-    exit $status
+    crossbar_variant term1 "$out/crossbar_m32.sv"
+    crossbar_variant bit4 "$out/crossbar_m5.sv"
+    echo "room proofs: the system proof and the pairings with mutants 32 and 5 run side by side"
+    side_by_side prove_system prove_m32 prove_m5
     ;;
   selftest)
     flag="empty <= (free_next == 4'(DEPTH));"
     text=$(whole_line "$flag" rtl/hsr_sector_fifo.sv)
     variant rtl/hsr_sector_fifo.sv "$out/fifo_flag.sv" hsr_sector_fifo "$flag" c "${text/"$flag"/"empty <= (free == 4'(DEPTH));"}"
-    crossbar_variant room1 hsr_crossbar "$out/crossbar_room1.sv"
-    crossbar_variant term0 hsr_crossbar_term0 "$out/crossbar_term0.sv"
-    crossbar_variant bit2 hsr_crossbar_bit2 "$out/crossbar_bit2.sv"
-    must_fail "the FIFO whose flag follows the old count" \
-      system_proof rtl/hsr_crossbar.sv "$out/fifo_flag.sv" fifo_flag
-    must_fail "the crossbar whose room bits are all held at 1" \
-      system_proof "$out/crossbar_room1.sv" rtl/hsr_sector_fifo.sv room1
-    must_fail "the crossbar whose term is held at 0" mutant_proof "$out/crossbar_term0.sv" hsr_crossbar_term0 term0
-    must_fail "bit 2 of room_left held at 0" mutant_proof "$out/crossbar_bit2.sv" hsr_crossbar_bit2 bit2
-    echo "room proofs selftest: the flag from the old count, the room bits at 1, the term at 0 and bit 2 at 0 failed as they must"
+    crossbar_variant room1 "$out/crossbar_room1.sv"
+    crossbar_variant term0 "$out/crossbar_term0.sv"
+    crossbar_variant bit2 "$out/crossbar_bit2.sv"
+    crossbar_variant gate_logic "$out/crossbar_gate_logic.sv"
+    echo "room proofs selftest: the three system cases and the two pairings run side by side"
+    if ! side_by_side selftest_systems selftest_term0 selftest_bit2; then
+      echo "room proofs selftest: FAIL"
+      exit 1
+    fi
+    echo "room proofs selftest: the flag from the old count, the room bits at 1, the gated register behind logic, the term at 0 and bit 2 at 0 failed as they must"
     ;;
   *)
     echo "prove_room_mutants.sh: no mode $mode" >&2

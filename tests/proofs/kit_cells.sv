@@ -1,10 +1,34 @@
-// Interface of the kit's clock gate cell, as a black box for the project's proofs. The proofs read the
-// crossbar and the sector FIFO, whose clock gates instantiate it; no proof depends on what it does.
+// Kit cell interfaces for the proofs
+// The RTL reaches the kit's clock gate and table SRAM through its wrappers. The proofs read these as black
+// boxes and cut them or give them a model of their own, so no proof depends on the kit's views.
+
 (* blackbox *)
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,
   input  logic CLK,
   input  logic SCE
+);
+endmodule
+
+(* blackbox *)
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
 );
 endmodule

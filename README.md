@@ -33,8 +33,8 @@ commit 0374f9b, with the steps that it shares with the closure rounds in
 bit; the closure rounds, the final stage, the GDS, the sign-off and all of
 the project's own checks ran at commit a4b652e, which differs from 85f7b3b
 only in the emptied pending list. Later commits change documents, correct a
-figure in a comment of `flow/closure_eco.tcl`, and add the proofs about the
-crossbar's room prediction (`make room-proofs`); the comment's change makes a
+figure in a comment of `flow/closure_eco.tcl`, and add the proofs of the surviving
+mutants (`make room-proofs`, `make reset-proofs`); the comment's change makes a
 build at a later commit run the closure rounds again, and the release 1.0
 layout has not been rebuilt at a later commit.
 
@@ -80,7 +80,7 @@ figures.
 | Scan shift and reset simulations | pass | pass on the routed netlist (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
 | Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable with 2.249 ns of setup slack at the slow corner | met | [closure round](runs/closure_eco.rst) |
 | Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | pass (outputs within 2.2 ps at both corners; each mode's SDC on the views within 1.4 ps of the block's worst slack) | met | [closure round](runs/closure_eco.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30); of the three survivors, 32 and 5 are proved to change no port or register (`make room-proofs`, CI), 27 is argued in the [verification notes](doc/verification.rst) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
+| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30); the three survivors (32, 5 and 27) are proved in Yosys to change no port, 27 under the interface's minimum core reset of 2 cycles (`make room-proofs`, `make reset-proofs`, CI) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
 
 ## What you need
 
@@ -105,7 +105,7 @@ the protocol models (and the two that must fail), the flow through global
 placement, `signoff run --early` on the placed database, the project's own
 checks of the floorplan, the scan chains and the withdrawn 512x64 SRAM, the
 comparison of the bench's SRAM model with the kit's (`make sram-model-compare`),
-the proofs about the crossbar's room prediction (`make room-proofs`),
+the proofs of the surviving mutants (`make room-proofs`, `make reset-proofs`),
 and the scan shift and four-state reset simulations on the placed netlist, each
 with a selftest that must fail. The check of the reset paths into the SRAMs
 reads the routed layout, so CI runs only its selftest. `.ci/run` calls it on
@@ -127,7 +127,7 @@ the final netlist has been built.
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/cases/` | bench vectors written by the reference model, and inputs of the project's own checks |
 | `tests/faults/` | patches and the netlist script of the sign-off fault entries |
-| `tests/proofs/` | the crossbar with the sixteen sector FIFOs, and the interface of the kit's clock gate, for the room prediction proofs (`make room-proofs`) |
+| `tests/proofs/` | the room invariant and the lane reset monitors bound into `hsr.sv`, and the kit cells' interfaces and clock gate function, for the mutant proofs (`make room-proofs`, `make reset-proofs`) |
 | `constraints/` | timing constraints for the modes `func` and `shift` and the flow |
 | `flow/` | ORFS settings and Tcl hooks, floorplan generator, pin order, power grid, scan stitching |
 | `scripts/` | kit set-up and the project's own checks |
