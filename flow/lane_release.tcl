@@ -1,15 +1,15 @@
 # Lane and unit registers released
 
-# Free the registers that flow/lane_registers.tcl and flow/unit_registers.tcl held, so that legalization can
-# move them
+# Free the registers that flow/lane_registers.tcl, flow/unit_registers.tcl and flow/sector_row.tcl held, so
+# that legalization can move them
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(u_lane_[0-9]+|u_ring|u_cdc|u_status)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(u_lane_[0-9]+|u_ring|u_cdc|u_status|u_fifo_[0-9]+|u_road_[0-9]+|u_merge)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "lane_release: $released lane, ring, CDC and status registers released"
+puts "lane_release: $released lane, ring, CDC, status, FIFO, road buffer and merge registers released"
 
 # Tie the cells added since the power grid to its nets
 global_connect
