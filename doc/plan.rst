@@ -111,7 +111,7 @@ E0 is the edge at which ``hit<L>_valid`` and ``hit<L>_ready`` are both high.
      - shift, 16-bit add with overflow, sector mask AND region mask
    * - E4
      - crossbar transport register
-     - post-lookup queue bypass, transport along the FIFO row
+     - post-lookup queue bypass, transport to the FIFOs
    * - E5
      - FIFO entry
      - grant against FIFO space with the enable mask snapshot
@@ -133,7 +133,7 @@ A road word returns one credit when the merge takes it from the buffer. The
 credit then passes the credit output register (1 cycle), the bank (1 cycle),
 the road input register (1 cycle) and the buffer write (1 cycle). The merge
 decides a take one cycle later, and the pop to the buffer is registered,
-because it runs along the whole FIFO row, so a credit comes back every 6
+because it runs to all sixteen road buffers, so a credit comes back every 6
 cycles. One sector alone sustains one word per cycle only with at least 6
 credits outstanding, and ``ROAD_CREDITS`` is 6. The buffer shows its second
 entry to the merge while a pop is in flight, and holds exactly the credits,
@@ -387,19 +387,29 @@ with these with none, and detailed routing took five to seven passes and
 about 20 minutes where it had taken fifteen and 107 (see the run record of
 the tracks on the cells' grid).
 
-East of the sandwiches, the sixteen FIFO slices and road buffers form a row
-along the south edge, each about 100 um wide under its own sector's 51 pins
-(816 pins in about 1.62 mm, a 2 um pitch). The crossbar transport registers
-sit above the row, and the lanes' buses run along it on Metal3 and Metal5.
-This row is the expected congestion point. The road merge sits above the row
-toward the notch, with the road output register at the notch's inner corner.
-The placer has not formed this row in any flow so far, release 1.0
-included: the FIFO slices fill the middle of the core, east of the lanes'
-channels and south of the ring and CDC registers (see the placement by unit
-in the run record of the routed grid), and the sector buses reach their pins
-through the buffers that the closure rounds put at the output pins. No fence
-or region was tried for them; the crossbar's setup paths among the FIFO
-logic were closed after routing instead.
+East of the sandwiches, the sixteen sector FIFOs lie in a block about
+1.2 mm wide and 1.0 mm high around the crossbar, south of the ring and CDC
+registers, and the road buffers lie along the south edge round the road
+merge. Neither is ordered by sector: after global placement of release 1.0
+the registers of ``u_fifo_0`` have their centre 1,100 um north and 700 um
+east of sector 0's pins. The sector buses reach
+their pins (816 pins in about 1.62 mm, a 2 um pitch, sector 0 at the west
+end) through the buffers that the closure rounds put at the output pins, and
+the road output leaves from the notch's inner edge.
+
+The first plan put each sector's FIFO and road buffer in a slice about
+100 um wide under its own pins, in a row along the south edge, with the
+crossbar's write registers above the row and the merge above it toward the
+notch. Two trials held the units there after the first placement
+(``flow/sector_row.tcl``, with ``HSR_SECTOR_ROW`` set to ``side`` or
+``tiers``). Both ended worse at global route than the placement without them,
+at -2.779 ns and -1.345 ns of setup against -0.686 ns (see the run record of
+the sector row trials). A row stretches the two one-cycle loops that all
+sectors share, the crossbar's grant into sixteen write enables and the
+merge's selection over sixteen road buffers, over the row's 1.85 mm, and the
+shorter port nets do not make up for it. With the RTL frozen, neither loop
+can take another register stage, so the flow leaves the trials out.
+
 The ring node, register file, status counters and CDC lie at the north,
 west of the notch and beside the ring pins: after the first placement,
 ``flow/unit_registers.tcl`` deals their 1,603 registers and clock gates out

@@ -262,3 +262,21 @@ Each run has its record beside this page.
      - 0; 0 router violations after the antenna rounds of each round
      - 0 DRC, LVS clean; no antenna net
      - 1,249,771
+   * - :doc:`sector_row` (trial ``flowK``, ``side``: FIFO and road buffer side by side under their pins, merge above)
+     - c2ed024 (flow 4aa497f, ``HSR_SECTOR_ROW=side``)
+     - global route; not routed further
+     - -2.779 (flow estimate)
+     - -562.9
+     - -0.218
+     - 0
+     - n/a
+     - 1,265,758
+   * - :doc:`sector_row` (trial ``flowL``, ``tiers``: road buffers along the edge, FIFOs above)
+     - c2ed024 (flow 4aa497f, ``HSR_SECTOR_ROW=tiers``)
+     - global route; not routed further
+     - -1.345 (flow estimate)
+     - -44.0
+     - -0.133
+     - 0
+     - n/a
+     - 1,241,060
