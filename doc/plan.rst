@@ -408,7 +408,13 @@ the sector row trials). A row stretches the two one-cycle loops that all
 sectors share, the crossbar's grant into sixteen write enables and the
 merge's selection over sixteen road buffers, over the row's 1.85 mm, and the
 shorter port nets do not make up for it. With the RTL frozen, neither loop
-can take another register stage, so the flow leaves the trials out.
+can take another register stage, so the flow leaves the trials out. A
+third trial, ``grant``, keeps the tiers and holds the crossbar's write
+enable, end flag and room registers together above the row, so that the long
+wire to a far FIFO lies after the register; it reached global route at
+-0.379 ns and TNS -0.9 ns, better than the release placement, but has not
+been routed or signed off, so the release layout keeps the placement
+described above.
 
 The ring node, register file, status counters and CDC lie at the north,
 west of the notch and beside the ring pins: after the first placement,

@@ -4,12 +4,12 @@
 # that legalization can move them
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(u_lane_[0-9]+|u_ring|u_cdc|u_status|u_fifo_[0-9]+|u_road_[0-9]+|u_merge)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(u_lane_[0-9]+|u_ring|u_cdc|u_status|u_fifo_[0-9]+|u_road_[0-9]+|u_merge|u_crossbar)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "lane_release: $released lane, ring, CDC, status, FIFO, road buffer and merge registers released"
+puts "lane_release: $released lane, ring, CDC, status, FIFO, road buffer, merge and crossbar registers released"
 
 # Tie the cells added since the power grid to its nets
 global_connect

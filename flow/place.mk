@@ -3,7 +3,7 @@
 export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# Sector row trials (flow/sector_row.tcl): none, side or tiers
+# Sector row trials (flow/sector_row.tcl): none, side, tiers or grant
 export HSR_SECTOR_ROW ?= none
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSR_ROOT)/flow/first_placement.tcl
 export PRE_IO_PLACEMENT_TCL = $(HSR_ROOT)/flow/pins.tcl

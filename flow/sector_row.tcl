@@ -11,7 +11,8 @@
 # flow/lane_release.tcl frees them for legalization. The two units have 497,000 um2 of synthesized cells,
 # about 44,000 um2 a sector, which at the placement density of 0.42 fills a slot of 117 um to about 890 um,
 # so the registers are held up to 760 um, below the notch. side also holds the road merge above the row
-# under the notch's inner corner, where the plan puts it; tiers leaves it to the placer.
+# under the notch's inner corner, where the plan puts it; tiers leaves it to the placer. grant arranges the
+# tiers and holds the crossbar's grant and write data registers above them (flow/sector_row_grant.tcl).
 source $::env(HSR_ROOT)/flow/pins.tcl
 
 set block [ord::get_db_block]
@@ -61,8 +62,8 @@ foreach inst [$block getInsts] {
 # the road tier's height, the FIFO above it up to the slice height, both over the whole slot.
 source $::env(HSR_ROOT)/flow/deal_columns.tcl
 set arrangement $::env(HSR_SECTOR_ROW)
-if {$arrangement ni {side tiers}} {
-  utl::error FLW 934 "sector_row: HSR_SECTOR_ROW is '$arrangement', not side or tiers"
+if {$arrangement ni {side tiers grant}} {
+  utl::error FLW 934 "sector_row: HSR_SECTOR_ROW is '$arrangement', not side, tiers or grant"
 }
 set slot_pitch [expr {[dict get $slot_left 1] - [dict get $slot_left 0]}]
 set gap [expr {$slot_pitch - ([dict get $slot_right 0] - [dict get $slot_left 0])}]
@@ -92,6 +93,10 @@ for {set sector 0} {$sector < 16} {incr sector} {
 }
 puts [format "sector_row: %d moved in all and held, over y = %.1f to %.1f um" $moved $y1 $y2]
 if {$arrangement eq "tiers"} {
+  return
+}
+if {$arrangement eq "grant"} {
+  source $::env(HSR_ROOT)/flow/sector_row_grant.tcl
   return
 }
 

@@ -280,3 +280,21 @@ Each run has its record beside this page.
      - 0
      - n/a
      - 1,241,060
+   * - :doc:`sector_row` (trial ``flowN``, ``grant``: tiers, crossbar grant registers above the row)
+     - c2ed024 (``HSR_SECTOR_ROW=grant``, flow of the commit that adds it)
+     - global route; not routed further
+     - -0.379 (flow estimate)
+     - -0.9
+     - -0.035
+     - 0
+     - n/a
+     - not read
+   * - :doc:`closure_eco` (release run of commit 398ae8d, clean clone on a new machine)
+     - c2ed024 (flow 398ae8d)
+     - full sign-off, recorded: SIGNOFF PASS; ``runs/signoff.csv`` written again unchanged
+     - +0.031 (signoff)
+     - 0.0 (signoff)
+     - +0.061 (fast)
+     - 0; 0 router violations after the antenna rounds of each round
+     - 0 DRC, LVS clean; no antenna net
+     - 1,249,771

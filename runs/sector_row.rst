@@ -164,7 +164,57 @@ it, the placed database of commit 4aa497f is bit for bit that of release 1.0
 (SHA-1 ``89801497`` of ``3_place.odb``). The plan now describes the
 placement as built.
 
-Not tried: holding the crossbar's write enable registers beside the grant
-logic with the FIFOs in the row, which moves the long wire into the next
-cycle, and a clock tree that balances the crossbar's gated head registers
+Third trial: grant registers above the row
+------------------------------------------
+
+``grant`` (``flowN``, ``make grt FLOW_ARGS="HSR_SECTOR_ROW=grant NUM_CORES=6"``
+from the files of this commit, RTL of commit c2ed024) arranges the tiers as
+in ``tiers`` and then, in ``flow/sector_row_grant.tcl``, holds the
+crossbar's 144 write enable, end flag and room registers in a box of 240 by
+120 um above the row at their first placement's centre in x
+(x = 1,255.9 to 1,495.9 um, y = 859.3 to 979.3 um), and each write group's
+72 data registers and clock gates over its own four slots just above the
+FIFO tier, so that the long wire to a far FIFO lies after the register. The
+flow's own lines, slow corner, setup WNS and TNS in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release placement (release run of 85f7b3b)
+     - ``grant`` (``flowN``)
+   * - Setup and hold after the tree stage
+     - -0.583, TNS -9.9
+     - -0.047, TNS -0.2; hold +0.030
+   * - Setup and hold on the first global route
+     - -1.131, TNS -130.3
+     - -0.869, TNS -107.7; hold -0.362
+   * - Setup after repair on it
+     - -0.700, TNS -16.1
+     - +0.056, TNS 0.0 (hold +0.074)
+   * - Setup and hold after antenna repair
+     - -0.686, TNS -15.9; hold -0.125
+     - -0.379, TNS -0.9; hold -0.035
+   * - Global route wirelength
+     - 6.81 m
+     - 6.60 m
+   * - Overflow
+     - 0
+     - 0
+   * - Global route stage time
+     - 21 min
+     - 28 min
+
+This is the first row arrangement that beats the release placement at
+global route, on every figure in the table. It was not taken to detailed
+routing, the repair stages or sign-off, so it is a candidate, not a
+layout: its routed timing, router violations, antenna and hold after the
+repair stages are unknown, and its placement picture and congestion map
+were not committed. The default stays ``none``, which keeps the release
+layout; with ``none``, the placed database of this commit is again bit for
+bit that of release 1.0 (SHA-1 ``89801497`` of ``3_place.odb``, flow folder
+``flowM2``), although ``flow/lane_release.tcl`` now also releases held
+crossbar registers.
+
+Not tried: a clock tree that balances the crossbar's gated head registers
 against the write enable registers.

@@ -35,8 +35,16 @@ the project's own checks ran at commit a4b652e, which differs from 85f7b3b
 only in the emptied pending list. Later commits change documents, correct a
 figure in a comment of `flow/closure_eco.tcl`, and add the proofs of the surviving
 mutants (`make room-proofs`, `make reset-proofs`); the comment's change makes a
-build at a later commit run the closure rounds again, and the release 1.0
-layout has not been rebuilt at a later commit.
+build at a later commit run the closure rounds again. The release run of
+commit 398ae8d (`make signoff SIGNOFF_ARGS=--record` in a clean clone on a
+new machine) rebuilt the layout through every stage and ended in `SIGNOFF
+PASS hsr: 29 passed`, writing `runs/signoff.csv` again without a change to
+any figure; its placed database is bit for bit release 1.0's. The
+`--release` run was not repeated there. Commits from 4aa497f on also add the
+sector row trials behind `HSR_SECTOR_ROW` (default `none`, which keeps the
+release placement; see [sector row trials](runs/sector_row.rst)); the
+`grant` trial is better than the release placement at global route and has
+not been taken further.
 
 The flow lays the routing tracks on the cells' grid, holds the ring, status
 and CDC registers at the north, moves cells that join two lane channels just
