@@ -209,8 +209,16 @@ This is the first row arrangement that beats the release placement at
 global route, on every figure in the table. It was not taken to detailed
 routing, the repair stages or sign-off, so it is a candidate, not a
 layout: its routed timing, router violations, antenna and hold after the
-repair stages are unknown, and its placement picture and congestion map
-were not committed. The default stays ``none``, which keeps the release
+repair stages are unknown. Its placement by unit and its global route
+congestion follow (``flowN``'s ``3_place.odb`` and the global route stage's
+picture):
+
+.. image:: sector_row_grant_units.png
+   :alt: Placement by unit of the grant trial
+
+.. image:: sector_row_grant_congestion.png
+   :alt: Global route congestion of the grant trial
+ The default stays ``none``, which keeps the release
 layout; with ``none``, the placed database of this commit is again bit for
 bit that of release 1.0 (SHA-1 ``89801497`` of ``3_place.odb``, flow folder
 ``flowM2``), although ``flow/lane_release.tcl`` now also releases held

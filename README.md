@@ -40,7 +40,8 @@ commit 398ae8d (`make signoff SIGNOFF_ARGS=--record` in a clean clone on a
 new machine) rebuilt the layout through every stage and ended in `SIGNOFF
 PASS hsr: 29 passed`, writing `runs/signoff.csv` again without a change to
 any figure; its placed and final databases are bit for bit release 1.0's
-(SHA-1 `8980149` of `3_place.odb`, `8384693` of `6_final.odb`). The
+(SHA-1 `8980149` of `3_place.odb`, `8384693` of `6_final.odb`). Its tool lines are in
+`runs/release_398ae8d_signoff.txt`; its layout picture is release 1.0's. The
 `--release` run was not repeated there. Commits from 4aa497f on also add the
 sector row trials behind `HSR_SECTOR_ROW` (default `none`, which keeps the
 release placement; see [sector row trials](runs/sector_row.rst)); the
