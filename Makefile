@@ -24,7 +24,7 @@ STAMPS := $(FLOW_DIR)/stamps
 STAGE = $(PYTHON_EXE) scripts/flow_stage.py --stamps $(STAMPS)
 RTL = $(if $(wildcard $(FILE_LIST)),$(shell sed -e 's/\#.*//' $(FILE_LIST)))
 
-.PHONY: kit synth outline floorplan gpl place cts grt route repair eco gds pictures
+.PHONY: kit synth outline floorplan gpl place cts grt route repair gds pictures
 
 kit:
 	scripts/kit_setup.sh $(KIT_DIR)
@@ -59,8 +59,8 @@ floorplan: synth
 
 gpl: floorplan
 	$(STAGE) gpl --after floorplan --inputs flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.cfg \
-	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/unit_registers.tcl flow/sector_row.tcl flow/sector_row_grant.tcl \
-	  flow/deal_columns.tcl flow/lane_release.tcl flow/lane_channels.tcl \
+	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/unit_registers.tcl flow/sector_row.tcl \
+	  flow/deal_columns.tcl flow/lane_release.tcl flow/lane_channels.tcl flow/port_cells.tcl flow/pin_site.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -71,7 +71,7 @@ place: gpl
 
 cts: place
 	$(STAGE) cts --after place --inputs flow/cts.mk flow/sram_clock_detach.tcl flow/sram_clock.tcl \
-	  flow/post_cts.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/clock_pull.tcl flow/corner_rc.tcl \
+	  flow/post_cts.tcl flow/port_clock.tcl flow/pin_site.tcl flow/clock_strays.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/clock_pull.tcl flow/corner_rc.tcl \
 	  flow/lane_channels.tcl \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts
@@ -79,7 +79,7 @@ cts: place
 # Global routing, with the overflow that it leaves reported for the detailed router
 grt: cts
 	$(STAGE) grt --after cts --inputs flow/route.mk flow/global_route.tcl flow/routing_obstructions.tcl flow/corner_rc.tcl flow/port_diodes.tcl flow/grt_repair.tcl \
-	  flow/rebuffer_chains.tcl flow/post_global_route.tcl flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
+	  flow/post_global_route.tcl flow/congestion_picture.tcl --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
 # Detailed routing runs to the router's own end; antenna repair follows in the repair stage
@@ -110,22 +110,8 @@ gds-route-only:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_only.tcl RUN_LOG_NAME_STEM=5_3_route_only
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 
-# Closure rounds on the repaired database: direct edits for the items that the repair rounds left, judged
-# on the extraction of the layout before them (flow/closure_eco.tcl), with hold read at the fast corner alone
-# in a session of its own (flow/eco_hold_endpoints.tcl); each round writes 5_route.odb again, and the second
-# starts from the first's result (scripts/eco_input.sh)
-ECO_ROUND = scripts/eco_input.sh $(RESULTS) $(1) && \
-	    HSR_ECO_ROUND=$(1) $(ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/eco_hold_endpoints.tcl RUN_LOG_NAME_STEM=$(2)_hold && \
-	    HSR_ECO_ROUND=$(1) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/closure_eco_stage.tcl RUN_LOG_NAME_STEM=$(2)
-eco: repair
-	$(STAGE) eco --after repair --inputs flow/closure_eco_stage.tcl flow/closure_eco.tcl flow/routed_eco.tcl flow/eco_hold_endpoints.tcl \
-	  scripts/eco_input.sh flow/routed_finish.tcl flow/corner_rc.tcl flow/routing_obstructions.tcl scripts/spef_without_nets.py \
-	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_eco_output.sha1 -- \
-	  bash -c "$(call ECO_ROUND,1,5_5_eco) && $(call ECO_ROUND,2,5_6_eco) && \
-	    (cd $(RESULTS) && sha1sum 5_route.odb > 5_eco_output.sha1)"
-
-gds: eco
-	$(STAGE) gds --after eco --inputs flow/final_report.tcl \
+gds: repair
+	$(STAGE) gds --after repair --inputs flow/final_report.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 	$(MAKE) --no-print-directory check-withdrawn
@@ -216,6 +202,22 @@ check-floorplan-selftest:
 	fi
 	grep -q "^FAIL routing layers: MAX_ROUTING_LAYER is TopMetal2" $(FLOW_DIR)/selftest/check_floorplan.log
 	@echo "check-floorplan-selftest: a top layer of TopMetal2 failed as it must"
+
+# Move the driver of sector7_valid 600 um from its pin in a copy of the placed database, and require the
+# moved port's own line and distance, not only a failure
+.PHONY: check-ports-selftest
+check-ports-selftest:
+	mkdir -p $(FLOW_DIR)/selftest
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/port_driver_moved.tcl RUN_LOG_NAME_STEM=check_ports_selftest_edit \
+	  SOURCE_ODB=$(RESULTS)/3_3_place_gp.odb OUTPUT_ODB=$(FLOW_DIR)/selftest/port_driver_moved.odb
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_DIR)/selftest/port_driver_moved.odb \
+	    FLOW_ARGS="$(FLOW_ARGS) PORT_OFFENDERS=2000" | tee $(FLOW_DIR)/selftest/check_ports.log; then \
+	  echo "check-ports-selftest: an output driver 600 um from its pin passed"; exit 1; \
+	fi
+	grep -q "^FAIL port distance: " $(FLOW_DIR)/selftest/check_ports.log
+	awk '$$1 == "sector7_valid" && $$3 == "um" && $$2 >= 590 { found = 1 } END { exit !found }' \
+	  $(FLOW_DIR)/selftest/check_ports.log
+	@echo "check-ports-selftest: an output driver 600 um from its pin failed as it must"
 
 # SRAM clock offset, and clock arrival at the port registers, in each mode at each corner
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb

@@ -6,7 +6,6 @@
 # margins for the step from the global route's estimate to extraction of the routed wires. The stage's own
 # global route then routes the repaired netlist in full, with all its congestion iterations, and the detailed
 # router routes it once.
-source $::env(HSR_ROOT)/flow/rebuffer_chains.tcl
 
 # Margins over the estimate of the global route
 # On the layout of commit d2676ae, hold was +0.027 ns in the estimate after the tree and -0.099 ns at the
@@ -41,11 +40,12 @@ global_route -end_incremental -allow_congestion -congestion_iterations 2
 estimate_parasitics -global_routing
 grt_repair_report "after repair_design"
 
-# Setup and hold at both corners with the margins, without the rebuffer chains that repair strings
+# Setup and hold at both corners with the margins
+# The rebuffer chains are not taken out here: with the port cells at their pins, remove_buffers stopped this
+# stage twice with signal 11 in the global router's removeNet. The tree stage takes them out.
 set ::env(SETUP_SLACK_MARGIN) $::hsr_grt_setup_margin
 set ::env(HOLD_SLACK_MARGIN) $::hsr_grt_hold_margin
 repair_timing_helper
-repair_without_rebuffer_chains -global_routing
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

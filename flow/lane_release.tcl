@@ -11,5 +11,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "lane_release: $released lane, ring, CDC, status, FIFO, road buffer, merge and crossbar registers released"
 
+# Free the port buffers that flow/port_cells.tcl held at their pins
+set released 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+}
+puts "lane_release: $released port buffers released"
+
 # Tie the cells added since the power grid to its nets
 global_connect

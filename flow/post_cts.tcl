@@ -4,14 +4,15 @@
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 
-# Estimate clock wires with Metal3's resistance and capacitance, where most of the routed tree runs
-# The platform's clock wire estimate made the lane registers' deep leaf nets about 0.15 ns slower
-# against the SRAM clock paths than extraction of the routed layout showed, so the advance chosen here
-# shrank from about 0.45 ns to 0.25 ns after routing. Each corner's capacitance is scaled as the sign-off
-# scales its extraction (flow/corner_rc.tcl).
+# Estimate clock wires with Metal4's resistance and capacitance
+# On the routed layout of the grant placement, the extracted clock arrivals at the slow corner matched this
+# estimate within 0.09 ns on each lane's register mean and within 0.06 ns on each lane's SRAM clock advance.
+# The Metal3 estimate of earlier flows read the lane registers 0.30 to 0.50 ns late against extraction, so
+# the advance that the SRAM taps were chosen for came out 0.05 to 0.30 ns short after routing. Each corner's
+# capacitance is scaled as the sign-off scales its extraction (flow/corner_rc.tcl).
 source $::env(HSR_ROOT)/flow/corner_rc.tcl
 hsr_corner_rc
-hsr_clock_wire_rc Metal3
+hsr_clock_wire_rc Metal4
 
 # Move far clock gates to the trees that they drive, then far leaf clock buffers to their registers, so that
 # no gate or leaf drives a long wire (flow/clock_pull.tcl says why). This runs ahead of the SRAM clock taps:
@@ -20,6 +21,12 @@ hsr_clock_wire_rc Metal3
 source $::env(HSR_ROOT)/flow/clock_pull.tcl
 hsr_gate_pull 100
 hsr_clock_pull 150
+source $::env(HSR_ROOT)/flow/clock_strays.tcl
+hsr_clock_strays 250 100
+detailed_placement
+
+# Buffer the clock inputs at their pins, and delay the gated branches whose port registers come out early
+source $::env(HSR_ROOT)/flow/port_clock.tcl
 detailed_placement
 
 # Hang the table SRAM clocks ahead of their lanes

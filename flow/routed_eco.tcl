@@ -1,5 +1,4 @@
-# Engineering change on a routed database: the steps that the repair stage (flow/post_route_repair.tcl) and
-# the closure rounds (flow/closure_eco_stage.tcl) share
+# Engineering change on a routed database: the steps of the repair stage's rounds (flow/post_route_repair.tcl)
 #
 # Each caller snapshots the cells and nets before its edits, legalizes only what the edits moved, added or
 # resized, takes the wires off every touched net for the incremental global and detailed routes, repairs

@@ -96,8 +96,8 @@ ci-checks:
 	$(MAKE) --no-print-directory room-proofs room-proofs-selftest reset-proofs reset-proofs-selftest
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(PLACED_ODB) CELL_GROWTH=$(PLACED_CELL_GROWTH)
 	$(MAKE) --no-print-directory check-withdrawn
-	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-placed-selftest \
-	  reset-paths-selftest spef-filter-selftest
+	$(MAKE) --no-print-directory check-withdrawn-selftest check-floorplan-selftest check-ports-selftest \
+	  check-placed-selftest reset-paths-selftest spef-filter-selftest
 	@echo "ci: scan shift and reset simulations on the placed netlist"
 	$(MAKE) --no-print-directory own-sims-netlist NETLIST_ODB=$(PLACED_ODB)
 	$(MAKE) --no-print-directory scan-shift-sim reset-sim scan-shift-sim-selftest reset-sim-selftest \

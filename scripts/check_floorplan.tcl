@@ -124,6 +124,21 @@ if {abs($utilization - $target) <= $tolerance} {
   fail utilization $detail
 }
 
+# Placed cells, fill and decap left out
+set cell_limit 63500
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]]} {
+    incr cell_count
+  }
+}
+set detail "$cell_count instances without sg13g2_fill_* and sg13g2_decap_*, at most $cell_limit"
+if {$cell_count <= $cell_limit} {
+  pass "placed cells" $detail
+} else {
+  fail "placed cells" $detail
+}
+
 # Table SRAMs by lane and bank
 set banks {}
 foreach inst [$block getInsts] {
@@ -321,6 +336,87 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $seen [$bterm getName]]} {
     fail "pin order" "port [$bterm getName] is not in the pin order file"
   }
+}
+
+# Port distances to the first cells
+# An input is measured to every cell on its net and an output to its driver. A clock port is left out
+# until the tree is built, because before that its net reaches the register clock pins themselves.
+set port_limit 200
+set port_distances {}
+set unmeasured {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set cells {}
+  set clock_pins 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isClocked]} {
+        incr clock_pins
+      }
+      if {[$bterm getIoType] ne "OUTPUT" || [$iterm isOutputSignal]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  if {[$bterm getIoType] ne "OUTPUT" && $clock_pins > 0} {
+    puts "note port distance: $name is left out, its net reaches $clock_pins clock pins before the tree is built"
+    continue
+  }
+  if {[llength $cells] == 0} {
+    lappend unmeasured "$name has no cell on its net"
+    continue
+  }
+
+  # Measure from the pin's centre to the farthest cell's centre
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+  set worst ""
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      lappend unmeasured "$name reaches [$inst getName], which is not placed"
+      set worst ""
+      break
+    }
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) \
+      + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $units}]
+    if {$worst eq "" || $distance > [lindex $worst 0]} {
+      set worst [list $distance $name "[$inst getName] ([[$inst getMaster] getName])"]
+    }
+  }
+  if {$worst ne ""} {
+    lappend port_distances $worst
+  }
+}
+
+# Judge the farthest ports, and list those beyond the limit
+set shown [expr {[info exists ::env(PORT_OFFENDERS)] && $::env(PORT_OFFENDERS) ne "" ? $::env(PORT_OFFENDERS) : 10}]
+set port_distances [lsort -real -decreasing -index 0 $port_distances]
+set far_ports [lmap entry $port_distances {expr {[lindex $entry 0] > $port_limit ? $entry : [continue]}}]
+set checked [expr {[llength $port_distances] + [llength $unmeasured]}]
+if {[llength $port_distances]} {
+  lassign [lindex $port_distances 0] distance name where
+  set farthest "worst $name at [format %.2f $distance] um to $where"
+} else {
+  set farthest "none measured"
+}
+if {[llength $far_ports] || [llength $unmeasured] || $checked == 0} {
+  fail "port distance" "[llength $far_ports] of $checked ports beyond $port_limit um and [llength $unmeasured]\
+    without a placed cell, $farthest"
+  foreach problem [lrange $unmeasured 0 [expr {$shown - 1}]] {
+    puts "     $problem"
+  }
+  foreach entry [lrange $far_ports 0 [expr {$shown - 1}]] {
+    lassign $entry distance name where
+    puts "     $name [format %.2f $distance] um to $where"
+  }
+} else {
+  pass "port distance" "$checked ports within $port_limit um, $farthest"
 }
 
 # Trace a pin's net back through buffers to its driver: {port NAME}, {pin ITERM} or nothing

@@ -3,8 +3,8 @@
 set odb_file $::env(CHECK_ODB)
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(REPORT_CORNER)
-set advance_low 0.35
-set advance_high 0.65
+set advance_low 0.40
+set advance_high 0.60
 set failures 0
 
 proc pass {check detail} {

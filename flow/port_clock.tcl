@@ -1,0 +1,116 @@
+# Clock inputs and port register clocks
+
+# The tree builder puts each clock's root buffer at the centre of its sinks, up to 930 um from the clock
+# pin, so that the pin drives that wire. A sg13g2_buf_16 at the pin drives it instead.
+source $::env(HSR_ROOT)/flow/pin_site.tcl
+set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+foreach clock {clk ring_clk} {
+  set bterm [$block findBTerm $clock]
+  lassign [hsr_pin_site $bterm [ord::dbu_to_microns [$clock_buffer getWidth]]] x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -net $clock -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+    -buffer_name clock_input_$clock -net_name clock_input_${clock}_net]]
+  set net [[$buffer findITerm X] getNet]
+  $net setSigType CLOCK
+  puts "port_clock: [$buffer getName] at ([format %.1f $x], [format %.1f $y]) um drives [llength [$net getITerms]] pins"
+}
+
+# Port registers behind a clock gate
+#
+# A gated branch has fewer buffer levels than the ungated tree, and the tree builder balances the two only
+# coarsely: each lane's input word registers, behind the lane's input clock gate, came out 0.40 to 0.47 ns
+# ahead of the mean register arrival after the tree, and 0.57 ns ahead on the routed layout of release 1.0,
+# against the port skew bound of 0.5 ns. Each clock gate whose port registers are on average more than
+# the tolerance ahead of the clock's mean gets buffers ahead of its clock pin until they are not.
+set tolerance 0.10
+set max_buffers 6
+set delay_cell sg13g2_buf_2
+
+proc hsr_late {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc hsr_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Return the clock gate above a register's clock pin, through buffers, or NULL
+proc hsr_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+estimate_parasitics -placement
+set clock_registers [all_registers -clock clk -clock_pins -edge_triggered]
+set clock_mean [hsr_mean [lmap pin $clock_registers {hsr_late $pin}]]
+
+# Group the core clock's port registers by their clock gate
+set gated {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode|scan_in.*|scan_out.*|ring_.*)$} $name]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  foreach cell $cells {
+    # Skip the top level, which stands for a port at the other end of a path
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    # The database keeps the brackets of bus register names escaped
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 957 "port_clock: [get_full_name $cell] is not in the database"
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [hsr_clock_gate $clock_pin]
+    if {$gate ne "NULL"} {
+      dict set gated [$gate getName] [get_full_name $cell] 1
+    }
+  }
+}
+
+# Delay each early gate
+set inserted 0
+dict for {gate_name registers} $gated {
+  set gate [$block findInst $gate_name]
+  set pins [lmap name [dict keys $registers] {get_pins $name/CLK}]
+  set before [expr {[hsr_mean [lmap pin $pins {hsr_late $pin}]] - $clock_mean}]
+  set offset $before
+  set count 0
+  while {$offset < -$tolerance && $count < $max_buffers} {
+    incr count
+    incr inserted
+    lassign [$gate getLocation] x y
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $gate_name/CLK] -buffer_cell $delay_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_clock_delay -net_name port_clock_delay_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set offset [expr {[hsr_mean [lmap pin $pins {hsr_late $pin}]] - $clock_mean}]
+  }
+  puts [format "port_clock: %s, %d port registers %.3f ns from the clock's mean (%.3f ns), %d buffers ahead of its clock pin, now %.3f ns" \
+    $gate_name [llength $pins] $before $clock_mean $count $offset]
+}
