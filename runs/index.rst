@@ -298,3 +298,12 @@ Each run has its record beside this page.
      - 0; 0 router violations after the antenna rounds of each round
      - 0 DRC, LVS clean; no antenna net
      - 1,249,771
+   * - :doc:`release_1_0` (release 1.0, commit 85f7b3b; rebuilt bit for bit by the release runs of commits 398ae8d and 184d9f0)
+     - c2ed024 (flow a4b652e)
+     - full sign-off, recorded: SIGNOFF PASS, and PASS with ``--release``
+     - +0.031 (signoff)
+     - 0.0 (signoff)
+     - +0.061 (fast)
+     - 0; 0 router violations after the antenna rounds of each round
+     - 0 DRC, LVS clean; no antenna net
+     - 1,249,771

@@ -9,88 +9,45 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of the final layout, release 1.0 (release run of commit 85f7b3b)](runs/release_1_0.png)
+![Routed layout of release 1.0](runs/release_1_0.png)
 
-**Release 1.0 is commit 85f7b3b.** Its release run (`make signoff
-SIGNOFF_ARGS=--record` in a clean clone) signs the block off, and the same
-build passes the release bars (`signoff run signoff/hsr.toml -D
-flow=build/flow --release`):
+The block is signed off as release 1.0 (commit 85f7b3b). Its record,
+[release 1.0](runs/release_1_0.rst), gives the release run and how to
+rebuild it. Work toward release 1.1 moves each closure fix into the stage
+that causes it (placement, clock tree or repair stage) and leaves out the
+closure rounds after routing. The flow in this checkout is that work, and it
+has no sign-off of its own yet.
 
-```
-SIGNOFF PASS hsr: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
-SIGNOFF PASS hsr: 30 passed; not applicable: lock, frozen, rebuilt, levels
-```
+The measured figures and status are release 1.0's, extracted, at the slow
+corner unless the row names another.
 
-The first line is the recorded run, whose `record` wrote `runs/signoff.csv`;
-the second is the `--release` run, whose `record` compared against it. `lock`
-is not applicable in the clone, which has no locked limits beside it, and
-passes in the working checkout. Nothing stands in `signoff/pending`. The
-figures below come from that release run, on the RTL of commit c2ed024,
-unless a row names another run (see [closure round after the repair
-stage](runs/closure_eco.rst)). The repair stage ran end to end there at
-commit 0374f9b, with the steps that it shares with the closure rounds in
-`flow/routed_eco.tcl`, and rebuilt the earlier repaired database bit for
-bit; the closure rounds, the final stage, the GDS, the sign-off and all of
-the project's own checks ran at commit a4b652e, which differs from 85f7b3b
-only in the emptied pending list. Later commits change documents, correct a
-figure in a comment of `flow/closure_eco.tcl`, and add the proofs of the surviving
-mutants (`make room-proofs`, `make reset-proofs`); the comment's change makes a
-build at a later commit run the closure rounds again. The release run of
-commit 398ae8d (`make signoff SIGNOFF_ARGS=--record` in a clean clone on a
-new machine) rebuilt the layout through every stage and ended in `SIGNOFF
-PASS hsr: 29 passed`, writing `runs/signoff.csv` again without a change to
-any figure; its placed and final databases are bit for bit release 1.0's
-(SHA-1 `8980149` of `3_place.odb`, `8384693` of `6_final.odb`). Its tool lines are in
-`runs/release_398ae8d_signoff.txt`; its layout picture is release 1.0's. The
-`--release` run was not repeated there. Commits from 4aa497f on also add the
-sector row trials behind `HSR_SECTOR_ROW` (default `none`, which keeps the
-release placement; see [sector row trials](runs/sector_row.rst)); the
-`grant` trial is better than the release placement at global route and has
-not been taken further.
-
-The flow lays the routing tracks on the cells' grid, holds the ring, status
-and CDC registers at the north, moves cells that join two lane channels just
-out of their channel's mouth, moves far clock gates and leaf clock buffers
-to their loads after the tree, sizes the reset trees for delay, routes to
-zero router violations, repairs the routed database in two rounds, and then
-runs two closure rounds (`make eco`), which mend each item that the repair
-left with a direct edit judged on the extracted timing: SRAM clock taps
-moved up the tree, clock buffers ahead of early port registers, copies of
-the buffer above the leaf for late ones (placed beside the buffer that they
-copy, so that the tree net above reads its new pin on its own wires), copies
-of a clock net's driver for slow clock pins, buffers at output pins driven
-from afar, at macro pins and drivers near their limits and at slow edges on
-near-critical paths, and delay cells at hold misses read at the fast corner
-alone. Setup, hold and recovery at every corner, slew, capacitance and
-fanout, the clock slew and port skew, routing, DRC, LVS, the antenna rule,
-IR drop, power, equivalence, crossings, the benches, the gate-level bench,
-coverage, mutants and faults pass, and so do all of the project's own
-checks on the final layout. `runs/signoff.csv` holds the release run's
-figures.
-
-| Target | Specification | Measured | Status | Run |
-|---|---|---|---|---|
-| Core clock, setup, slow corner, extracted | 7.5 ns | WNS +0.031 ns in `func` (`u_crossbar.g_transport[2].word[22]` to the transport 0 skid clock gate's enable); recovery +1.262 ns; typical +1.786 ns, fast +2.472 ns; `shift` +5.903 ns | met | [closure round](runs/closure_eco.rst) |
-| Hold, every corner, extracted | no violation | +0.224 ns slow, +0.114 ns typical, +0.061 ns fast (`u_fifo_4.g_entry[3].word[18]` to `u_fifo_4.layer[2]`) | met | [closure round](runs/closure_eco.rst) |
-| Ring clock, setup, slow corner, extracted | 40 ns | met | met | [closure round](runs/closure_eco.rst) |
-| Slew and capacitance | Liberty and SDC limits | no pin over (worst slew `u_lane_3.u_bank_1.u_macro/A_REN` 0.527 ns against 0.595 ns); clock slew at the typical corner 105.6 ps against 150 ps | met | [closure round](runs/closure_eco.rst) |
-| Port skew, slow corner | 0.5 ns from the mean register arrival | 0.426 ns (`u_lane_3.input_word[4]` at 3.106 ns against a mean of 3.532 ns), none of 1,027 port registers over; typical 0.261 ns, fast 0.178 ns; `ring_clk` 0.057 ns against 1.2 ns | met | [closure round](runs/closure_eco.rst) |
-| Hit-to-sector latency | at most 8 cycles | 6 cycles | met | bench `test=latency`, [closure round](runs/closure_eco.rst) |
-| Sustained hit rate | 4 per cycle | 4.0 | met | bench `test=workload`, [closure round](runs/closure_eco.rst) |
-| Road output rate, every sector or one alone | 1 per cycle | 1.0 and 1.0 | met | bench `test=workload`, `test=one_sector`, [closure round](runs/closure_eco.rst) |
-| Cells | about 31,000 (sign-off size bar 93,000) | 35,961 logic cells, 10,222 registers, 62,238 placed cells with the tree, repair, diodes and taps | within the size bar, above the estimate | [closure round](runs/closure_eco.rst) |
-| Die area | 4.560 to 4.606 mm2 (the 50% outline) | 4.606 mm2 (2707.68 by 1701.00 um) | met | [closure round](runs/closure_eco.rst) |
-| Utilization over the notched core | 50% +- 5% | 51.5% (1,249,771 um2 of cells and 745,444 um2 of SRAMs over 3,877,511 um2) | met | [closure round](runs/closure_eco.rst) |
-| SRAM clock advance over the lane registers, slow corner | 0.35 to 0.65 ns | 0.388, 0.465, 0.446 and 0.412 ns for lanes 0 to 3 (extracted, routed, `func`) | met | [closure round](runs/closure_eco.rst) |
-| Static IR drop per rail | 3% | 0.206% (2.47 mV, VSS) and 0.161% (VDD), on the workload (80.2 mW) | met | [closure round](runs/closure_eco.rst) |
-| Routing, antenna | clean | 0 router violations after the routing stage, both repair rounds and both closure rounds; no net over the antenna ratio | met | [closure round](runs/closure_eco.rst) |
-| Signal nets over the SRAMs, each with a reason | every one | 101 nets cross, each with its reason ([list](runs/release_1_0_macro_crossings.tsv)) | met | [closure round](runs/closure_eco.rst) |
-| DRC and LVS | clean | 0 DRC violations, LVS clean (SRAMs as black boxes; the kit's extra rules and the density rules were not run, as the sign-off notes for a design of this size) | met | [closure round](runs/closure_eco.rst) |
-| Equivalence, crossings, gate-level bench, faults | pass | pass | met | [closure round](runs/closure_eco.rst) |
-| Scan shift and reset simulations | pass | pass on the routed netlist (9 chains, 10,222 flops; no control output unknown after reset) and on the placed netlist (CI) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear; reset into clock gate enables met | no SRAM input reached; the lane reset reaches the table capture gate's enable with 2.249 ns of setup slack at the slow corner | met | [closure round](runs/closure_eco.rst) |
-| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | pass (outputs within 2.2 ps at both corners; each mode's SDC on the views within 1.4 ps of the block's worst slack) | met | [closure round](runs/closure_eco.rst) |
-| Bench, coverage and mutants through signoff | pass | 100% of lines, 99.6% of branches, 90% of mutants (27 of 30); the three survivors (32, 5 and 27) are proved in Yosys to change no port, 27 under the interface's minimum core reset of 2 cycles (`make room-proofs`, `make reset-proofs`, CI) | met | [closure round](runs/closure_eco.rst); CI (`make ci`) |
+| Target | Specification | Release 1.1 target | Measured | Status | Run |
+|---|---|---|---|---|---|
+| Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | met | [release 1.0](runs/release_1_0.rst) |
+| Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | met | [release 1.0](runs/release_1_0.rst) |
+| Ring clock, setup | 40 ns | | met | met | [release 1.0](runs/release_1_0.rst) |
+| Slew and capacitance | Liberty and SDC limits | | no pin over | met | [release 1.0](runs/release_1_0.rst) |
+| Clock slew, typical corner | 150 ps | at most 150 ps, from the tree stage | 105.6 ps | met | [release 1.0](runs/release_1_0.rst) |
+| Port skew | 0.5 ns from the mean register arrival | at most 0.40 ns | 0.426 ns | met | [release 1.0](runs/release_1_0.rst) |
+| SRAM clock advance over the lane registers | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns | met | [release 1.0](runs/release_1_0.rst) |
+| Hit-to-sector latency | at most 8 cycles | | 6 cycles | met | [release 1.0](runs/release_1_0.rst), bench `test=latency` |
+| Sustained hit rate | 4 per cycle | | 4.0 | met | [release 1.0](runs/release_1_0.rst), bench `test=workload` |
+| Road output rate, every sector or one alone | 1 per cycle | | 1.0 and 1.0 | met | [release 1.0](runs/release_1_0.rst), bench `test=workload`, `test=one_sector` |
+| Cells | about 31,000 (sign-off size bar 93,000) | at most 63,500 placed | 35,961 logic, 62,238 placed | within the size bar, above the estimate | [release 1.0](runs/release_1_0.rst) |
+| Die area | 4.560 to 4.606 mm2 | | 4.606 mm2 | met | [release 1.0](runs/release_1_0.rst) |
+| Utilization over the notched core | 50% +- 5% | | 51.5% | met | [release 1.0](runs/release_1_0.rst) |
+| Static IR drop per rail | 3% | | 0.206% | met | [release 1.0](runs/release_1_0.rst) |
+| Power on the workload | — | at most 80.2 mW | 80.2 mW | — | [release 1.0](runs/release_1_0.rst) |
+| Output and input port cells within 200 um of their pin (after placement) | — | every port | 400 of 455 outputs driven from over 200 um before the closure rounds; inputs not read | — | [closure round](runs/closure_eco.rst) |
+| Clock edits after routing | — | none | two closure rounds | — | [release 1.0](runs/release_1_0.rst) |
+| Routing, antenna | clean | | 0 violations | met | [release 1.0](runs/release_1_0.rst) |
+| Signal nets over the SRAMs, each with a reason | every one | | 101 ([list](runs/release_1_0_macro_crossings.tsv)) | met | [release 1.0](runs/release_1_0.rst) |
+| DRC and LVS | clean | | 0 DRC (the kit's extra and density rules not run), LVS clean | met | [release 1.0](runs/release_1_0.rst) |
+| Equivalence, crossings, gate-level bench, faults | pass | | pass | met | [release 1.0](runs/release_1_0.rst) |
+| Scan shift and reset simulations | pass | | pass | met | [release 1.0](runs/release_1_0.rst); CI (`make ci`) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear | | pass | met | [release 1.0](runs/release_1_0.rst) |
+| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC | | pass | met | [release 1.0](runs/release_1_0.rst) |
+| Bench, coverage and mutants through signoff | pass | | 27 of 30 mutants | met | [release 1.0](runs/release_1_0.rst); survivor proofs in CI (`make ci`) |
 
 ## What you need
 
