@@ -9,7 +9,6 @@
 proc hsr_clock_strays {min_distance group_distance} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set inserted 0
   set moved 0
   foreach net [$block getNets] {
@@ -53,20 +52,12 @@ proc hsr_clock_strays {min_distance group_distance} {
       set far $rest
       set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
       set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-      set inst [odb::dbInst_create $block $master clock_stray_buffer_$inserted]
-      set local [odb::dbNet_create $block clock_stray_net_$inserted]
+      set pins [lmap entry $group {get_pins "[[[lindex $entry 2] getInst] getName]/CLK"}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        -location [list $centre_x $centre_y] -buffer_name clock_stray_buffer -net_name clock_stray_net]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
       incr inserted
-      $local setSigType CLOCK
-      $inst setLocation [expr {round($centre_x * $units - [$master getWidth] / 2)}] [expr {round($centre_y * $units)}]
-      $inst setPlacementStatus PLACED
-      foreach entry $group {
-        set iterm [lindex $entry 2]
-        $iterm disconnect
-        $iterm connect $local
-        incr moved
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $local
+      incr moved [llength $group]
     }
   }
   puts "clock_strays: $moved register clock pins over $min_distance um from their driver put behind $inserted local buffers"
