@@ -20,8 +20,10 @@ The ports, words, registers and the outcome of every conflict are given in
 and the budgets behind them.
 
 Release 1.0 is commit 85f7b3b: its release run, from a clean checkout,
-passed the sign-off and its release bars on the layout that this page
-describes (see the run record of the closure round).
+passed the sign-off and its release bars (see the record of release 1.0).
+This page describes the flow that follows it, in which each stage closes what
+it causes and no clock edit follows routing. That flow has not yet been
+signed off.
 
 The block is one flat level, with top module ``hsr``, in IHP SG13G2 with the
 kit's standard cells and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros.
@@ -387,34 +389,42 @@ with these with none, and detailed routing took five to seven passes and
 about 20 minutes where it had taken fifteen and 107 (see the run record of
 the tracks on the cells' grid).
 
-East of the sandwiches, the sixteen sector FIFOs lie in a block about
-1.2 mm wide and 1.0 mm high around the crossbar, south of the ring and CDC
-registers, and the road buffers lie along the south edge round the road
-merge. Neither is ordered by sector: after global placement of release 1.0
-the registers of ``u_fifo_0`` have their centre 1,100 um north and 700 um
-east of sector 0's pins. The sector buses reach
-their pins (816 pins in about 1.62 mm, a 2 um pitch, sector 0 at the west
-end) through the buffers that the closure rounds put at the output pins, and
-the road output leaves from the notch's inner edge.
+East of the sandwiches, each sector's FIFO and road buffer lie in a slice
+about 117 um wide under the sector's own pins, in bank order along the south
+edge (816 pins in about 1.62 mm, a 2 um pitch, sector 0 at the west end). The
+road buffers form a tier along the edge up to y = 300 um and the FIFOs a tier
+above it up to y = 760 um. After the first placement, ``flow/sector_row.tcl``
+deals each unit's registers out over its slot and holds them while the rest is
+placed (``HSR_SECTOR_ROW = grant``, the default). The crossbar's grant
+registers (the sixteen FIFO write enables, the end flags and the room
+registers, 144 in all) are held together above the row where the first
+placement put them, and each of the four write groups keeps its data
+registers above its own four slots. The one-cycle decision from the lane
+heads and the room registers to the write enables so stays compact, and the
+long wire to a far FIFO lies after the write enable register, in the cycle
+that the FIFO has for its write. Two rows without the grant hold were worse
+at global route than the block of release 1.0 (see the run record of the
+sector row trials), because they stretched that decision over the row's
+1.85 mm. Release 1.0 placed the FIFOs in a block around the crossbar and
+used no row; ``HSR_SECTOR_ROW = none`` gives that placement.
 
-The first plan put each sector's FIFO and road buffer in a slice about
-100 um wide under its own pins, in a row along the south edge, with the
-crossbar's write registers above the row and the merge above it toward the
-notch. Two trials held the units there after the first placement
-(``flow/sector_row.tcl``, with ``HSR_SECTOR_ROW`` set to ``side`` or
-``tiers``). Both ended worse at global route than the placement without them,
-at -2.779 ns and -1.345 ns of setup against -0.686 ns (see the run record of
-the sector row trials). A row stretches the two one-cycle loops that all
-sectors share, the crossbar's grant into sixteen write enables and the
-merge's selection over sixteen road buffers, over the row's 1.85 mm, and the
-shorter port nets do not make up for it. With the RTL frozen, neither loop
-can take another register stage, so the flow leaves the trials out. A
-third trial, ``grant``, keeps the tiers and holds the crossbar's write
-enable, end flag and room registers together above the row, so that the long
-wire to a far FIFO lies after the register; it reached global route at
--0.379 ns and TNS -0.9 ns, better than the release placement, but has not
-been routed or signed off, so the release layout keeps the placement
-described above.
+Every signal port has a ``sg13g2_buf_1`` at the legal site nearest its pin,
+and each register whose data input an input buffer drives stands 12 um further
+in (``flow/port_cells.tcl``, before the second global placement). Both are
+held while the rest is placed and released for legalization. The input words
+of the hit lanes so sit at the west end of their channels and the road buffer
+input registers under their pins. Output registers stay with their unit, in
+the sector's slice or with the merge, and the buffer at the pin takes the
+wire. Held at the south edge, the FIFO output registers put their entry
+selection 300 to 700 um away, and a trial missed setup by 3.9 ns on
+``u_fifo_0.valid`` after routing. A register reached from a port only through logic, such as the
+lanes' valid inputs into the input clock gates or ``road_ready`` into the
+merge, stays where placement puts it. ``test_mode`` is buffered as well,
+although case analysis holds it, because ``buffer_ports`` leaves such inputs
+out. The placement check holds every output's driver and every input's first
+cell to 200 um from its pin. In release 1.0 the placer had pulled the port
+buffers toward their logic, and 400 of the 455 outputs were driven from over
+200 um away, which the closure rounds then mended with buffers after routing.
 
 The ring node, register file, status counters and CDC lie at the north,
 west of the notch and beside the ring pins: after the first placement,
@@ -426,8 +436,9 @@ registers 2.79 ns late after the tree (see the run record of the lane
 channel mouths), through gates that the stray move had mirrored far east;
 with the move to the channel mouths it was 0.55 ns late after the tree and
 was repaired. Left to the placer, those registers had gone into lane 2's
-channel, which brought its mouth to about 790 crossing nets. The clock root is near the die
-centre.
+channel, which brought its mouth to about 790 crossing nets. The clock pins
+are on the north edge, and a ``sg13g2_buf_16`` at each pin drives the wire to
+its tree's root near the die centre.
 
 .. list-table::
    :header-rows: 1
@@ -518,82 +529,56 @@ cannot serve on a routed database (RSZ-0074). The repair's setup pass sizes
 and buffers but swaps no pins, clones no gates and removes no buffers: those
 moves reconnect routed nets, and a pin swap stopped the stage with GRT-0703.
 
-After the clock tree, clock gates that stand more than 100 um from the
-centroid of their loads and leaf clock buffers more than 150 um from that of
-their registers are moved to it (``flow/clock_pull.tcl``), and
-``repair_design`` buffers the nets that the moves lengthen before timing
-repair. The placer puts a clock gate by its enable logic, and the tree builder
-left the leaf buffers of the gated clocks at the lane channels' east mouths,
-up to about 1,000 um from their registers, so that a ``slgcp_1`` or a leaf
-drove a long wire: on the layout of commit b01c4e0, 61 register clock pins
-were over the 150 ps clock slew limit at the typical corner, and the table
-read-back registers were clocked 1.3 ns after the lane registers that feed
-them. Moved, the wire lies ahead of the gate or leaf, driven by a tree buffer,
-and the stages on each clock path stay as they were. The moves run before the
-SRAM clock taps are chosen, so that the taps see the moved tree. The repair
-stage runs the same leaf move before its repair, for leaves that the later
-stages leave far from their registers, and runs twice: the second round
+The clock tree stage is responsible for the clock arrivals that the sign-off
+judges after routing: the port skew, the SRAM clock advance and the clock pin
+slew. Nothing edits the tree after routing. After the tree builder, in this
+order (``flow/post_cts.tcl``):
+
+#. Clock wires are estimated with Metal4's resistance and capacitance. On the
+   routed grant layout, extraction matched this estimate within 0.09 ns on
+   each lane's register mean arrival and within 0.06 ns on each lane's SRAM
+   clock advance, while the Metal3 estimate of earlier flows read the lane
+   registers 0.30 to 0.50 ns late, so that an advance chosen at 0.45 ns came
+   out at 0.16 to 0.44 ns.
+#. Clock gates more than 100 um from the centroid of their loads and leaf
+   buffers more than 150 um from that of their registers move to it
+   (``flow/clock_pull.tcl``). The placer puts a gate by its enable logic, and
+   the tree builder left leaf buffers of gated clocks at the lane channels'
+   east mouths, up to 1,000 um from their registers. Moved, the wire lies
+   ahead of the gate or leaf, where a tree buffer drives it.
+#. Every group of register clock pins more than 250 um from its net's driver
+   gets a ``sg13g2_buf_8`` at its centroid (``flow/clock_strays.tcl``). The
+   tree builder hangs a few registers on branch nets that run the length of a
+   lane channel. On the routed grant layout without this step, 15 clock pins
+   were over 150 ps at the typical corner, the worst at 241 ps, 700 um from a
+   branch buffer.
+#. A ``sg13g2_buf_16`` at each clock pin drives the wire to the root buffer,
+   and each clock gate whose port registers arrive on average more than
+   0.10 ns ahead of the core clock's mean gets ``sg13g2_buf_2`` cells ahead of
+   its clock pin until they do not (``flow/port_clock.tcl``). A gated branch
+   has fewer levels than the ungated tree, and the lanes' input word
+   registers behind the input clock gates came out 0.21 to 0.61 ns early.
+   The table read-back registers of the CDC get the same treatment: their
+   data comes from the SRAMs through the lanes' read-back selection, which a
+   late lane register launches, and with their branch 0.72 ns ahead of that
+   launch the routed read-back missed setup by 1.85 ns in a trial.
+#. The SRAM clock taps are chosen (``flow/sram_clock.tcl``) for an advance of
+   0.5 ns. Where the best tap falls short by more than 0.04 ns, the next tap
+   up is taken and buffers ahead of the lane's SRAM clock driver trim the
+   advance back.
+#. The reset trees are sized, cells that join two lane channels move out of
+   their channel's mouth, and ``repair_design`` and ``repair_timing`` repair
+   slew, capacitance, setup and hold at both corners.
+
+The repair stage after routing (``make repair``) sizes and buffers for slew,
+capacitance, setup and hold on the extracted parasitics, routes the touched
+nets incrementally and repairs the antennas, in two rounds: the second
 starts from the first round's finished database, takes its fill out and lays
-the routing obstructions again.
-
-A closure round follows the repair stage (``make eco``,
-``flow/closure_eco_stage.tcl`` with the edits of ``flow/closure_eco.tcl``).
-It reads the repair stage's finished database and its extraction, and mends
-each item that the general repair leaves with the edit that its cause asks
-for, measured on the extracted values, with the placement estimate on the
-nets that the edits make or change and the extracted files read again after
-each group of edits:
-
-- SRAM clock advance: the routed clock wires take 0.1 to 0.3 ns of the
-  advance that the tree stage chose on estimated wires. A lane whose SRAMs
-  come out less than 0.42 ns ahead has its SRAM clock driver tapped a tree
-  level nearer the root, up to three levels, judged on the estimate less
-  the estimate's own bias on the lane's present tap, aiming at 0.5 ns.
-- Port skew: a leaf net whose port registers are clocked more than 0.42 ns
-  ahead of the port registers' mean gets a clock buffer ahead of them; a
-  group clocked more than 0.45 ns after the mean gets its own copy of the
-  buffer above its leaf driver, so that it skips a stage of the tree. The
-  copy stands beside the buffer that it copies, where the tree net above
-  already has its wires, and drives the long wire to the group on its own
-  net. The round reads the tree nets on their extracted values, so a copy
-  at the group's centroid, 650 to 760 um in a straight line from the driver
-  of such a net, hung wire on it that the round did not see, and the other
-  branches under that driver came out up to 0.13 ns later than read.
-- Clock slew: register clock pins over 0.17 ns of slew at the slow corner
-  (0.14 ns at the typical one) move to a copy of their net's driver, placed
-  at their centroid with its input on the driver's own input net, so that
-  they keep their number of stages from the root. A buffer put ahead of
-  them instead clocked them 0.2 to 0.33 ns late in a trial.
-- Output ports: an output whose driver stands over 200 um from its pin gets
-  a buffer at the pin. The placer weighs wire length only, so a port's
-  buffer can sit anywhere on the line from its register to the pin; on the
-  layout of commit 856b5ef, 400 of the 455 outputs were driven from over
-  200 um away and 71 from over 2 mm, and the timing model's lumped load
-  read one of them 20 ps off the flat timing.
-- Slew and capacitance: macro inputs over 0.53 ns of slew, nine tenths of
-  their limit, get a buffer at the pins, and a driver over nine tenths of
-  its capacitance limit a buffer at its output.
-- Setup: on the paths under 0.05 ns of slack, a stage whose driver puts out
-  an edge slower than 0.6 ns gets a buffer at the driver. The kit has the
-  ``o21ai`` and other complex gates in one size only, so sizing cannot mend
-  such a gate on a long wire; the repair's own sizing and buffering then
-  takes what is left.
-- Hold: endpoints under 0.08 ns of hold at the fast corner get a delay
-  cell. The hold slack is read in a session with the fast corner alone
-  (``flow/eco_hold_endpoints.tcl``), and the round takes off each endpoint's
-  difference between its own reading and that one.
-
-The round runs twice: the second round starts from the first's result and
-extraction and mends what the first round's routing left, and moves only
-SRAM clock taps whose lane reads under 0.39 ns. Each round writes
-``5_route.odb`` again; the first round's input is a copy of the repair
-stage's result (``scripts/eco_input.sh``), so that the stage run again never
-starts from its own output. On the final layout (the release run of commit
-85f7b3b, release 1.0, see the run record of the closure round) the rounds
-took setup from -0.330 ns to +0.031 ns and hold from -0.049 ns to
-+0.061 ns, cleared every slew, capacitance and clock slew pin, brought the
-SRAM clock advance of all four lanes within its bound (0.388 to 0.465 ns)
-and the port skew from 0.570 ns to 0.426 ns against 0.5 ns.
+the routing obstructions again. Release 1.0 also ran two closure rounds after
+the repair stage, which moved SRAM clock taps, copied clock buffers, and put
+buffers at output pins and delay cells at hold endpoints on the routed
+database (see the record of release 1.0). They are no longer part of the
+flow.
 
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'

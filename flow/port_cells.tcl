@@ -2,8 +2,8 @@
 
 # Global placement pulls a port buffer toward the logic that it serves, so that on the release 1.0 layout
 # 400 of the 455 outputs were driven from over 200 um away and their wire counted in the port budget. Each
-# port gets its buffer here, at the nearest legal site to its pin, and each register that the buffer reads
-# or drives is put just inside it. Both are held while the other cells are placed around them;
+# port gets its buffer here, at the nearest legal site to its pin, and each input register that the buffer
+# drives is put just inside it. Both are held while the other cells are placed around them;
 # flow/lane_release.tcl frees them for legalization.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -56,18 +56,17 @@ foreach bterm [$block getBTerms] {
   hsr_place_on_grid $buffer $x $y FIRM
   incr buffers
 
-  # Take the registers whose data input the buffer drives, or whose output it reads; reset, scan and
-  # enable trees reach every register and stay where placement puts them
-  if {[$bterm getIoType] eq "INPUT"} {
-    set inner [[$buffer findITerm X] getNet]
-    set register_pin D
-  } else {
-    set inner [[$buffer findITerm A] getNet]
-    set register_pin Q
+  # Take the registers whose data input an input buffer drives; reset, scan and enable trees reach every
+  # register and stay where placement puts them. Output registers stay with their unit: the FIFO output
+  # registers held at the south edge put their entry selection 300 to 700 um away, and a trial read
+  # -3.9 ns on u_fifo_0.valid after routing.
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
   }
+  set inner [[$buffer findITerm X] getNet]
   foreach iterm [$inner getITerms] {
     set inst [$iterm getInst]
-    if {$inst eq $buffer || ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne $register_pin} {
+    if {$inst eq $buffer || ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
       continue
     }
     lassign $direction dx dy
@@ -75,4 +74,4 @@ foreach bterm [$block getBTerms] {
     dict set registers [$inst getName] 1
   }
 }
-puts "port_cells: $buffers port buffers and [dict size $registers] port registers placed at their pins and held"
+puts "port_cells: $buffers port buffers and [dict size $registers] input registers placed at their pins and held"

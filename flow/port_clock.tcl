@@ -92,6 +92,22 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 
+# Bring the table read-back registers to the mean as well
+# Their data is the SRAM's read word through the lane's read-back selection, launched by a lane register
+# that the tree clocks late. In a trial their gate's branch came out 0.58 ns ahead of the mean and
+# 0.72 ns ahead of that launch after routing, and the read-back missed setup by 1.85 ns. Hold into them is repaired with every other path.
+foreach cell [get_cells u_cdc.ring_table_rdata*] {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set gate [hsr_clock_gate [$inst findITerm CLK]]
+  if {$gate eq "NULL"} {
+    utl::error FLW 958 "port_clock: [get_full_name $cell] has no clock gate"
+  }
+  dict set gated [$gate getName] [get_full_name $cell] 1
+}
+
 # Delay each early gate
 set inserted 0
 dict for {gate_name registers} $gated {
@@ -111,6 +127,6 @@ dict for {gate_name registers} $gated {
     estimate_parasitics -placement
     set offset [expr {[hsr_mean [lmap pin $pins {hsr_late $pin}]] - $clock_mean}]
   }
-  puts [format "port_clock: %s, %d port registers %.3f ns from the clock's mean (%.3f ns), %d buffers ahead of its clock pin, now %.3f ns" \
+  puts [format "port_clock: %s, %d registers %.3f ns from the clock's mean (%.3f ns), %d buffers ahead of its clock pin, now %.3f ns" \
     $gate_name [llength $pins] $before $clock_mean $count $offset]
 }

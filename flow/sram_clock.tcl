@@ -9,6 +9,9 @@ set advance 0.5
 set tolerance 0.08
 set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
 set max_fanout 8
+set trim 0.04
+set trim_cell sg13g2_buf_2
+set max_trim 6
 
 proc late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -151,10 +154,42 @@ dict for {lane iterms} $sram_pins {
     estimate_parasitics -placement
   }
   set tap [lindex $path $best]
+
+  # Trim a short advance: take the next tap up, which is ahead of the target, and delay the driver with
+  # buffers until the advance is within the trim. The taps lie 0.1 to 0.3 ns apart, and the routed
+  # advance comes out within about 0.06 ns of this estimate.
+  set offset [dict get $tried $best]
+  set above [expr {$best + 1}]
+  set trimmed 0
+  if {$offset < $advance - $trim && $above < [llength $path] &&
+      [llength [[lindex $path $above] getITerms]] - 1 < $max_fanout} {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect [lindex $path $above]
+    estimate_parasitics -placement
+    set offset [expr {$mean - [late_arrival [get_pins [pin_name [lindex $iterms 0]]]]}]
+    if {$offset > $advance} {
+      set best $above
+      set tap [lindex $path $above]
+      while {$offset > $advance + $trim && $trimmed < $max_trim} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins sram_clock_buffer_$lane/A] \
+          -buffer_cell $trim_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name sram_clock_trim_$lane -net_name sram_clock_trim_net_$lane]]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        incr trimmed
+        estimate_parasitics -placement
+        set offset [expr {$mean - [late_arrival [get_pins [pin_name [lindex $iterms 0]]]]}]
+      }
+    } else {
+      $input disconnect
+      $input connect $tap
+      estimate_parasitics -placement
+    }
+  }
   foreach iterm $iterms {
     set arrival [late_arrival [get_pins [pin_name $iterm]]]
     puts "sram_clock: lane $lane [pin_name $iterm] at [format %.3f $arrival] ns,\
       [format %.3f [expr {$mean - $arrival}]] ns ahead of the lane's registers (mean [format %.3f $mean] ns),\
-      tapped on [$tap getName], $best levels above a lane register"
+      tapped on [$tap getName], $best levels above a lane register, $trimmed trim buffers"
   }
 }
