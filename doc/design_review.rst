@@ -5,7 +5,10 @@ The plan was reviewed against the requirements alone, before any design
 work, by working concrete cases through it and recomputing its budgets. Each
 finding below was shown with a failing case, and the plan was changed as
 stated. Rows R10 and R11 come from a second reading of the plan after the
-RTL was written, and their fixes changed the RTL and the specification. The
+RTL was written, and their fixes changed the RTL and the specification. Rows
+R12 to R18 come from a reading of the changed placement and clock sections
+for the flow after release 1.0, before its first full run, with figures from
+the trial databases of that flow. The
 last column names the test or run that covers the fix. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
@@ -178,6 +181,67 @@ are named by their plusargs (see :doc:`verification`).
      - bench run ``test=ring_reset`` (mask 0x00FF and limit 40 kept over a
        ring reset, values written while ``CONFIGURED`` is 0 not applied) and
        a check in every run that no lane opens before ``CONFIGURED`` is set
+   * - R12
+     - Scan chain ends moved to the scan pins. Port cells moved every register
+       whose output an output buffer reads, which after stitching includes the
+       last flop of each of the nine chains. ``u_lane_0.entry_high[63]`` (a
+       table read register) moved 689 um from its SRAM to the north scan pins,
+       and its read slack fell to 0.513 ns against 0.72 ns for its neighbours.
+     - high
+     - Output registers stay with their unit; only input registers whose data
+       input a port buffer drives move to the pin (scan inputs reach the scan
+       data pin, not ``D``).
+     - ``flow/port_cells.tcl``; release candidate run (see the record of
+       closure at the stage that causes it)
+   * - R13
+     - Chains are stitched before the port registers move. With 969 registers
+       moved, the core chains grew from 177 mm to 785 mm of Manhattan length,
+       512 links over 500 um, mostly up through the FIFO tier.
+     - medium
+     - With output registers left in place, 545 input registers move, most of
+       them a short way within their own channel or slot. Stitching after the
+       move was not done.
+     - open; scan shift simulation on the final netlist
+   * - R14
+     - The tap window does not fit the target. A tap accepted at 0.42 ns of
+       late advance reads 0.40 ns midway, and with the estimate's 0.06 ns error
+       can route to 0.34 ns, below the specification's 0.35 ns.
+     - medium
+     - A short tap takes the next level up and buffers ahead of the driver
+       trim it to within 0.04 ns of 0.5 ns. The script still keeps a tap
+       outside the window without an error.
+     - ``make clock-report`` on the final layout (0.40 to 0.60 ns)
+   * - R15
+     - Taps and gate delays are chosen part-way through the tree stage and not
+       read again. On one trial the advance of lane 1 moved from 0.450 to
+       0.637 ns by the end of the stage, and the input word groups from
+       -0.002 to +0.129 ns.
+     - medium
+     - none yet; the final layout's clock report shows the result
+     - ``make clock-report`` on the final layout
+   * - R16
+     - No step bounds late port groups. Lane 2's ungated control registers
+       were 0.457 ns after the mean at the tree stage (0.376 ns with the
+       clock strays), so that the estimate's error allows 0.47 ns after
+       routing against the 0.40 ns target.
+     - medium
+     - none yet
+     - sign-off ``clocks`` and the ``port_skew_ns`` goal
+   * - R17
+     - Output registers held at the pins put a 550 to 630 um wire on their own
+       input path, driven by single-size gates (the merge's ``road_data`` at
+       -0.068 ns, FIFO 15's bypass at -0.011 ns after the tree).
+     - medium
+     - As R12: output registers stay with their unit, and the buffer at the
+       pin takes the wire in the output budget.
+     - release candidate run
+   * - R18
+     - The south band is full: 101% of y = 11 to 30 um and 93% of 30 to
+       50 um held cells, so that port diodes displaced cells by up to 75 um
+       and port buffers ended up to 113 um from their pins.
+     - medium
+     - none yet; the 200 um bound holds
+     - ``make check-floorplan`` on the placed and final layouts
 
 The review also worked these cases through the plan and found them sound: an
 event with region mask 0x0005 and a boundary module of mask 0x0007 (6-cycle

@@ -1,0 +1,158 @@
+Closure at the stage that causes it
+==================================
+
+Release 1.0 signed off only after two closure rounds on the routed database
+(see the record of release 1.0), which did the clock tree's and the placer's
+work late. The runs below move each class to its own stage: the grant sector
+row at placement, port buffers at their pins, and the port skew, SRAM clock
+advance and clock slew at the tree stage, with nothing but the repair stage
+after routing. All runs are from the RTL of commit c2ed024.
+
+The grant placement without closure rounds
+------------------------------------------
+
+``flowA`` ran the flow of commit 184d9f0 with ``HSR_SECTOR_ROW=grant`` at 7
+threads through the repair stage, without the closure rounds. Placement and
+global route repeated the grant trial of the sector row record bit for bit
+(setup -0.379 ns, TNS -0.9 ns at global route). After routing and both repair
+rounds the flow's extraction read:
+
+::
+
+   post_route_extract: routed database before repair
+   worst slack max -1.394
+   u_cdc.ring_table_rdata[52]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.230   11.624   -1.394 (VIOLATED)
+   u_cdc.ring_table_rdata[61]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.224   10.797   -0.573 (VIOLATED)
+
+Every failing path was the table read-back into the CDC; the crossbar, whose
+setup had bound release 1.0's placement (-0.330 ns after repair), met. The
+clock figures of the routed layout, read with ``make clock-report``'s script
+on the extraction before repair, were the causes that the tree stage now
+takes on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless stated)
+     - ``flowA``, routed
+     - Bound
+   * - SRAM clock advance, lanes 0 to 3
+     - 0.153, 0.287, 0.417, 0.338 ns
+     - 0.40 to 0.60 ns
+   * - Hit lane port registers, furthest from the mean
+     - 0.544 ns (input words early)
+     - 0.40 ns
+   * - Register clock pins over 150 ps at the typical corner (capacitance
+       scaled as at the slow corner)
+     - 15, worst 241.5 ps (``u_lane_3.count_drop_table``)
+     - none
+
+The clock wire estimate
+-----------------------
+
+The tree stage chose each lane's SRAM clock tap on an estimate that put the
+clock wires on Metal3. Read on ``flowA``'s tree database with each layer's
+values as the clock wire estimate, against the same tree routed and
+extracted (late arrivals, slow corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Mean, all registers
+     - Lane 0 registers / advance
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - Metal2
+     - 4.333
+     - 4.220 / 0.549
+     - 4.072 / 0.452
+     - 3.995 / 0.476
+     - 4.261 / 0.615
+   * - Metal3 (release 1.0)
+     - 4.211
+     - 3.902 / 0.391
+     - 3.858 / 0.385
+     - 3.825 / 0.422
+     - 4.064 / 0.485
+   * - Metal4
+     - 3.982
+     - 3.428 / 0.214
+     - 3.531 / 0.334
+     - 3.546 / 0.378
+     - 3.738 / 0.331
+   * - Metal5
+     - 3.627
+     - 2.975 / 0.117
+     - 3.108 / 0.261
+     - 3.145 / 0.318
+     - 3.319 / 0.231
+   * - Routed, extracted
+     - 3.898
+     - 3.401 / 0.161
+     - 3.505 / 0.301
+     - 3.522 / 0.438
+     - 3.653 / 0.355
+
+Metal4 is within 0.09 ns of extraction on every lane's register mean and
+within 0.06 ns on every advance, so the tree stage now estimates clock wires
+on Metal4. Metal3 read the lane registers 0.30 to 0.50 ns late, which is why
+the advance chosen at 0.45 ns came out short after routing.
+
+Port cells at their pins
+------------------------
+
+``flowP`` reran the second global placement of ``flowA`` with
+``flow/port_cells.tcl``. It placed 1,025 port buffers and 969 port registers
+at their pins; after legalization every port buffer stood within 60 um of its
+pin (``clk`` and ``ring_clk``, which have no buffer before the tree, aside).
+At the tree stage it read -0.008 ns against ``flowA``'s -0.047 ns. Its global
+routing stage, and that of ``flowQ`` (the same with
+``flow/port_clock.tcl``), stopped in ``remove_buffers`` of the rebuffer chains:
+
+::
+
+   Signal 11 received
+    2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    5# rsz::UnbufferMove::removeBuffer(sta::Instance*) in /usr/local/bin/openroad.bin
+
+The global routing stage no longer takes the chains out; the tree stage
+still does.
+
+On ``flowQ``'s tree, ``flow/port_clock.tcl`` found each lane's 32 input word
+registers behind its input clock gate 0.21 to 0.47 ns ahead of the clock's
+mean and put 1 to 4 buffers ahead of each gate, which brought them within
+0.04 to 0.10 ns.
+
+Tree-stage trials
+-----------------
+
+From ``flowQ``'s placed database, at 3 threads, the tree stage alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock wire estimate
+     - Clock strays
+     - Setup after the first repair
+     - Setup at the end of the stage
+   * - ``flowQ``
+     - Metal3
+     - no
+     - -0.114 ns
+     - -0.028 ns
+   * - ``flowV_strays_m3``
+     - Metal3
+     - yes
+     - -0.123 ns
+     - +0.002 ns
+   * - ``flowV_m4``
+     - Metal4
+     - no
+     - -0.321 ns
+     - -0.321 ns
+
+The Metal4 estimate reads the same layout worse, since it is nearer the
+routed clock arrivals; the repair then has more to do at this stage.
