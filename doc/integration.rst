@@ -77,11 +77,6 @@ each supply strap, so you route nothing of the chip across the block below
 TopMetal2. TopVia2 and TopMetal2 are left free for the chip's grid. The SRAMs
 are inside the block, so they need no keep-out of yours.
 
-Note that the die area is frozen at 4.560 to 4.606 mm2 for the next floorplan,
-a die of 2707.68 um by 1701.00 um before the notch, which takes the 50%
-utilization of the plan on the routed netlist. The layout of these views still
-has the smaller outline, so plan your floorplan for the larger one.
-
 Pins
 ----
 
@@ -139,7 +134,7 @@ tree path, so you balance your tree to the pin with that delay.
 Each lane's two SRAMs are clocked ahead of the lane's registers, to add to
 the SRAM read path and to the SRAM address and data hold (see the plan's
 SRAM read path and hold). The plan asks for 0.35 to 0.65 ns at the slow
-corner. The advance is inside the block and follows from the block's own
+corner, and the flow aims at 0.5 ns and holds 0.40 to 0.60 ns. The advance is inside the block and follows from the block's own
 tree, so you keep it as long as you drive ``clk`` as the sign-off did, with a
 driver at least as strong as ``sg13g2_buf_4``, and never clock the block's
 SRAMs or registers from anything but ``clk``.

@@ -156,3 +156,72 @@ From ``flowQ``'s placed database, at 3 threads, the tree stage alone:
 
 The Metal4 estimate reads the same layout worse, since it is nearer the
 routed clock arrivals; the repair then has more to do at this stage.
+
+First release candidate
+-----------------------
+
+``rc1`` was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+7817cca at 8 threads, with the port buffers and the registers on both sides
+of each port held at their pins, the Metal4 clock estimate, the clock strays
+and the port register clock delays. The tree stage ended at -1.255 ns (the
+status counters, whose first repair had stopped at -1.366 ns), the global
+routing stage at -2.769 ns and TNS -8.7 ns, and the extraction of the routed
+layout read:
+
+::
+
+   u_fifo_0.valid$_DFF_PN0_/D (sg13g2_sdfrbpq_1)          10.281   14.178   -3.898 (VIOLATED)
+   u_cdc.ring_table_rdata[48]$_DFF_P_/D (sg13g2_sdfrbpq_1) 10.277   12.124   -1.847 (VIOLATED)
+   u_fifo_0.superstrip[9]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)  10.730   12.417   -1.688 (VIOLATED)
+   wire18986/A                             2.51    4.47   -1.96 (VIOLATED)
+
+The FIFO output registers, held at the south edge, had left their entry
+selection 300 to 700 um away behind single-size gates with slews up to
+4.5 ns. The table read-back ran from ``u_lane_3.table_read_done``, clocked at
+4.046 ns, through a fanout tree of ``buf_1`` and ``nand2_1`` cells into CDC
+registers clocked at 3.324 ns. The run was stopped in its repair stage. The
+next candidate leaves output registers with their unit and brings the
+read-back gate's branch to the clock mean with the port groups.
+
+Review of the changed sections
+------------------------------
+
+The changed placement and clock sections of the plan were reviewed before the
+next full run, by working concrete cases through them on the trial databases.
+The findings are rows R12 to R18 of the design review: scan chain ends and
+output registers moved to the pins (fixed by leaving output registers in
+place), chains stitched before the move, a tap window that does not fit the
+target, taps and gate delays that later steps of the tree stage move, no
+bound on late port groups, and a full south band. The tap drift (R15) was
+measured on the second candidate's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Advance when tapped (late, clock gates in the mean, as
+       ``flow/sram_clock.tcl`` reads it, ns)
+     - At the end of the stage (late less 5%, edge-triggered registers, as
+       the clock report reads it)
+     - After ``flow/sram_clock_check.tcl``
+   * - 0
+     - 0.481
+     - 0.340
+     - 0.454
+   * - 1
+     - 0.507
+     - 0.347
+     - 0.487
+   * - 2
+     - 0.482
+     - 0.407
+     - 0.458
+   * - 3
+     - 0.462
+     - 0.382
+     - 0.487
+
+The two columns read the advance in different ways, so part of the
+difference is the reading; the last two columns read it the same way. The
+check ran on a copy of that database outside the flow; the third candidate
+runs it in the tree stage.
