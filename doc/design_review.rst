@@ -217,7 +217,10 @@ are named by their plusargs (see :doc:`verification`).
        0.637 ns by the end of the stage, and the input word groups from
        -0.002 to +0.129 ns.
      - medium
-     - none yet; the final layout's clock report shows the result
+     - none. A check that set the taps again at the end of the stage read
+       the advance 0.07 to 0.18 ns lower than extraction did, and was taken
+       out; with the taps as first chosen, the routed advance of the second
+       candidate was 0.412 to 0.566 ns.
      - ``make clock-report`` on the final layout
    * - R16
      - No step bounds late port groups. Lane 2's ungated control registers

@@ -569,12 +569,12 @@ order (``flow/post_cts.tcl``):
 #. The reset trees are sized, cells that join two lane channels move out of
    their channel's mouth, and ``repair_design`` and ``repair_timing`` repair
    slew, capacitance, setup and hold at both corners.
-#. The SRAM clock advance is read again (``flow/sram_clock_check.tcl``), as
-   the clock report reads it, and set again where it left 0.45 to 0.55 ns: a
-   short lane's driver is hung one tree level up and trimmed back with
-   buffers, a long one gets buffers ahead of its driver. The steps after the
-   taps had moved the advance to 0.34 to 0.41 ns in a trial. Lanes 0 to 2
-   share tap nets, so the check goes over all four lanes until none changes.
+
+The taps are chosen before the reset trees, the channel strays and the
+repair, and are not read again. A check that set them again at the end of
+the stage, on the same Metal4 estimate, read the advance 0.07 to 0.18 ns
+lower than extraction after routing did, and was left out (see the run
+record of closure at the stage that causes it).
 
 The repair stage after routing (``make repair``) sizes and buffers for slew,
 capacitance, setup and hold on the extracted parasitics, routes the touched

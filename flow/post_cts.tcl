@@ -55,9 +55,6 @@ repair_timing_helper
 source $::env(HSR_ROOT)/flow/rebuffer_chains.tcl
 repair_without_rebuffer_chains
 
-# Read the SRAM clock advance again after the repair, and set it again where it moved
-source $::env(HSR_ROOT)/flow/sram_clock_check.tcl
-
 # Legalize and report
 detailed_placement
 check_placement -verbose

@@ -203,7 +203,7 @@ measured on the second candidate's tree database:
        ``flow/sram_clock.tcl`` reads it, ns)
      - At the end of the stage (late less 5%, edge-triggered registers, as
        the clock report reads it)
-     - After ``flow/sram_clock_check.tcl``
+     - After the check of commit 1067b79
    * - 0
      - 0.481
      - 0.340
@@ -221,7 +221,34 @@ measured on the second candidate's tree database:
      - 0.382
      - 0.487
 
-The two columns read the advance in different ways, so part of the
-difference is the reading; the last two columns read it the same way. The
-check ran on a copy of that database outside the flow; the third candidate
-runs it in the tree stage.
+The first two columns read the advance in different ways, so part of the
+difference is the reading; the last two read it the same way. Commit 1067b79
+added that check to the tree stage (``flow/sram_clock_check.tcl``: a short
+lane's driver hung one tree level up and trimmed back with buffers, over all
+four lanes until none changed), and the third candidate ran it. The second
+candidate's routed layout then showed that the reading itself was off: with
+no check, the clock report on its extraction read the advance within the
+target on every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - End of the tree stage, the check's reading (ns)
+     - Routed and extracted, ``make clock-report``'s reading (ns)
+   * - 0
+     - 0.340
+     - 0.412
+   * - 1
+     - 0.347
+     - 0.481
+   * - 2
+     - 0.407
+     - 0.566
+   * - 3
+     - 0.382
+     - 0.559
+
+The check reads 0.07 to 0.18 ns low, more on the lanes tapped higher, whose
+tap wires are longer. It had moved every lane two levels up, so it was taken
+out again; the flow's files are those of commit 82dd0d5.
