@@ -71,7 +71,7 @@ place: gpl
 
 cts: place
 	$(STAGE) cts --after place --inputs flow/cts.mk flow/sram_clock_detach.tcl flow/sram_clock.tcl \
-	  flow/post_cts.tcl flow/port_clock.tcl flow/pin_site.tcl flow/clock_strays.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/clock_pull.tcl flow/corner_rc.tcl \
+	  flow/post_cts.tcl flow/port_clock.tcl flow/port_clock_late.tcl flow/pin_site.tcl flow/clock_strays.tcl flow/rebuffer_chains.tcl flow/reset_trees.tcl flow/channel_strays.tcl flow/clock_pull.tcl flow/corner_rc.tcl \
 	  flow/lane_channels.tcl \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-cts

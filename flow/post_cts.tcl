@@ -55,6 +55,9 @@ repair_timing_helper
 source $::env(HSR_ROOT)/flow/rebuffer_chains.tcl
 repair_without_rebuffer_chains
 
+# Move the port registers that the tree clocks late one level up
+source $::env(HSR_ROOT)/flow/port_clock_late.tcl
+
 # Legalize and report
 detailed_placement
 check_placement -verbose
