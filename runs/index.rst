@@ -307,3 +307,39 @@ Each run has its record beside this page.
      - 0; 0 router violations after the antenna rounds of each round
      - 0 DRC, LVS clean; no antenna net
      - 1,249,771
+   * - :doc:`stage_closure` (``flowA``, grant placement, flow of 184d9f0 without the closure rounds)
+     - c2ed024
+     - repair stage
+     - -1.394 (extracted before the second repair round)
+     - not read
+     - +0.023 (extracted)
+     - 0
+     - not run
+     - not read
+   * - :doc:`stage_closure` (``rc1``, commit 7817cca)
+     - c2ed024
+     - detailed route; stopped in the repair stage
+     - -3.898 (extracted before repair)
+     - not read
+     - -0.029 (extracted)
+     - 0
+     - not run
+     - not read
+   * - :doc:`stage_closure` (``rc2``, commit 82dd0d5)
+     - c2ed024
+     - full sign-off, recorded: SIGNOFF FAIL
+     - -1.997 (flow's extraction after repair)
+     - -17.7
+     - +0.040
+     - 0
+     - see the record
+     - see the record
+   * - :doc:`stage_closure` (``rc4``, files of a768a4b)
+     - c2ed024
+     - global route
+     - -0.664 (estimate)
+     - -4.4
+     - -0.063
+     - 0
+     - not run
+     - not read

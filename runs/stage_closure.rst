@@ -252,3 +252,91 @@ target on every lane.
 The check reads 0.07 to 0.18 ns low, more on the lanes tapped higher, whose
 tap wires are longer. It had moved every lane two levels up, so it was taken
 out again; the flow's files are those of commit 82dd0d5.
+
+Second candidate
+----------------
+
+``rc2`` is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+82dd0d5 at 8 threads: port buffers at their pins with the input registers
+only, the Metal4 clock estimate, clock strays, clock input buffers, the early
+port groups and the CDC read-back branch delayed to the mean, and the SRAM
+taps trimmed when they fall short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns, flow's reading)
+     - Hold (ns)
+   * - Tree, end of stage (estimate)
+     - -0.313, TNS -0.9
+     - +0.027
+   * - Global route, end of stage (estimate)
+     - -0.372, TNS -1.4
+     - -0.082
+   * - Routed, extracted before repair
+     - -0.724
+     - -0.027
+   * - Routed, extracted after the first repair round
+     - -0.234
+     - +0.045
+   * - Routed, extracted after the second repair round
+     - -1.997, TNS -17.7
+     - +0.040
+
+Against the first candidate the FIFO paths are gone from the worst list. The
+routed clock report (``make clock-report``'s script on the extraction before
+repair) read the SRAM clock advance at 0.412, 0.481, 0.566 and 0.559 ns,
+within the target on every lane, and the hit group's furthest port register
+0.547 ns after the mean (``u_lane_N.accept``, ``input_valid`` and the input
+counters), over the sign-off's 0.5 ns. The second repair round rerouted the
+table read-back and made it worse:
+
+::
+
+   post_route_repair: after repair
+   worst slack max -1.997
+   u_cdc.ring_table_rdata[45]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.545   12.542   -1.997 (VIOLATED)
+   u_cdc.ring_table_rdata[48]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.538   12.454   -1.916 (VIOLATED)
+   u_cdc.ring_table_rdata[63]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.544   11.175   -0.631 (VIOLATED)
+
+The table read-back is the class that the grant placement has left open in
+every routed run (``flowA``, ``rc1``, ``rc2``): the CDC's read-back registers
+sit in the north box, and the read word of lane 3 crosses about 1.4 mm from
+the south lane through a selection that one lane register fans out to 64
+gates. The repair stage sizes and buffers it on each round but does not hold
+it. Release 1.0's closure rounds had buffered the same class after routing.
+The lane 2 table write data also leaves seven SRAM data pins over their
+0.595 ns slew limit (worst 0.97 ns after the first round).
+
+Late port registers
+-------------------
+
+``flow/port_clock_late.tcl`` (commit a768a4b) moves each port register more
+than 0.25 ns after the mean one tree level up, at the end of the tree stage.
+``rc4`` ran the tree and global routing stages of that flow in a clean clone
+of commit 58178bf with the files of a768a4b, at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rc2``
+     - ``rc4``
+   * - Hit group's furthest port register from the mean, end of the tree
+       stage (clock report, estimate)
+     - 0.515 ns
+     - 0.301 ns
+   * - Furthest of any other group
+     - 0.269 ns (sector)
+     - 0.273 ns (sector)
+   * - Setup and hold at the end of the tree stage
+     - -0.313 / +0.027 ns
+     - -0.313 / -0.157 ns
+   * - Setup, TNS and hold at the end of global routing
+     - -0.372 / -1.4 / -0.082 ns
+     - -0.664 / -4.4 / -0.063 ns
+
+Run ahead of the SRAM taps and the repair (commit 58178bf), the same move
+touched 3 registers and left the hit group at 0.394 ns. ``rc4`` was not
+routed.
