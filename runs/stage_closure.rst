@@ -340,3 +340,77 @@ of commit 58178bf with the files of a768a4b, at 6 threads:
 Run ahead of the SRAM taps and the repair (commit 58178bf), the same move
 touched 3 registers and left the hit group at 0.394 ns. ``rc4`` was not
 routed.
+
+Sign-off of the second candidate
+--------------------------------
+
+The run ended ``SIGNOFF FAIL hsr (not signed off): 25 passed; failed:
+antenna, slack, clocks, electrical, goals``. The tool's lines are in
+``stage_closure_rc2_signoff.txt``; the main ones:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -1.9971 ns (at least 0), u_lane_3.table_read_done$_DFF_PN0_/Q to u_cdc.ring_table_rdata[45]$_DFF_P_/D; 45 of 21407 endpoints miss, by 17.72 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk: 0.51067 ns (at most 0.5), u_lane_2.input_valid$_SDFF_PN0_/CLK at 4.392, mean 3.882; 2 of 1027 port registers over
+   fail slew/func/slow_1p08V_125C: 73 pins over; worst u_lane_2.u_bank_0.u_macro/A_DIN[34] 0.9646 ns (at most 0.5952)
+   fail nets: 1 nets break an antenna rule: net19594 on Metal3 at u_crossbar.g_write_group[3].g_write_data[3].word[9]$_DFF_P_/D (ratio 399.89, at most 200.00)
+   fail hold_slack_ns: 0.039573 (at least 0.05)
+   fail power_mw: 80.975 (at most 80.2)
+
+Passing, among the rest: clock slew 112.5 ps at the typical corner with no
+clock edit after routing, DRC, LVS, IR drop 0.362%, equivalence, the benches,
+the gate-level bench, faults and mutants. Of the project's own checks on the
+final layout, the floorplan check (every port's driver or first cell within
+200 um of its pin, worst ``hit1_data[20]`` at 116 um to a hold delay cell;
+62,846 placed cells), the withdrawn-macro check, the macro crossings, the
+reset paths, the scan shift and reset simulations and the views' read-back
+passed; the clock report failed on lane 0's SRAM clock advance (0.382 ns; the
+others 0.458, 0.573 and 0.530 ns).
+
+.. image:: stage_closure_rc2.png
+   :alt: Routed layout of run rc2
+
+.. image:: stage_closure_rc2_congestion.png
+   :alt: Global route congestion of run rc2
+
+Stage times of ``rc2`` (minutes, 8 flow threads) beside release 1.0's: the
+repair stage ran while ``rc3``, ``rc4`` and a CI run shared the machine, so
+its time is not comparable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - ``rc2``
+   * - Synthesis to placement
+     - 2.6
+     - 3.6
+   * - Tree
+     - 6.7
+     - 8.5
+   * - Global route
+     - 13.6
+     - 12.5
+   * - Detailed route
+     - 15.5
+     - 17.6
+   * - Repair
+     - 43.9
+     - 78.6 (shared machine)
+   * - Closure rounds
+     - 61.1
+     - none
+
+What is open
+------------
+
+The table read-back is the class that decides setup on the grant placement,
+and neither the tree stage's delay of its capture branch nor the repair stage
+holds it. The late port register move is in the flow (commit a768a4b) but
+has been run only through global routing (``rc4``). The lane 2 table write
+data's slew at the SRAM pins, one antenna net, hold at the fast corner
+(+0.040 ns against the +0.050 ns target) and the power target (80.98 against
+80.2 mW) are open. The third candidate (``rc3``, with the tree stage's SRAM
+clock check) was stopped after its global routing stage once ``rc2``'s routed
+clock report showed the check's reading to be low.
