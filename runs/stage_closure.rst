@@ -401,6 +401,9 @@ its time is not comparable.
    * - Closure rounds
      - 61.1
      - none
+   * - GDS
+     - 2.8
+     - 2.4
 
 What is open
 ------------
