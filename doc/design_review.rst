@@ -228,11 +228,12 @@ are named by their plusargs (see :doc:`verification`).
        clock strays), so that the estimate's error allows 0.47 ns after
        routing against the 0.40 ns target.
      - medium
-     - Port registers more than 0.25 ns after the mean move their clock pin
-       one tree level up, onto their leaf buffer's input net, in up to three
-       passes (``flow/port_clock.tcl``). On the second candidate's tree
-       database this took the hit group's furthest register from 0.515 to
-       0.301 ns of the mean; it has not yet been through routing.
+     - At the end of the tree stage, port registers more than 0.25 ns after
+       the mean move their clock pin up the tree, the latest first, a level
+       at a time and up to three (``flow/port_clock_late.tcl``). On the
+       second candidate's tree database this took the hit group's furthest
+       register from 0.515 to 0.298 ns of the mean; it has not yet been
+       through routing.
      - sign-off ``clocks`` and the ``port_skew_ns`` goal
    * - R17
      - Output registers held at the pins put a 550 to 630 um wire on their own

@@ -558,9 +558,11 @@ order (``flow/post_cts.tcl``):
    its clock pin until they do not (``flow/port_clock.tcl``). A gated branch
    has fewer levels than the ungated tree, and the lanes' input word
    registers behind the input clock gates came out 0.21 to 0.61 ns early.
-   Port registers more than 0.25 ns after the mean go the other way: each
-   moves its clock pin onto the input net of its leaf buffer, one tree level
-   up, where that net has room under the fanout limit. The lanes' ungated
+   Port registers more than 0.25 ns after the mean go the other way, at the
+   end of the stage (``flow/port_clock_late.tcl``): the latest first, each
+   moves its clock pin up the tree onto the input net of its leaf buffer, a
+   level at a time and up to three, where that net has room under the
+   fanout limit. The lanes' ungated
    control registers on port paths hang on the deepest leaves, and one
    candidate routed them 0.547 ns after the mean.
    The table read-back registers of the CDC get the same treatment: their

@@ -59,36 +59,44 @@ estimate_parasitics -placement
 set clock_registers [all_registers -clock clk -clock_pins -edge_triggered]
 set clock_mean [hsr_mean [lmap pin $clock_registers {hsr_late $pin}]]
 
-# Group the core clock's port registers by their clock gate
+# Return the core clock's port registers once each, as a dictionary of name and instance
+proc hsr_port_registers {} {
+  set registers {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode|scan_in.*|scan_out.*|ring_.*)$} [get_full_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+      # Skip the top level, which stands for a port at the other end of a path
+      set name [get_full_name $cell]
+      if {$name eq "" || [dict exists $registers $name]} {
+        continue
+      }
+      # The database keeps the brackets of bus register names escaped
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 957 "port_clock: $name is not in the database"
+      }
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set registers $name $inst
+    }
+  }
+  return $registers
+}
+
+# Group the port registers by their clock gate
 set gated {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode|scan_in.*|scan_out.*|ring_.*)$} $name]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
-  } else {
-    set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
-  }
-  foreach cell $cells {
-    # Skip the top level, which stands for a port at the other end of a path
-    if {[get_full_name $cell] eq ""} {
-      continue
-    }
-    # The database keeps the brackets of bus register names escaped
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 957 "port_clock: [get_full_name $cell] is not in the database"
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set gate [hsr_clock_gate $clock_pin]
-    if {$gate ne "NULL"} {
-      dict set gated [$gate getName] [get_full_name $cell] 1
-    }
+dict for {name inst} [hsr_port_registers] {
+  set gate [hsr_clock_gate [$inst findITerm CLK]]
+  if {$gate ne "NULL"} {
+    dict set gated [$gate getName] $name 1
   }
 }
 
