@@ -1,5 +1,5 @@
 Closure at the stage that causes it
-==================================
+===================================
 
 Release 1.0 signed off only after two closure rounds on the routed database
 (see the record of release 1.0), which did the clock tree's and the placer's
@@ -46,6 +46,12 @@ takes on:
        scaled as at the slow corner)
      - 15, worst 241.5 ps (``u_lane_3.count_drop_table``)
      - none
+
+.. image:: stage_closure_flowA.png
+   :alt: Routed and repaired layout of flowA
+
+.. image:: stage_closure_flowA_congestion.png
+   :alt: Global route congestion of flowA
 
 The clock wire estimate
 -----------------------
@@ -179,8 +185,13 @@ The FIFO output registers, held at the south edge, had left their entry
 selection 300 to 700 um away behind single-size gates with slews up to
 4.5 ns. The table read-back ran from ``u_lane_3.table_read_done``, clocked at
 4.046 ns, through a fanout tree of ``buf_1`` and ``nand2_1`` cells into CDC
-registers clocked at 3.324 ns. The run was stopped in its repair stage. The
-next candidate leaves output registers with their unit and brings the
+registers clocked at 3.324 ns. The run was stopped in its repair stage, so
+there is no routed picture of it; its global route congestion:
+
+.. image:: stage_closure_rc1_congestion.png
+   :alt: Global route congestion of rc1
+
+The next candidate leaves output registers with their unit and brings the
 read-back gate's branch to the clock mean with the port groups.
 
 Review of the changed sections
@@ -341,6 +352,22 @@ Run ahead of the SRAM taps and the repair (commit 58178bf), the same move
 touched 3 registers and left the hit group at 0.394 ns. ``rc4`` was not
 routed.
 
+.. image:: stage_closure_rc4_congestion.png
+   :alt: Global route congestion of rc4
+
+The version of a768a4b walked the ports and moved a register each time a
+port reached it, so that a register on several port paths could climb more
+than one level in one pass, and the order of the ports decided which
+registers got the room on the nets above. It was then written to take each
+port register once, the latest first, and to move it up a level at a time,
+up to three, until it is within the tolerance. On ``rc2``'s tree database,
+outside the flow, that version made 42 moves and read the hit group's
+furthest register 0.298 ns from the mean and the sector group's 0.311 ns
+(0.301 and 0.273 ns with the version of a768a4b). Taking each register once
+but one level a pass, in port order or latest first, had left the hit group
+at 0.431 and 0.423 ns, because the earlier moves filled the nets above the
+latest registers. No flow run has used the new version.
+
 Sign-off of the second candidate
 --------------------------------
 
@@ -372,6 +399,57 @@ others 0.458, 0.573 and 0.530 ns).
 
 .. image:: stage_closure_rc2_congestion.png
    :alt: Global route congestion of run rc2
+
+Placement by unit (``make unit-picture`` on ``rc2``'s placed database):
+
+.. image:: stage_closure_rc2_units.png
+   :alt: Placement of run rc2 by unit
+
+::
+
+   fifos    18757 cells  5-95% x 881.5 to 2557.0, y 395.0 to 735.2  centre (1723.4 572.3)
+   road     10441 cells  5-95% x 890.2 to 2583.8, y 28.4 to 292.9   centre (1740.4 163.3)
+   crossbar  3372 cells  5-95% x 770.6 to 2227.7, y 621.8 to 1049.0 centre (1286.2 866.5)
+   merge     1631 cells  5-95% x 1276.1 to 1868.2, y 172.0 to 444.1 centre (1580.2 343.4)
+   cdc        790 cells  5-95% x 59.0 to 1651.7, y 1007.4 to 1668.9 centre (1205.6 1494.2)
+
+Worst slack of ``rc2`` by mode and corner, from the sign-off (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - -1.997
+     - +0.197
+   * - ``func``
+     - typical
+     - +1.597
+     - +0.112
+   * - ``func``
+     - fast
+     - +2.392
+     - +0.040
+   * - ``shift``
+     - slow
+     - +5.981
+     - +0.197
+   * - ``shift``
+     - typical
+     - +6.601
+     - +0.112
+   * - ``shift``
+     - fast
+     - +6.959
+     - +0.040
+
+The worst setup path in ``func`` at the slow corner is the table read-back
+above; the paths themselves are in the sign-off's ``timing`` reports of the
+run, which are not committed.
 
 Stage times of ``rc2`` (minutes, 8 flow threads) beside release 1.0's: the
 repair stage ran while ``rc3``, ``rc4`` and a CI run shared the machine, so
