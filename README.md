@@ -19,7 +19,8 @@ rebuild it. Work toward release 1.1 moves each closure fix into the stage
 that causes it (placement, clock tree or repair stage) and leaves out the
 closure rounds after routing. The flow in this checkout is that work. Its
 full run (run rc2, clean clone of commit 82dd0d5, whose flow files the later
-commits keep but for the late port register move of commit a768a4b) ended in
+commits keep but for the late port register move of commits a768a4b and
+c96f76e, which no full run has used yet) ended in
 `SIGNOFF FAIL` on setup, slew and capacitance, one antenna net, the port skew
 and four of the release 1.1 goals, so it is not signed off. Each miss stands
 in `signoff/pending` with its figure and cause, and the
