@@ -89,18 +89,20 @@ route: grt
 	$(STAGE) route --after grt --outputs $(RESULTS)/5_2_route.odb -- \
 	  $(ORFS) $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS)) do-5_2_route
 
-# Timing and electrical repair on the routed database, then incremental routing and fill, in two rounds: the
-# second starts from the first's finished database and its extraction (flow/repair_round.tcl). Extraction
-# runs in a session of its own ahead of each repair (flow/post_route_extract.tcl says why).
+# Timing and electrical repair on the routed database, then incremental routing and fill, then one edit for
+# each cause that the repair leaves, on its extracted wires (flow/post_repair_eco.tcl says which and why).
+# Extraction runs in a session of its own ahead of the repair (flow/post_route_extract.tcl says why); the
+# repair extracts its result after writing it, and the edits read those files. A second repair round
+# (HSR_REPAIR_ROUND=2, flow/repair_round.tcl) is not run: on the second release candidate it took setup
+# from -0.234 to -1.997 ns and mended none of the SRAM pin slews.
 repair: route
 	$(STAGE) repair --after route --inputs flow/post_route_extract.tcl flow/post_route_repair.tcl flow/routed_eco.tcl flow/routed_finish.tcl \
-	  flow/clock_pull.tcl flow/corner_rc.tcl flow/repair_round.tcl flow/routing_obstructions.tcl \
+	  flow/post_repair_eco.tcl flow/corner_rc.tcl flow/repair_round.tcl flow/routing_obstructions.tcl \
 	  scripts/spef_without_nets.py \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c "$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_3_extract && \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair && \
-	    HSR_REPAIR_ROUND=2 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
-	    HSR_REPAIR_ROUND=2 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair"
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_repair_eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 # Fallback when the repair stage cannot finish: the routed database with fill and without repair, then the
 # final stage and the GDS, run outside the stage stamps (make gds reruns the repair stage as usual)

@@ -23,7 +23,7 @@ foreach clock {clk ring_clk} {
 # against the port skew bound of 0.5 ns. Each clock gate whose port registers are on average more than
 # the tolerance ahead of the clock's mean gets buffers ahead of its clock pin until they are not.
 set tolerance 0.10
-set max_buffers 6
+set max_buffers 10
 set delay_cell sg13g2_buf_2
 
 proc hsr_late {pin} {
@@ -100,10 +100,19 @@ dict for {name inst} [hsr_port_registers] {
   }
 }
 
-# Bring the table read-back registers to the mean as well
-# Their data is the SRAM's read word through the lane's read-back selection, launched by a lane register
-# that the tree clocks late. In a trial their gate's branch came out 0.58 ns ahead of the mean and
-# 0.72 ns ahead of that launch after routing, and the read-back missed setup by 1.85 ns. Hold into them is repaired with every other path.
+# Bring the table read-back registers level with the latest lane register that launches into them
+# Their data is the SRAM's read word through the lane's read-back selection, launched by the lanes'
+# table_read_done and entry registers, which the tree clocks late. In a trial their gate's branch came out
+# 0.58 ns ahead of the mean and 0.72 ns ahead of that launch after routing, and the read-back missed setup
+# by 1.85 ns. Brought to the mean instead, on the layout of the second release candidate, the branch read
+# 0.353 ns ahead of the mean and 0.714 ns ahead of lane 3's table_read_done after routing, and the
+# read-back missed setup by 0.234 ns after the first repair round. Their target is therefore the latest
+# of the four table_read_done registers, not the mean. Their own data goes to the ring clock only, under a
+# maximum delay that ignores clock latency (constraints/hsr.sdc), so the later capture costs no path out of
+# them. Hold into them is repaired with every other path.
+set read_back_targets [lmap lane {0 1 2 3} {hsr_late [get_pins u_lane_$lane.table_read_done*/CLK]}]
+set read_back_target [expr {[tcl::mathfunc::max {*}$read_back_targets] - $clock_mean}]
+set targets {}
 foreach cell [get_cells u_cdc.ring_table_rdata*] {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
@@ -114,7 +123,10 @@ foreach cell [get_cells u_cdc.ring_table_rdata*] {
     utl::error FLW 958 "port_clock: [get_full_name $cell] has no clock gate"
   }
   dict set gated [$gate getName] [get_full_name $cell] 1
+  dict set targets [$gate getName] $read_back_target
 }
+puts [format "port_clock: table read-back target %.3f ns from the clock's mean (table_read_done at %s ns)" \
+  $read_back_target [join [lmap value $read_back_targets {format %.3f $value}] ", "]]
 
 # Delay each early gate
 set inserted 0
@@ -123,8 +135,9 @@ dict for {gate_name registers} $gated {
   set pins [lmap name [dict keys $registers] {get_pins $name/CLK}]
   set before [expr {[hsr_mean [lmap pin $pins {hsr_late $pin}]] - $clock_mean}]
   set offset $before
+  set target [expr {[dict exists $targets $gate_name] ? [dict get $targets $gate_name] : 0.0}]
   set count 0
-  while {$offset < -$tolerance && $count < $max_buffers} {
+  while {$offset < $target - $tolerance && $count < $max_buffers} {
     incr count
     incr inserted
     lassign [$gate getLocation] x y
@@ -135,6 +148,6 @@ dict for {gate_name registers} $gated {
     estimate_parasitics -placement
     set offset [expr {[hsr_mean [lmap pin $pins {hsr_late $pin}]] - $clock_mean}]
   }
-  puts [format "port_clock: %s, %d registers %.3f ns from the clock's mean (%.3f ns), %d buffers ahead of its clock pin, now %.3f ns" \
-    $gate_name [llength $pins] $before $clock_mean $count $offset]
+  puts [format "port_clock: %s, %d registers %.3f ns from the clock's mean (%.3f ns), target %.3f ns, %d buffers ahead of its clock pin, now %.3f ns" \
+    $gate_name [llength $pins] $before $clock_mean $target $count $offset]
 }

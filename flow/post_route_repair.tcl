@@ -1,7 +1,7 @@
 # Repair after detailed routing, by engineering change on the routed database
 #
-# Moves the leaf clock buffers that sit far from their registers (flow/clock_pull.tcl), reads the parasitics
-# that flow/post_route_extract.tcl wrote for each corner, repairs slew, capacitance, setup and hold at both
+# Reads the parasitics that flow/post_route_extract.tcl wrote for each corner, repairs slew, capacitance,
+# setup and hold at both
 # corners, takes the wires off every net that the moves, the repair or the legalization after them touched,
 # routes those nets again, globally and in detail, and repairs the antennas that remain with diodes. Every
 # other wire stays as the routing stage laid it, and every cell that the repair did not touch stays locked
@@ -12,7 +12,6 @@ load_design $::hsr_repair_input $::hsr_repair_input_sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
-source $::env(HSR_ROOT)/flow/clock_pull.tcl
 set block [ord::get_db_block]
 
 # A later round starts from a finished database: take its fill out, so that legalization finds room, and lay
@@ -26,27 +25,10 @@ if {$::hsr_repair_round > 1} {
 # Margins for the sign-off's extraction, which the corner files already follow (flow/post_route_extract.tcl)
 set setup_margin 0.05
 set hold_margin 0.05
-# Leaf clock buffers further than this from their registers' centroid are moved (um)
-set clock_pull_distance 150
-
-# TopMetal1's tracks must stand at the layer's own pitch, as the floorplan lays them (flow/make_tracks.tcl):
-# on a layout whose TopMetal1 tracks stood 2.28 um apart, a trial of this stage left 1,285 violations after
-# nine passes, nearly all TopMetal1 spacing and shorts 0.64 um wide between two rerouted nets
-set top_grid [$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]]
-set top_x [expr {$top_grid eq "NULL" ? {} : [$top_grid getGridX]}]
-if {[llength $top_x] < 2 || [lindex $top_x 1] - [lindex $top_x 0] != round(3.28 * [$block getDbUnitsPerMicron])} {
-  utl::error FLW 936 "TopMetal1's tracks are not laid at 3.28 um; the floorplan's track script was not run"
-}
-
-# The routing stage's global routing settings, which the database does not keep (flow/global_route.tcl),
-# with TopMetal1 given the same margin as Metal4
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Snapshots, legalization, unrouting, antenna rounds and extraction shared with the closure rounds
 source $::env(HSR_ROOT)/flow/routed_eco.tcl
+hsr_routed_settings
 set insts_before [inst_state]
 set nets_before [net_state]
 
@@ -54,22 +36,14 @@ set nets_before [net_state]
 # routed database it takes each untouched net's route from its wires.
 global_route -start_incremental -allow_congestion
 
-# Leaf clock buffers to their registers, ahead of timing, so that the repair sees the new clock arrivals
-set pulled [hsr_clock_pull $clock_pull_distance]
-legalize_changed $insts_before
+# The clock tree is not edited here: the tree stage places its leaf buffers (flow/clock_pull.tcl), and the
+# stage's earlier version, which moved leaf buffers further than 150 um from their registers at this point,
+# moved none on the layout of the second release candidate
 set pulled_nets {}
-foreach inst $pulled {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set pulled_nets [$net getName] 1
-    }
-  }
-}
 
 # Parasitics: the placement estimate for every net, then the extracted values of each corner over it for
-# every net whose wires are still those that were extracted. The moved buffers' nets, and the nets that
-# the repair makes or changes, keep the estimate. The global routes' estimate does not serve here: the
+# every net whose wires are still those that were extracted. The nets that the repair makes or changes keep
+# the estimate. The global routes' estimate does not serve here: the
 # global router takes a routed net's route from its wires, and the repair's rebuffering could not build a
 # tree from such a route for a net whose wires reach a pin outside the pin's routing cell (RSZ-0074 in a
 # trial). Without any estimate, the changed nets fall back to wire load models and are not rebuffered
@@ -89,7 +63,7 @@ foreach corner $::env(CORNERS) {
   exec $python $::env(HSR_ROOT)/scripts/spef_without_nets.py $spef $kept $net_list >@ stdout
   read_spef -corner $corner $kept
 }
-puts "post_route_repair: after the clock moves, before repair"
+puts "post_route_repair: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -1,9 +1,28 @@
-# Engineering change on a routed database: the steps of the repair stage's rounds (flow/post_route_repair.tcl)
+# Engineering change on a routed database: the steps of the repair stage (flow/post_route_repair.tcl) and of
+# the edits after it (flow/post_repair_eco.tcl)
 #
 # Each caller snapshots the cells and nets before its edits, legalizes only what the edits moved, added or
 # resized, takes the wires off every touched net for the incremental global and detailed routes, repairs
 # the antennas that remain with diodes and the router's incremental pass, and extracts the result at both
 # corners.
+
+# Check the TopMetal1 tracks and set the routing stage's global routing settings, which the database does
+# not keep (flow/global_route.tcl), with TopMetal1 given the same margin as Metal4.
+# TopMetal1's tracks must stand at the layer's own pitch, as the floorplan lays them (flow/make_tracks.tcl):
+# on a layout whose TopMetal1 tracks stood 2.28 um apart, a trial of the repair stage left 1,285 violations
+# after nine passes, nearly all TopMetal1 spacing and shorts 0.64 um wide between two rerouted nets.
+proc hsr_routed_settings {} {
+  set block [ord::get_db_block]
+  set top_grid [$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]]
+  set top_x [expr {$top_grid eq "NULL" ? {} : [$top_grid getGridX]}]
+  if {[llength $top_x] < 2 || [lindex $top_x 1] - [lindex $top_x 0] != round(3.28 * [$block getDbUnitsPerMicron])} {
+    utl::error FLW 936 "TopMetal1's tracks are not laid at 3.28 um; the floorplan's track script was not run"
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0 TopMetal1 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # Each cell's master, place and orientation, and each net's pins, to find what the stage touched
 proc inst_state {} {

@@ -1,0 +1,225 @@
+# Engineering change after the repair: one edit for each cause that the repair leaves, on the extracted wires
+#
+# The repair (flow/post_route_repair.tcl) sizes and buffers on the placement estimate of every net that it
+# makes or changes, and the detailed router then lays some of those nets around the SRAM stack or around a
+# congested channel, at up to twice the estimate's length. On the layout of the second release candidate
+# that left 73 SRAM input pins over their slew limit (table write data, up to 0.965 ns against 0.595 ns at
+# the slow corner), 9 driver pins over their capacitance limit and one net over the antenna ratio
+# (399.9 against 200, at a crossbar register's D pin) after both rounds of the repair. A second repair
+# round did not mend them and took the worst setup slack from -0.234 to -1.997 ns, when its incremental
+# routes doubled the capacitance of two table read-back nets (0.146 to 0.336 pF). So the repair runs once,
+# and this stage reads its extracted wires and makes these edits, each for a measured cause:
+#
+#   1. SRAM input pins over nine tenths of their slew limit at the slow corner: a buffer beside the pin, on
+#      the channel side of the macro, so that the long net ends in a standard cell input (limit 2.5 ns) and
+#      the SRAM pin sees a few micrometres of wire.
+#   2. Gate pins on a net over the antenna ratio: a sg13g2_buf_8 beside the pin, whose input gate area
+#      (0.7254 um2) is 3.2 times that of a register's D pin (0.2262 um2), so that the long wire's ratio
+#      falls by as much, and the pin itself sees a short wire.
+#   3. Drivers over their slew or capacitance limit on the extracted wires: repair_design, as the repair
+#      runs it, with the extracted values for every net that the stage has not touched.
+#
+# It makes no clock tree edit and no setup or hold edit. The edited nets, and every net of a cell that
+# legalization moved, are routed again globally and in detail, the antennas that remain get the repair's
+# diode rounds, and the result is extracted at both corners.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(HSR_SDC)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tag 5_4_eco
+
+# The repair's finished database: take its fill out, so that legalization finds room, and lay the routing
+# obstructions again, which the finish took out
+remove_fillers
+source $::env(HSR_ROOT)/flow/routing_obstructions.tcl
+hsr_routing_obstructions post_repair_eco
+source $::env(HSR_ROOT)/flow/routed_eco.tcl
+hsr_routed_settings
+
+# The repair's extracted wires, for every net
+foreach corner $::env(CORNERS) {
+  set spef $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 941 "post_repair_eco: the repair's extraction $spef is missing"
+  }
+  read_spef -corner $corner $spef
+}
+puts "post_repair_eco: the repair's extracted layout"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set insts_before [inst_state]
+set nets_before [net_state]
+global_route -start_incremental -allow_congestion
+
+# Return a placed instance's location beside an instance pin, out of the macro for a macro pin (dbu)
+proc hsr_beside_pin {iterm cell_height} {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 2 * $cell_height}]
+    } else {
+      set y [expr {[$box yMax] + $cell_height}]
+    }
+  }
+  return [list $x $y]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# 1. SRAM input pins over nine tenths of their slow corner's slew limit, at the worst corner's slew
+# The limit is the SRAM's slow Liberty max_transition on its input pins; the stage stops if the file says
+# otherwise
+set sram_slew_limit 0.5952
+set sram_lib [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]
+set handle [open $sram_lib]
+set sram_lib_text [read $handle]
+close $handle
+if {![regexp "max_transition\\s*:\\s*\"?$sram_slew_limit\"?" $sram_lib_text]} {
+  utl::error FLW 942 "post_repair_eco: $sram_lib has no input max_transition of $sram_slew_limit ns"
+}
+set sram_buffers 0
+set sram_worst 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TABLE_MACRO)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # The database keeps the brackets of bus pin names escaped, as get_pins takes them
+    set pin [get_pins [$iterm getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.9 * $sram_slew_limit} {
+      continue
+    }
+    set sram_worst [expr {max($sram_worst, $slew)}]
+    lassign [hsr_beside_pin $iterm $row_height] x y
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_sram_pin -net_name eco_sram_pin_net
+    incr sram_buffers
+  }
+}
+puts [format "post_repair_eco: %d SRAM input pins over %.3f ns at the slow corner (worst %.3f ns) get a buffer beside them" \
+  $sram_buffers [expr {0.9 * $sram_slew_limit}] $sram_worst]
+
+# 2. Gate pins on a net over the antenna ratio
+set antenna_report $::env(REPORTS_DIR)/${tag}_antennas_before.log
+check_antennas -report_file $antenna_report
+set handle [open $antenna_report]
+set antenna_lines [split [read $handle] "\n"]
+close $handle
+set antenna_pins {}
+set pin_name ""
+foreach line $antenna_lines {
+  if {[regexp {^\s*Pin:\s+(\S+)\s} $line -> name]} {
+    set pin_name $name
+  } elseif {[string match "*(VIOLATED)*" $line]} {
+    if {$pin_name eq ""} {
+      utl::error FLW 943 "post_repair_eco: a violation without its pin in $antenna_report"
+    }
+    dict set antenna_pins $pin_name 1
+  }
+}
+foreach name [dict keys $antenna_pins] {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 944 "post_repair_eco: the antenna report's pin $name is not in the design"
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 944 "post_repair_eco: the antenna report's pin $name is not in the database"
+  }
+  lassign [hsr_beside_pin $iterm $row_height] x y
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_antenna_pin -net_name eco_antenna_pin_net
+}
+puts "post_repair_eco: [dict size $antenna_pins] gate pins over the antenna ratio get a sg13g2_buf_8 beside them"
+
+# 3. Drivers over their slew or capacitance limit on the extracted wires
+# Parasitics as the repair reads them: the placement estimate for every net, then the extracted values over
+# it for every net that the edits above left as it was
+source $::env(HSR_ROOT)/flow/corner_rc.tcl
+hsr_corner_rc
+estimate_parasitics -placement
+set touched {}
+set nets_now [net_state]
+dict for {name terms} $nets_now {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
+    dict set touched $name 1
+  }
+}
+set net_list $::env(RESULTS_DIR)/${tag}_edited_nets.txt
+set handle [open $net_list w]
+# Only nets that were extracted are left out; the new ones are not in the files
+set edited {}
+foreach name [dict keys $touched] {
+  if {[dict exists $nets_before $name]} {
+    lappend edited $name
+  }
+}
+puts $handle [join $edited "\n"]
+close $handle
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+foreach corner $::env(CORNERS) {
+  set kept $::env(RESULTS_DIR)/${tag}_kept_$corner.spef
+  exec $python $::env(HSR_ROOT)/scripts/spef_without_nets.py $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef \
+    $kept $net_list >@ stdout
+  read_spef -corner $corner $kept
+}
+puts "post_repair_eco: after the pin buffers, before repair_design"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+legalize_changed $insts_before
+puts "post_repair_eco: after the edits, in the estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Route the touched nets again, repair the antennas that remain, finish and extract
+lassign [hsr_unroute_touched $insts_before $nets_before] touched_count destroyed
+puts "post_repair_eco: $touched_count nets touched, wires taken off $destroyed of them"
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -verbose 1 -drc_report_iter_step 5]
+file delete -force $::env(REPORTS_DIR)/${tag}_drc.rpt
+detailed_route {*}$route_args
+lassign [hsr_antenna_rounds $route_args $::env(REPORTS_DIR)/${tag}_drc.rpt] violations antenna_passes
+check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 945 "post_repair_eco: the edited design has unrouted nets"
+}
+if {$violations > 0} {
+  utl::warn FLW 946 "the edited layout keeps $violations router violations"
+} else {
+  puts "post_repair_eco: no router violations after $antenna_passes antenna rounds"
+}
+source $::env(HSR_ROOT)/flow/routed_finish.tcl
+hsr_finish_routed post_repair_eco
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+hsr_extract_corners $::env(RESULTS_DIR)/${tag}_after
+puts "post_repair_eco: after the edits"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 3
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 3
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
