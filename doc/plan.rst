@@ -565,10 +565,16 @@ order (``flow/post_cts.tcl``):
    fanout limit. The lanes' ungated
    control registers on port paths hang on the deepest leaves, and one
    candidate routed them 0.547 ns after the mean.
-   The table read-back registers of the CDC get the same treatment: their
-   data comes from the SRAMs through the lanes' read-back selection, which a
-   late lane register launches, and with their branch 0.72 ns ahead of that
-   launch the routed read-back missed setup by 1.85 ns in a trial.
+   The table read-back registers of the CDC get delay buffers too, but their
+   target is the latest of the four lanes' ``table_read_done`` registers,
+   which launch into them, not the mean: their data comes from the SRAMs
+   through the lanes' read-back selection, and with their branch 0.72 ns
+   ahead of that launch the routed read-back missed setup by 1.85 ns in a
+   trial; brought to the mean, the second release candidate routed the
+   branch 0.714 ns ahead of lane 3's launch, and the read-back missed by
+   0.234 ns after the first repair round. Their own data goes to the ring
+   clock under a maximum delay that ignores clock latency, so the later
+   capture costs no path out of them.
 #. The SRAM clock taps are chosen (``flow/sram_clock.tcl``) for an advance of
    0.5 ns. Where the best tap falls short by more than 0.04 ns, the next tap
    up is taken and buffers ahead of the lane's SRAM clock driver trim the
@@ -585,9 +591,27 @@ record of closure at the stage that causes it).
 
 The repair stage after routing (``make repair``) sizes and buffers for slew,
 capacitance, setup and hold on the extracted parasitics, routes the touched
-nets incrementally and repairs the antennas, in two rounds: the second
-starts from the first round's finished database, takes its fill out and lays
-the routing obstructions again. Release 1.0 also ran two closure rounds after
+nets incrementally and repairs the antennas, once. A second round, from the
+first round's finished database, took the second release candidate's setup
+from -0.234 to -1.997 ns, when its incremental routes laid two table
+read-back nets at twice their capacitance, and mended none of the 73 SRAM
+write-data pins over their slew limit; it is no longer run. The repair
+places its buffers on the placement estimate, which draws a net straight
+over the SRAM stack, while the detailed router takes nets between two lane
+channels round the stack's east side: lane 2's write data bit 34 was
+estimated at about 320 um from a buffer in lane 1's channel and routed at
+0.309 pF through both channel mouths. So the stage ends with edits on the
+repair's extracted wires (``flow/post_repair_eco.tcl``), one for each
+measured cause and none to the clock tree: a buffer beside each SRAM input
+pin over nine tenths of its slew limit, a ``sg13g2_buf_8`` beside each gate
+pin over the antenna ratio (3.2 times a register D pin's gate area), a size
+up for each driver over its capacitance limit on the extracted wires (which
+the repair's estimate cannot see), setup repair by sizing alone, and hold
+repair; the touched nets are routed again, the antennas get the diode
+rounds, and the result is extracted at both corners. ``repair_design``
+does not run there: in a trial it split a fanout of nine on a crossbar path
+with a ``sg13g2_buf_1``, and the path missed by 1.658 ns. The figures that show it did its work are the sign-off's
+electrical and antenna checks. Release 1.0 also ran two closure rounds after
 the repair stage, which moved SRAM clock taps, copied clock buffers, and put
 buffers at output pins and delay cells at hold endpoints on the routed
 database (see the record of release 1.0). They are no longer part of the

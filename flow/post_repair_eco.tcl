@@ -16,10 +16,21 @@
 #   2. Gate pins on a net over the antenna ratio: a sg13g2_buf_8 beside the pin, whose input gate area
 #      (0.7254 um2) is 3.2 times that of a register's D pin (0.2262 um2), so that the long wire's ratio
 #      falls by as much, and the pin itself sees a short wire.
-#   3. Drivers over their slew or capacitance limit on the extracted wires: repair_design, as the repair
-#      runs it, with the extracted values for every net that the stage has not touched.
+#   3. Drivers over their capacitance limit on the extracted wires: the same cell a size up, or more, until
+#      its slow Liberty limit covers the extracted load with a quarter in hand. repair_design cannot see
+#      these: it builds each net's tree on the placement estimate, which on that candidate read the two
+#      read-back nets at 0.146 pF where extraction read 0.336 pF. Drivers of standard cell pins over their
+#      slew limit go a size up. repair_design does not run here: in a trial of this stage it split a
+#      fanout of nine on a crossbar transport path with a sg13g2_buf_1 that drove 0.215 pF, and that
+#      path missed setup by 1.658 ns.
+#   4. Setup endpoints under the repair's margin on the extracted wires: repair_timing -setup with sizing
+#      alone, no buffers, pin swaps, clones or removals, since a size change keeps each net's pins and
+#      its extracted wires stay a fair measure until the net is routed again.
+#   5. Hold endpoints under the repair's margin on the extracted wires: repair_timing -hold, as the repair
+#      runs it. In a trial of this stage on that candidate's database, the rerouted nets left one scan
+#      input at -0.001 ns at the fast corner.
 #
-# It makes no clock tree edit and no setup or hold edit. The edited nets, and every net of a cell that
+# It makes no clock tree edit. The edited nets, and every net of a cell that
 # legalization moved, are routed again globally and in detail, the antennas that remain get the repair's
 # diode rounds, and the result is extracted at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -147,7 +158,111 @@ foreach name [dict keys $antenna_pins] {
 }
 puts "post_repair_eco: [dict size $antenna_pins] gate pins over the antenna ratio get a sg13g2_buf_8 beside them"
 
-# 3. Drivers over their slew or capacitance limit on the extracted wires
+# 3. Drivers over their capacitance limit on the extracted wires, and drivers of standard cell pins over their
+# slew limit, a size up (net_state does not see a size change, so these nets keep their extracted values below)
+# Each standard cell's output capacitance limit, from the slow library
+proc hsr_cell_cap_limits {lib_file} {
+  set limits {}
+  set cell ""
+  set handle [open $lib_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && ![dict exists $limits $cell] &&
+              [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell $value
+    }
+  }
+  close $handle
+  return $limits
+}
+set cap_limits [hsr_cell_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]]
+if {![dict exists $cap_limits sg13g2_buf_1]} {
+  utl::error FLW 947 "post_repair_eco: no capacitance limits read from [lindex $::env(SLOW_LIB_FILES) 0]"
+}
+
+# Return the violators of one electrical check as pairs of pin name and measured value
+proc hsr_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -digits 4
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      lappend found [list $pin $value]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 948 "post_repair_eco: unread line of report_check_types $check: $line"
+    }
+  }
+  return $found
+}
+
+# Return a cell's database instance from its timing name
+proc hsr_db_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 949 "post_repair_eco: $name is not in the database"
+  }
+  return $inst
+}
+
+# Swap a cell for the same function a size up until the limit covers the load; return the new master or ""
+proc hsr_size_up {inst load} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster $base$bigger]
+    if {$candidate eq "NULL" || ![dict exists $::cap_limits $base$bigger]} {
+      continue
+    }
+    if {$load eq "" || [dict get $::cap_limits $base$bigger] >= 1.25 * $load} {
+      $inst swapMaster $candidate
+      return $base$bigger
+    }
+  }
+  return ""
+}
+
+set sized 0
+set unsized {}
+foreach violator [hsr_violators -max_capacitance] {
+  lassign $violator pin load
+  set inst [hsr_db_inst [file dirname $pin]]
+  if {[hsr_size_up $inst $load] ne ""} {
+    incr sized
+  } else {
+    lappend unsized $pin
+  }
+}
+foreach violator [hsr_violators -max_slew] {
+  set pin [lindex $violator 0]
+  set load_inst [hsr_db_inst [file dirname $pin]]
+  if {[[$load_inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$load_inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    lappend unsized $pin
+    continue
+  }
+  if {[hsr_size_up [$driver getInst] ""] ne ""} {
+    incr sized
+  } else {
+    lappend unsized $pin
+  }
+}
+puts "post_repair_eco: $sized drivers a size up for their capacitance or their loads' slew on the extracted wires"
+if {[llength $unsized]} {
+  utl::warn FLW 950 "post_repair_eco: no larger cell for [join $unsized {, }]"
+}
+
 # Parasitics as the repair reads them: the placement estimate for every net, then the extracted values over
 # it for every net that the edits above left as it was
 source $::env(HSR_ROOT)/flow/corner_rc.tcl
@@ -178,11 +293,17 @@ foreach corner $::env(CORNERS) {
     $kept $net_list >@ stdout
   read_spef -corner $corner $kept
 }
-puts "post_repair_eco: after the pin buffers, before repair_design"
+puts "post_repair_eco: after the pin buffers and the sizing for capacitance"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# 4. Setup endpoints under the repair's margin, by sizing alone
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_size_down -verbose
+
+# 5. Hold endpoints under the repair's margin
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -verbose
 legalize_changed $insts_before
 puts "post_repair_eco: after the edits, in the estimate"
 report_worst_slack -max -digits 3
