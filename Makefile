@@ -90,7 +90,8 @@ route: grt
 	  $(ORFS) $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS)) do-5_2_route
 
 # Timing and electrical repair on the routed database, then incremental routing and fill, then one edit for
-# each cause that the repair leaves, on its extracted wires (flow/post_repair_eco.tcl says which and why).
+# each cause that the repair leaves, on its extracted wires, in two passes (flow/post_repair_eco.tcl says
+# which and why).
 # Extraction runs in a session of its own ahead of the repair (flow/post_route_extract.tcl says why); the
 # repair extracts its result after writing it, and the edits read those files. A second repair round
 # (HSR_REPAIR_ROUND=2, flow/repair_round.tcl) is not run: on the second release candidate it took setup
@@ -102,7 +103,8 @@ repair: route
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  bash -c "$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_extract.tcl RUN_LOG_NAME_STEM=5_3_extract && \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair && \
-	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_repair_eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	    HSR_ECO_PASS=1 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_repair_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    HSR_ECO_PASS=2 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/post_repair_eco.tcl RUN_LOG_NAME_STEM=5_5_eco"
 
 # Fallback when the repair stage cannot finish: the routed database with fill and without repair, then the
 # final stage and the GDS, run outside the stage stamps (make gds reruns the repair stage as usual)

@@ -608,7 +608,8 @@ pin over the antenna ratio (3.2 times a register D pin's gate area), a size
 up for each driver over its capacitance limit on the extracted wires (which
 the repair's estimate cannot see), setup repair by sizing alone, and hold
 repair; the touched nets are routed again, the antennas get the diode
-rounds, and the result is extracted at both corners. ``repair_design``
+rounds, and the result is extracted at both corners. A second pass reads
+the first pass's extraction and edits what its routes left. ``repair_design``
 does not run there: in a trial it split a fanout of nine on a crossbar path
 with a ``sg13g2_buf_1``, and the path missed by 1.658 ns. The figures that show it did its work are the sign-off's
 electrical and antenna checks. Release 1.0 also ran two closure rounds after

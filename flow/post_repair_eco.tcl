@@ -23,11 +23,10 @@
 #      slew limit go a size up. repair_design does not run here: in a trial of this stage it split a
 #      fanout of nine on a crossbar transport path with a sg13g2_buf_1 that drove 0.215 pF, and that
 #      path missed setup by 1.658 ns.
-#   4. Setup endpoints under the repair's margin on the extracted wires: repair_timing -setup with sizing
+#   4. Setup endpoints under a margin on the extracted wires: repair_timing -setup with sizing
 #      alone, no buffers, pin swaps, clones or removals, since a size change keeps each net's pins and
 #      its extracted wires stay a fair measure until the net is routed again.
-#   5. Hold endpoints under the repair's margin on the extracted wires: repair_timing -hold, as the repair
-#      runs it. In a trial of this stage on that candidate's database, the rerouted nets left one scan
+#   5. Hold endpoints under a margin on the extracted wires: repair_timing -hold, as the repair runs it. In a trial of this stage on that candidate's database, the rerouted nets left one scan
 #      input at -0.001 ns at the fast corner.
 #
 # It makes no clock tree edit. The edited nets, and every net of a cell that
@@ -40,7 +39,21 @@ set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set tag 5_4_eco
+# Two passes: the second reads the first's extraction and edits what the first pass's routes left. On the
+# second candidate's database, a pass of the first version of this stage and a second pass of this one took
+# the worst setup slack from -1.997 to -1.958 and then to -0.004 ns, and left one driver over its
+# capacitance limit (0.32 against 0.30 pF).
+set pass [expr {[info exists ::env(HSR_ECO_PASS)] ? $::env(HSR_ECO_PASS) : 1}]
+if {$pass == 1} {
+  set input_spef 5_3_repair_after
+  set tag 5_4_eco
+} elseif {$pass == 2} {
+  set input_spef 5_4_eco_after
+  set tag 5_5_eco
+} else {
+  utl::error FLW 951 "post_repair_eco: HSR_ECO_PASS is $pass; the stage has passes 1 and 2"
+}
+puts "post_repair_eco: pass $pass reads ${input_spef}_*.spef"
 
 # The repair's finished database: take its fill out, so that legalization finds room, and lay the routing
 # obstructions again, which the finish took out
@@ -52,7 +65,7 @@ hsr_routed_settings
 
 # The repair's extracted wires, for every net
 foreach corner $::env(CORNERS) {
-  set spef $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef
+  set spef $::env(RESULTS_DIR)/${input_spef}_$corner.spef
   if {![file exists $spef]} {
     utl::error FLW 941 "post_repair_eco: the repair's extraction $spef is missing"
   }
@@ -289,7 +302,7 @@ close $handle
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 foreach corner $::env(CORNERS) {
   set kept $::env(RESULTS_DIR)/${tag}_kept_$corner.spef
-  exec $python $::env(HSR_ROOT)/scripts/spef_without_nets.py $::env(RESULTS_DIR)/5_3_repair_after_$corner.spef \
+  exec $python $::env(HSR_ROOT)/scripts/spef_without_nets.py $::env(RESULTS_DIR)/${input_spef}_$corner.spef \
     $kept $net_list >@ stdout
   read_spef -corner $corner $kept
 }
@@ -298,12 +311,16 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# 4. Setup endpoints under the repair's margin, by sizing alone
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+# 4. Setup endpoints under the margin, by sizing alone
+# The margin is the release's setup target of +0.075 ns with 0.025 ns in hand for the routes that follow;
+# the first trial, at the repair's 0.05 ns, read +0.082 ns in the estimate and -0.004 ns after routing
+repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_size_down -verbose
 
-# 5. Hold endpoints under the repair's margin
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -verbose
+# 5. Hold endpoints under the margin
+# The margin is the release's hold target of +0.050 ns with 0.02 ns in hand: the first trial, at 0.05 ns,
+# read +0.042 ns after routing
+repair_timing -hold -hold_margin 0.07 -setup_margin 0.05 -verbose
 legalize_changed $insts_before
 puts "post_repair_eco: after the edits, in the estimate"
 report_worst_slack -max -digits 3

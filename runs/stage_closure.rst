@@ -483,6 +483,38 @@ its time is not comparable.
      - 2.8
      - 2.4
 
+Why the second candidate missed
+-------------------------------
+
+Read from ``rc2``'s own databases and extracted files with OpenROAD (cell
+places by stage, ``report_checks`` on the final database with the flow's
+slow corner file, the final DEF's wires):
+
+- Table read-back. The worst path ran from ``u_lane_3.table_read_done`` at
+  (32, 276) um through a fanout tree in lane 1's channel (around (300,
+  1028) um), a ``sg13g2_nand2_2`` at (846, 1081) um and a ``sg13g2_nand4_1``
+  back at (307, 1036) um, then three ``sg13g2_buf_8`` to the capture
+  register at (1273, 1671) um. The global placer had put lane 3's read-back
+  selection in lane 1's channel; the tree stage's channel stray move took
+  the ``nand2`` 535 um east to the channel's mouth (it sat at (307, 1024) um
+  in ``3_place.odb`` and at (842, 1062) um in ``4_cts.odb``), so its input
+  and output nets each ran the length of the channel. A ``sg13g2_buf_1``
+  drove 0.314 pF (1.47 ns) and the ``nand2`` 0.276 pF (2.10 ns). Their nets
+  had extracted at 0.146 and 0.157 pF after the first repair round; the
+  second round's incremental route laid them at 0.336 and 0.306 pF. The
+  capture clock came 0.714 ns ahead of the launch (3.528 against 4.242 ns).
+- SRAM write data. Lane 2's ``A_DIN[34]`` was driven by a ``sg13g2_buf_4``
+  at (466, 992) um in lane 1's channel, which the tree stage's repair had
+  placed on the straight line down from the CDC. The estimate drew about
+  320 um over two SRAMs; the detailed router took the net east along lane 1's
+  channel, down the stack's east side and back west in lane 2's channel,
+  0.309 pF, since Metal4 and Metal5 are closed over the SRAMs. The pin's
+  slew was 0.97 ns after the first round and 0.96 ns after the second:
+  neither round's ``repair_design`` sees it, as it builds each net on the
+  estimate.
+- Antenna. ``net19594`` kept a Metal3 ratio of 399.9 at a crossbar
+  register's D pin through five diode rounds.
+
 What is open
 ------------
 
