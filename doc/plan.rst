@@ -609,7 +609,10 @@ up for each driver over its capacitance limit on the extracted wires (which
 the repair's estimate cannot see), setup repair by sizing alone, and hold
 repair; the touched nets are routed again, the antennas get the diode
 rounds, and the result is extracted at both corners. A second pass reads
-the first pass's extraction and edits what its routes left. ``repair_design``
+the first pass's extraction and edits what its routes left, and the stage
+keeps the better of the two passes (fewer failures, then the larger margin
+to the release's setup and hold targets), since a pass's routes can come out
+longer than the estimate it edited on. ``repair_design``
 does not run there: in a trial it split a fanout of nine on a crossbar path
 with a ``sg13g2_buf_1``, and the path missed by 1.658 ns. The figures that show it did its work are the sign-off's
 electrical and antenna checks. Release 1.0 also ran two closure rounds after

@@ -33,7 +33,12 @@
 # legalization moved, are routed again globally and in detail, the antennas that remain get the repair's
 # diode rounds, and the result is extracted at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# Pass 1 reads the repair's database; pass 2 reads pass 1's
+if {[info exists ::env(HSR_ECO_PASS)] && $::env(HSR_ECO_PASS) == 2} {
+  load_design 5_4_eco.odb 5_4_eco.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
@@ -349,8 +354,8 @@ if {$violations > 0} {
 source $::env(HSR_ROOT)/flow/routed_finish.tcl
 hsr_finish_routed post_repair_eco
 report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/${tag}.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${tag}.sdc
 hsr_extract_corners $::env(RESULTS_DIR)/${tag}_after
 puts "post_repair_eco: after the edits"
 report_worst_slack -max -digits 3
@@ -361,3 +366,56 @@ foreach corner $::env(CORNERS) {
 }
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The pass's figures on its extraction: worst setup and hold slack, pins over their slew or capacitance
+# limit, nets over the antenna ratio and router violations
+proc hsr_worst {min_max} {
+  sta::redirect_string_begin
+  report_worst_slack -$min_max -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp "worst slack $min_max (\\S+)" $text -> value] || ![string is double -strict $value]} {
+    utl::error FLW 952 "post_repair_eco: unread worst slack: $text"
+  }
+  return $value
+}
+set antenna_nets [regexp -all -line {^Net:} [read [set handle [open $::env(REPORTS_DIR)/${tag}_antennas.log]]]]
+close $handle
+set figures [dict create setup [hsr_worst max] hold [hsr_worst min] \
+  electrical [expr {[llength [hsr_violators -max_slew]] + [llength [hsr_violators -max_capacitance]]}] \
+  antenna $antenna_nets router $violations]
+set handle [open $::env(RESULTS_DIR)/${tag}_figures.txt w]
+puts $handle $figures
+close $handle
+puts "post_repair_eco: pass $pass figures: $figures"
+
+# Keep the better pass as the stage's result. A pass reroutes every net that it touched, and the routes can
+# come out longer than those they replace: on the second candidate's database a second pass of this stage
+# read +0.055 ns in the estimate and -0.158 ns after its routes, where the pass before it had ended at
+# -0.004 ns. A pass is better with fewer failures (electrical pins, antenna nets, router violations, and
+# a negative setup or hold slack), then with the larger of the two slacks' margins to the release's
+# targets (+0.075 ns setup, +0.050 ns hold).
+proc hsr_failures {figures} {
+  dict with figures {
+    return [expr {$electrical + $antenna + $router + ($setup < 0) + ($hold < 0)}]
+  }
+}
+proc hsr_margin {figures} {
+  dict with figures {
+    return [expr {min($setup - 0.075, $hold - 0.050)}]
+  }
+}
+set keep 1
+if {$pass == 2} {
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_figures.txt]
+  set before [string trim [read $handle]]
+  close $handle
+  if {[hsr_failures $figures] > [hsr_failures $before] ||
+      ([hsr_failures $figures] == [hsr_failures $before] && [hsr_margin $figures] <= [hsr_margin $before])} {
+    set keep 0
+  }
+  puts "post_repair_eco: pass 1 $before; pass 2 $figures; the stage keeps pass [expr {$keep ? 2 : 1}]"
+}
+if {$keep} {
+  file copy -force $::env(RESULTS_DIR)/${tag}.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/${tag}.sdc $::env(RESULTS_DIR)/5_route.sdc
+}
