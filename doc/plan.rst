@@ -579,9 +579,13 @@ order (``flow/post_cts.tcl``):
    0.5 ns. Where the best tap falls short by more than 0.04 ns, the next tap
    up is taken and buffers ahead of the lane's SRAM clock driver trim the
    advance back.
-#. The reset trees are sized, cells that join two lane channels move out of
-   their channel's mouth, and ``repair_design`` and ``repair_timing`` repair
-   slew, capacitance, setup and hold at both corners.
+#. The reset trees are sized, cells that join two lane channels and have
+   more pins outside their channel than in it move out of their channel's
+   mouth, and ``repair_design`` and ``repair_timing`` repair slew,
+   capacitance, setup and hold at both corners. A cell with as many pins in
+   its own channel stays: moved, a nor2 of lane 1's ``hit_ready`` logic
+   drove a wire back 384 um and the routed path missed setup by 2.890 ns
+   after repair on the third candidate.
 
 The taps are chosen before the reset trees, the channel strays and the
 repair, and are not read again. A check that set them again at the end of

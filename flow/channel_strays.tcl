@@ -3,8 +3,8 @@
 # The table read-back selection and the table write data buffers join several lanes, and the placer put
 # some of their gates in a lane's channel, from where their nets must cross an SRAM to reach the other
 # lanes. Global routing found too little room over the SRAMs for them. Each combinational cell in a
-# channel whose nets reach another lane's channel is moved out of the channel's east mouth, and
-# legalization follows.
+# channel whose nets reach another lane's channel, and which has more pins on its nets outside its channel
+# than in it, is moved out of the channel's east mouth, and legalization follows.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo 2.4
@@ -60,6 +60,30 @@ proc other_channels {inst lane} {
   return [dict keys $reached]
 }
 
+# Return the number of pins on a cell's signal nets, other than its own, that stand in its own channel, and
+# the number that stand elsewhere
+proc pin_shares {inst lane} {
+  set own 0
+  set elsewhere 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {[channel_at [$other getInst]] eq $lane} {
+        incr own
+      } else {
+        incr elsewhere
+      }
+    }
+  }
+  return [list $own $elsewhere]
+}
+
 # Return the worst setup slack (ns) at a cell's outputs in the placement estimate, or nothing
 proc output_slack {inst} {
   set worst ""
@@ -93,6 +117,7 @@ set stack_right [expr {round([dict get $::hsr_channels 0 x2] * $units)}]
 set band_left [expr {$stack_right + round($halo * $units)}]
 set moved {}
 set kept {}
+set local {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [is_sequential $inst] ||
       [on_clock_net $inst]} {
@@ -100,6 +125,17 @@ foreach inst [$block getInsts] {
   }
   set lane [channel_at $inst]
   if {$lane eq "" || ![llength [other_channels $inst $lane]]} {
+    continue
+  }
+  # A cell with as many pins in its own channel as elsewhere stays: moved, it lengthens the wires to its
+  # own channel as much as it shortens the others. On the third candidate (commit b8ddbc3) the move took a
+  # nor2 of lane 1's hit_ready logic, with two of its three pins in lane 1's channel, from x = 451 to
+  # 834 um, and the routed path into hit_ready missed setup by 2.890 ns after repair; on the second
+  # candidate it took lane 3's read-back nand2 in lane 1's channel 535 um east, and the read-back missed
+  # by 1.997 ns.
+  lassign [pin_shares $inst $lane] own elsewhere
+  if {$own >= $elsewhere} {
+    dict incr local $lane
     continue
   }
   lassign [$inst getLocation] x y
@@ -115,6 +151,9 @@ foreach inst [$block getInsts] {
 }
 dict for {lane count} $moved {
   puts "channel_strays: $count cells moved out of lane $lane's channel, whose nets reach another lane's channel"
+}
+dict for {lane count} $local {
+  puts "channel_strays: $count such cells kept in lane $lane's channel, with as many pins there as elsewhere"
 }
 dict for {lane count} $kept {
   puts "channel_strays: $count such cells kept in lane $lane's channel, whose setup slack would not cover the detour"
