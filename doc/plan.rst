@@ -610,7 +610,8 @@ measured cause and none to the clock tree: a buffer beside each SRAM input
 pin over nine tenths of its slew limit, a ``sg13g2_buf_8`` beside each gate
 pin over the antenna ratio (3.2 times a register D pin's gate area), a size
 up for each driver over its capacitance limit on the extracted wires (which
-the repair's estimate cannot see), setup repair by sizing alone, and hold
+the repair's estimate cannot see), or a ``sg13g2_buf_8`` beside it that
+takes its load where the library has no larger cell, setup repair by sizing alone, and hold
 repair; the touched nets are routed again, the antennas get the diode
 rounds, and the result is extracted at both corners. A second pass reads
 the first pass's extraction and edits what its routes left, and the stage

@@ -20,7 +20,8 @@
 #      its slow Liberty limit covers the extracted load with a quarter in hand. repair_design cannot see
 #      these: it builds each net's tree on the placement estimate, which on that candidate read the two
 #      read-back nets at 0.146 pF where extraction read 0.336 pF. Drivers of standard cell pins over their
-#      slew limit go a size up. repair_design does not run here: in a trial of this stage it split a
+#      slew limit go a size up. A driver with no larger cell gets a sg13g2_buf_8 beside it that takes its
+#      load. repair_design does not run here: in a trial of this stage it split a
 #      fanout of nine on a crossbar transport path with a sg13g2_buf_1 that drove 0.215 pF, and that
 #      path missed setup by 1.658 ns.
 #   4. Setup endpoints under a margin on the extracted wires: repair_timing -setup with sizing
@@ -246,13 +247,38 @@ proc hsr_size_up {inst load} {
   return ""
 }
 
+# A driver with no larger cell gets a sg13g2_buf_8 beside it, which takes its whole load: on the third
+# candidate a sg13g2_nor2_2, the library's largest nor2, drove 0.386 pF with 1.75 ns of slew into lane 1's
+# hit_ready, where a sg13g2_buf_8 may drive 2.4 pF
+proc hsr_buffer_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive -net_name eco_drive_net
+    return 1
+  }
+  return 0
+}
+
 set sized 0
+set buffered 0
 set unsized {}
+set done_drivers {}
 foreach violator [hsr_violators -max_capacitance] {
   lassign $violator pin load
   set inst [hsr_db_inst [file dirname $pin]]
+  if {[dict exists $done_drivers [$inst getName]]} {
+    continue
+  }
+  dict set done_drivers [$inst getName] 1
   if {[hsr_size_up $inst $load] ne ""} {
     incr sized
+  } elseif {![[$inst getMaster] isBlock] && [hsr_buffer_driver $inst]} {
+    incr buffered
   } else {
     lappend unsized $pin
   }
@@ -270,13 +296,20 @@ foreach violator [hsr_violators -max_slew] {
     lappend unsized $pin
     continue
   }
-  if {[hsr_size_up [$driver getInst] ""] ne ""} {
+  set driver_inst [$driver getInst]
+  if {[dict exists $done_drivers [$driver_inst getName]]} {
+    continue
+  }
+  dict set done_drivers [$driver_inst getName] 1
+  if {[hsr_size_up $driver_inst ""] ne ""} {
     incr sized
+  } elseif {[hsr_buffer_driver $driver_inst]} {
+    incr buffered
   } else {
     lappend unsized $pin
   }
 }
-puts "post_repair_eco: $sized drivers a size up for their capacitance or their loads' slew on the extracted wires"
+puts "post_repair_eco: $sized drivers a size up and $buffered behind a sg13g2_buf_8 for their capacitance or their loads' slew on the extracted wires"
 if {[llength $unsized]} {
   utl::warn FLW 950 "post_repair_eco: no larger cell for [join $unsized {, }]"
 }

@@ -515,6 +515,90 @@ slow corner file, the final DEF's wires):
 - Antenna. ``net19594`` kept a Metal3 ratio of 399.9 at a crossbar
   register's D pin through five diode rounds.
 
+Edits after the repair, first trials
+------------------------------------
+
+``flow/post_repair_eco.tcl`` (commit b8ddbc3 and later) runs after the
+repair's single round on its extracted wires. Its trials ran on copies of
+``rc2``'s repaired database, with that database's own extraction standing
+for the repair's, at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Version
+     - Edits
+     - Setup, extracted before / after (ns)
+     - Hold after (ns)
+     - Left over
+   * - ``ecoT``
+     - b8ddbc3 (with ``repair_design``)
+     - 82 SRAM pin buffers, 1 antenna buffer, ``repair_design`` 14 buffers
+     - -1.997 / -1.958
+     - -0.001
+     - 5 drivers over their capacitance limit (up to 0.35 pF), read-back
+       unchanged; no SRAM pin over its slew limit, no antenna net
+   * - ``ecoT2``
+     - sizing for capacitance, ``repair_design`` still in
+     - 5 drivers sized up, ``repair_design`` 1 buffer
+     - -1.958 / -1.658
+     - +0.046
+     - ``repair_design`` split a fanout of nine on a crossbar transport
+       path with a ``sg13g2_buf_1`` (0.215 pF, 1.23 ns)
+   * - ``ecoT3``
+     - b2ae2a8 (sizing for capacitance and setup, hold, no
+       ``repair_design``)
+     - 5 drivers and 27 cells sized up, 2 hold buffers
+     - -1.958 / -0.004 (+0.082 in the estimate)
+     - +0.042
+     - 1 driver over its capacitance limit (0.32 pF)
+   * - ``ecoT3`` pass 2
+     - 07446ca's second pass
+     - 1 driver sized up, setup sizing at a 0.10 ns margin
+     - -0.004 / -0.158 (+0.055 in the estimate)
+     - +0.041
+     - the read-back, rerouted; no electrical pin over
+
+The sizing on extracted wires reaches what the repair's estimate cannot:
+the five drivers over their capacitance limit took the extracted worst slack
+from -1.958 to -0.674 ns before any route changed. Every pass then loses
+some of its estimate when it routes the nets it touched, so the stage keeps
+the better of its two passes (commit 07446ca).
+
+Third candidate
+---------------
+
+``rc5``: a clean clone of commit b8ddbc3 (read-back target at the latest lane
+launch, one repair round, the first version of the edits), ``make signoff
+SIGNOFF_ARGS=--record`` at 8 threads. The tree stage put the read-back
+capture branch at +0.272 ns from the mean (target +0.312 ns) and moved 42
+late port registers up the tree; it ended at -0.313 ns, and global routing
+at -0.838 ns (TNS -6.0 ns) after its repair. Routed and extracted before the
+repair, the worst paths were lane 3's ``hit_ready`` and ``accept``
+(-1.959 ns); after the repair round, -2.890 ns into lane 1's ``hit_ready``,
+with 77 SRAM write-data pins over their slew limit. The ``hit_ready`` path
+ran through a ``sg13g2_a21oi_2`` at (429, 1006) um driving 0.402 pF and a
+``sg13g2_nor2_2`` at (805, 975) um driving 0.386 pF back to the register at
+(480, 998) um. The ``nor2`` had stood at (451, 1006) um in ``3_place.odb``:
+the tree stage's channel stray move took it to the mouth at x = 834 um,
+though two of its three pins were in lane 1's channel. The run was stopped
+when its repair round ended; the edits' first version, with
+``repair_design``, was known to hurt by then.
+
+On a copy of ``rc5``'s repaired database, the edits of commit 07446ca
+(``ecoR5``) buffered 77 SRAM pins and sized 9 drivers up, but found no
+larger ``nor2`` for the ``hit_ready`` path, and read -1.927 ns in the
+estimate: sizing cannot mend a wire that the placement doubled back.
+
+``rc6`` (a clean clone of commit 07446ca) was stopped in its global routing
+stage: its files up to the repair are ``rc5``'s, so its routed layout would
+have been ``rc5``'s.
+
+The channel stray move now leaves a cell in its channel when it has as many
+pins there as elsewhere (commit e427a99). On ``rc5``'s placed database it
+moves 119 cells where the old rule moved 492.
+
 What is open
 ------------
 
