@@ -60,7 +60,7 @@ floorplan: synth
 gpl: floorplan
 	$(STAGE) gpl --after floorplan --inputs flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_order.cfg \
 	  flow/connect_supplies.tcl flow/first_placement.tcl flow/lane_registers.tcl flow/unit_registers.tcl flow/sector_row.tcl \
-	  flow/deal_columns.tcl flow/lane_release.tcl flow/lane_channels.tcl flow/port_cells.tcl flow/pin_site.tcl \
+	  flow/deal_columns.tcl flow/lane_release.tcl flow/lane_channels.tcl flow/port_cells.tcl flow/pin_site.tcl flow/read_back_cells.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb

@@ -28,5 +28,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "lane_release: $released port buffers released"
 
+# Free the table read-back gates that flow/read_back_cells.tcl held: every cell still held here
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+if {[info exists ::hsr_read_back_cells] && $released != [llength $::hsr_read_back_cells]} {
+  utl::error FLW 956 "lane_release: $released cells held, [llength $::hsr_read_back_cells] read-back gates"
+}
+puts "lane_release: $released table read-back gates released"
+
 # Tie the cells added since the power grid to its nets
 global_connect

@@ -75,3 +75,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port_cells: $buffers port buffers and [dict size $registers] input registers placed at their pins and held"
+
+# The table read-back selection in its lanes and the merge east of the stack
+source $::env(HSR_ROOT)/flow/read_back_cells.tcl
