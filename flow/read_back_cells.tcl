@@ -13,9 +13,10 @@ source $::env(HSR_ROOT)/flow/lane_channels.tcl
 set block [ord::get_db_block]
 set channels [lane_channels]
 set stack_right [dict get $channels 0 x2]
-set columns 4
-set column_pitch 8.0
-set row_height 3.78
+# Globals: the platform's placement script sources this file inside a procedure
+set ::hsr_rb_columns 4
+set ::hsr_rb_column_pitch 8.0
+set ::hsr_rb_row_height 3.78
 set ::hsr_read_back_cells {}
 
 # Return the combinational loads of a register's Q net
@@ -32,13 +33,13 @@ proc hsr_gate_loads {register} {
 
 # Place cells in a block of columns, west of x_east, centred on y_mid, and hold them
 proc hsr_hold_block {cells x_east y_mid} {
-  set rows [expr {int(ceil([llength $cells] / double($::columns)))}]
+  set rows [expr {int(ceil([llength $cells] / double($::hsr_rb_columns)))}]
   set index 0
   foreach inst $cells {
-    set column [expr {$index % $::columns}]
-    set row [expr {$index / $::columns}]
-    hsr_place_on_grid $inst [expr {$x_east - ($column + 1) * $::column_pitch}] \
-      [expr {$y_mid + ($row - $rows / 2.0) * $::row_height}] FIRM
+    set column [expr {$index % $::hsr_rb_columns}]
+    set row [expr {$index / $::hsr_rb_columns}]
+    hsr_place_on_grid $inst [expr {$x_east - ($column + 1) * $::hsr_rb_column_pitch}] \
+      [expr {$y_mid + ($row - $rows / 2.0) * $::hsr_rb_row_height}] FIRM
     lappend ::hsr_read_back_cells [$inst getName]
     incr index
   }
@@ -74,5 +75,5 @@ if {[dict size $merge] != 64} {
   utl::error FLW 955 "read_back_cells: the lanes' gates drive [dict size $merge] merge gates, not 64"
 }
 set y_merge [expr {([dict get $channels 0 y1] + [dict get $channels 1 y2]) / 2.0}]
-hsr_hold_block [dict values $merge] [expr {$stack_right + 8.0 + $columns * $column_pitch}] $y_merge
+hsr_hold_block [dict values $merge] [expr {$stack_right + 8.0 + $::hsr_rb_columns * $::hsr_rb_column_pitch}] $y_merge
 puts [format "read_back_cells: 4 lanes' 64 read-back gates held at their channels' east ends, 64 merge gates east of the stack at y = %.0f um" $y_merge]
