@@ -28,16 +28,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "lane_release: $released port buffers released"
 
-# Free the table read-back gates that flow/read_back_cells.tcl held: every cell still held here
+# Free the table read-back gates that flow/read_back_cells.tcl held, those the loops above left
 set released 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+if {[info exists ::hsr_read_back_cells]} {
+  foreach name $::hsr_read_back_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 956 "lane_release: read-back gate $name is not in the design"
+    }
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
     incr released
   }
-}
-if {[info exists ::hsr_read_back_cells] && $released != [llength $::hsr_read_back_cells]} {
-  utl::error FLW 956 "lane_release: $released cells held, [llength $::hsr_read_back_cells] read-back gates"
 }
 puts "lane_release: $released table read-back gates released"
 
