@@ -250,6 +250,17 @@ are named by their plusargs (see :doc:`verification`).
      - medium
      - none yet; the 200 um bound holds
      - ``make check-floorplan`` on the placed and final layouts
+   * - R19
+     - The table read-back selection held in its lanes during placement
+       (``flow/read_back_cells.tcl``), the channel stray rule that keeps a
+       cell with as many pins in its channel as elsewhere, and the edits
+       after the repair (``flow/post_repair_eco.tcl``) changed the plan's
+       placement and repair sections after R12 to R18 and have not had the
+       review that the requirements ask for before a full run; the edits
+       have had one full run (``rc7``), the read-back placement none.
+     - medium
+     - open: the review is still to be made
+     - none yet
 
 The review also worked these cases through the plan and found them sound: an
 event with region mask 0x0005 and a boundary module of mask 0x0007 (6-cycle

@@ -8,10 +8,11 @@ the track fitter in its northeast notch. These notes give what you need to
 place, route, time and power it. The ports and their protocols are specified
 in :doc:`interface`, and the structure and floorplan in :doc:`plan`.
 
-These views come from the layout of commit 82dd0d5 (run rc2), the flow that
-closes each class at its own stage. That layout is not signed off: it misses
-setup by 1.997 ns on the table read-back, and the slew, capacitance, antenna
-and port skew items listed in ``signoff/pending``. For views of a signed-off
+These views come from the layout of commit e427a99 (run rc7), the flow that
+closes each class at its own stage. That layout is not signed off: one pin is
+over its capacitance limit (305.9 against 300 fF) and one register clock pin
+over the clock slew limit at the typical corner (151.97 against 150 ps), as
+``signoff/pending`` lists; its setup slack is +0.0727 ns. For views of a signed-off
 layout, build release 1.0 (commit 85f7b3b) and run ``make views``. Every figure below that
 depends on the layout is in a table that ``make views`` writes into
 ``doc/integration_figures.inc``, and each such table names the layout that it

@@ -343,3 +343,57 @@ Each run has its record beside this page.
      - 0
      - not run
      - not read
+   * - :doc:`stage_closure` (``ecoT`` to ``ecoT3``, edits after the repair on copies of ``rc2``'s database)
+     - c2ed024
+     - edits after the repair, routed and extracted
+     - -1.958, -1.658, -0.004, -0.158 (flow's extraction)
+     - see the record
+     - -0.001 to +0.046
+     - 0
+     - 0 router violations
+     - not read
+   * - :doc:`stage_closure` (``rc5``, commit b8ddbc3)
+     - c2ed024
+     - repair round; stopped before its edits
+     - -2.890 (flow's extraction after the repair round)
+     - -7.1
+     - +0.041
+     - 0
+     - not run
+     - not read
+   * - :doc:`stage_closure` (``rc6``, commit 07446ca)
+     - c2ed024
+     - stopped in global routing (files up to the repair as ``rc5``'s)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - :doc:`stage_closure` (``rc7``, commit e427a99)
+     - c2ed024
+     - full sign-off, recorded: SIGNOFF FAIL (one capacitance pin, one clock slew pin, stale pending rows)
+     - +0.0727 (sign-off)
+     - 0
+     - +0.0297 (fast)
+     - 0
+     - 0 (sign-off DRC passed)
+     - not read (the sign-off records cell_area_um2 1.26554e+06)
+   * - :doc:`stage_closure` (``rc8``, commit 791c616, 6 threads)
+     - c2ed024
+     - stopped in global routing (files up to the repair as ``rc7``'s)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - :doc:`stage_closure` (``rc9``, commit 8763ce3, 6 threads)
+     - c2ed024
+     - global route (held read-back selection)
+     - -0.784 (estimate)
+     - -1.7
+     - +0.038
+     - 0
+     - not run
+     - not read

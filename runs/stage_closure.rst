@@ -599,15 +599,89 @@ The channel stray move now leaves a cell in its channel when it has as many
 pins there as elsewhere (commit e427a99). On ``rc5``'s placed database it
 moves 119 cells where the old rule moved 492.
 
+Fourth candidate
+----------------
+
+``rc7``: a clean clone of commit e427a99 (the channel stray rule above, the
+edits in two passes keeping the better, without the ``sg13g2_buf_8``
+fallback of commit 791c616), ``make signoff SIGNOFF_ARGS=--record`` at 8
+threads, sharing the machine at first with ``rc6``, ``rc8`` and the
+``ecoR5`` trial. The tree stage ended at -0.313 ns (TNS -0.9 ns); the global
+routing stage at -1.914 ns, TNS -80.8 ns, against ``rc5``'s -0.838 and
+-6.0 ns. Routed and extracted before the repair: -1.889 ns, TNS -79.0 ns,
+the worst on lane 3's logic behind ``u_lane_3.entry_high[31]``, whose
+``sg13g2_sdfrbpq_1`` drove 0.555 pF (2.46 ns): with 265 cross-lane cells
+now kept in lane 1's channel (the read-back selection among them), every
+lane's entry registers reached across the stack. The repair round took it
+to -0.112 ns (TNS -0.22 ns, ``u_merge.skid_first[7]``), hold +0.025 ns.
+
+The edits' first pass buffered 70 SRAM pins and 3 antenna pins and sized
+40 drivers; it found no larger cell for three lane 3 entry registers
+(0.51 to 0.54 pF against the ``sg13g2_sdfrbpq_2``'s 0.6 pF, short of the
+quarter in hand) and a hold delay cell, and ended at -0.021 ns setup,
++0.038 ns hold, 4 electrical pins. The second pass buffered 2 SRAM pins
+that the first pass's routes had put back over, sized 2 drivers, and ended
+at +0.073 ns setup, +0.030 ns hold, one pin over its capacitance limit
+(``hold21055/X``, a ``sg13g2_dlygate4sd3_1``, 0.31 against 0.30 pF) and no
+antenna net; the stage kept the second pass. The repair stage took 68.2
+minutes.
+
+Its sign-off (tool lines in ``stage_closure_rc7_signoff.txt``, recorded
+figures in ``stage_closure_rc7_signoff.csv``; ``runs/signoff.csv`` keeps
+release 1.0's) ended ``SIGNOFF FAIL hsr (not signed off): 25 passed; failed:
+antenna, slack; open: clocks, electrical, goals``. The antenna and slack
+checks failed only on their pending rows, which no longer matched a
+failure (``nothing fails under the pending row ... remove the row``): setup
+passed at +0.0727 ns in ``func`` at the slow corner and no net broke an
+antenna rule. Left open by the locked limits: one pin over the capacitance
+limit (``hold21055/X``, 305.9 against 300 fF) and one register clock pin over
+the clock slew limit at the typical corner (``u_lane_3.input_close/CLK``,
+151.97 against 150 ps, a port register that the late move put on a larger
+net). The goals read setup +0.0727 ns (target +0.075), hold +0.0297 ns (fast;
+target +0.050), port skew 0.444 ns (target 0.40; the limit of 0.5 ns passes),
+clock slew 151.97 ps, power 80.59 mW (target 80.2). DRC, LVS, IR, equivalence,
+benches, gate-level simulation, faults and mutants passed. The project's own
+checks on its final layout: ``check-floorplan`` passed (1,028 ports within
+200 um, worst 124.8 um; 62,951 placed cells against 63,500); ``clock-report``
+failed lane 0's SRAM advance, 0.382 ns against the 0.40 ns target (lanes 1 to
+3 at 0.495, 0.551 and 0.540 ns). Routed picture: ``stage_closure_rc7.png``.
+
+Stage times of ``rc7`` (minutes, 8 flow threads; the machine was shared
+with other runs through the tree and global routing stages): synthesis to
+placement 4.3, tree 18.2, global route 16.7, detailed route 18.4, repair
+with the edits 68.2, GDS 3.1.
+
+``rc8`` (a clean clone of commit 791c616 at 6 threads) was stopped in its
+global routing stage to give its cores to ``rc9``: its files up to the
+repair are ``rc7``'s.
+
+Read-back selection held in its lanes
+-------------------------------------
+
+``rc9``: a clone of commit 8763ce3 (``flow/read_back_cells.tcl``: each
+lane's 64 read-back ``nand2`` held at its channel's east end and the 64
+merge ``nand4`` in a band east of the stack at y = 1273 um during global
+placement), ``make grt`` at 6 threads. The channel stray move then kept 115
+cross-lane cells in their channels (``rc7``: 465) and moved 94. The read-back
+capture branch came to +0.317 ns from the mean (target +0.339 ns); 65 late
+port registers moved up the tree. The tree stage ended at -0.374 ns (TNS
+-2.6 ns), the global routing stage at -0.784 ns, TNS -1.7 ns, hold
++0.038 ns, against ``rc5``'s -0.838 and -6.0 ns and ``rc7``'s -1.914 and
+-80.8 ns. Its congestion map is ``stage_closure_rc9_congestion.png``
+(``rc7``'s is ``stage_closure_rc7_congestion.png``): the lane channels
+are cooler than ``rc2``'s, and the hot spots stay at lane 0 and 1's mouths
+and over the crossbar and FIFO band.
+
 What is open
 ------------
 
-The table read-back is the class that decides setup on the grant placement,
-and neither the tree stage's delay of its capture branch nor the repair stage
-holds it. The late port register move is in the flow (commit a768a4b) but
-has been run only through global routing (``rc4``). The lane 2 table write
-data's slew at the SRAM pins, one antenna net, hold at the fast corner
-(+0.040 ns against the +0.050 ns target) and the power target (80.98 against
-80.2 mW) are open. The third candidate (``rc3``, with the tree stage's SRAM
-clock check) was stopped after its global routing stage once ``rc2``'s routed
-clock report showed the check's reading to be low.
+The table read-back no longer decides setup: ``rc7`` passed setup at
++0.0727 ns after the edits, and ``rc9``'s held read-back selection took the
+global routing stage's TNS from ``rc7``'s -80.8 ns to -1.7 ns, though it has
+not been routed and signed off. Two pins keep ``rc7`` from a pass: a hold
+delay cell over its capacitance limit, which the edits of commit 791c616 put
+behind a ``sg13g2_buf_8``, and one port register's clock pin 2 ps over the
+clock slew limit after the late port register move, which checks no slew
+when it moves a register. Neither has had a full run with its fix. The goals
+of setup, hold, port skew, clock slew and power and lane 0's SRAM advance
+are open with ``rc7``'s figures in ``signoff/pending``.

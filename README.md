@@ -11,52 +11,54 @@ status.
 
 ![Routed layout of release 1.0](runs/release_1_0.png)
 
-The layout of run rc2 is in its [record](runs/stage_closure.rst).
+The layout of run rc7 is in its [record](runs/stage_closure.rst).
 
 The block is signed off as release 1.0 (commit 85f7b3b). Its record,
 [release 1.0](runs/release_1_0.rst), gives the release run and how to
 rebuild it. Work toward release 1.1 moves each closure fix into the stage
 that causes it (placement, clock tree or repair stage) and leaves out the
 closure rounds after routing. The flow in this checkout is that work. Its
-full run (run rc2, clean clone of commit 82dd0d5, whose flow files the later
-commits keep but for the late port register move of commits a768a4b and
-c96f76e, which no full run has used yet) ended in
-`SIGNOFF FAIL` on setup, slew and capacitance, one antenna net, the port skew
-and four of the release 1.1 goals, so it is not signed off. Each miss stands
-in `signoff/pending` with its figure and cause, and the
+last full run (run rc7, clean clone of commit e427a99) ended in
+`SIGNOFF FAIL`: setup and antenna passed, but one pin is over its
+capacitance limit (305.9 against 300 fF) and one register clock pin over
+the clock slew limit (151.97 against 150 ps), and the pending list still
+named the setup and antenna misses of the run before. The later commits
+(a buffer for a driver with no larger cell, the read-back selection held in
+its lanes during placement) have had no full run. Each miss stands in
+`signoff/pending` with its figure and cause, and the
 [record](runs/stage_closure.rst) gives the runs. Release 1.1 is not marked.
 
 The figures are extracted, at the slow corner unless the row names another.
-Status is that of run rc2 against the release 1.1 target where there is one,
+Status is that of run rc7 against the release 1.1 target where there is one,
 else against the specification.
 
-| Target | Specification | Release 1.1 target | Release 1.0 | Run rc2 (flow of 82dd0d5) | Status | Run |
+| Target | Specification | Release 1.1 target | Release 1.0 | Run rc7 (flow of e427a99) | Status | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | -1.997 ns, 45 endpoints (table read-back into the CDC) | missed | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | +0.040 ns (fast) | missed the target, met the specification | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Ring clock, setup | 40 ns |  | met | met | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Slew and capacitance | Liberty and SDC limits |  | no pin over | 73 slew and 9 capacitance pins over (worst lane 2 SRAM write data, 0.965 ns) | missed | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Clock slew, typical corner | 150 ps | at most 150 ps, from the tree stage | 105.6 ps | 112.5 ps | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Port skew | 0.5 ns from the mean register arrival | at most 0.40 ns | 0.426 ns | 0.511 ns (2 of 1,027 registers over) | missed | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| SRAM clock advance over the lane registers | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns | 0.382, 0.458, 0.573 and 0.530 ns | missed on lane 0 | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Hit-to-sector latency | at most 8 cycles |  | 6 cycles | 6 cycles | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Sustained hit rate | 4 per cycle |  | 4.0 | 4.0 | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Road output rate, every sector or one alone | 1 per cycle |  | 1.0 and 1.0 | 1.0 and 1.0 | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Cells | about 31,000 (sign-off size bar 93,000) | at most 63,500 placed | 35,961 logic, 62,238 placed | 62,838 placed | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Die area | 4.560 to 4.606 mm2 |  | 4.606 mm2 | 4.606 mm2 | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Utilization over the notched core | 50% +- 5% |  | 51.5% | 51.8% | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Static IR drop per rail | 3% |  | 0.206% | 0.362% | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Power on the workload | — | at most 80.2 mW | 80.2 mW | 80.98 mW | missed | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Output and input port cells within 200 um of their pin (after placement) | — | every port | 400 of 455 outputs driven from over 200 um before the closure rounds; inputs not read | every port within 200 um on the final layout (worst 116 um) | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Clock edits after routing | — | none | two closure rounds | none | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Routing, antenna | clean |  | 0 violations | routing check passes; 1 net over the antenna ratio (399.9 against 200) | missed | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Signal nets over the SRAMs, each with a reason | every one |  | 101 ([list](runs/release_1_0_macro_crossings.tsv)) | every one has its reason | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| DRC and LVS | clean |  | 0 DRC (the kit's extra and density rules not run), LVS clean | 0 DRC, LVS clean | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Equivalence, crossings, gate-level bench, faults | pass |  | pass | pass | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Scan shift and reset simulations | pass |  | pass | pass (9 chains, 10,222 flops; no control output unknown after reset) | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear |  | pass | pass (no SRAM input behind a clear) | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | pass (outputs within 1.4 ps at the slow corner) | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
-| Bench, coverage and mutants through signoff | pass |  | 27 of 30 mutants | pass, 27 of 30 mutants, survivors proved | met | [release 1.0](runs/release_1_0.rst), [rc2](runs/stage_closure.rst) |
+| Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | +0.0727 ns, TNS 0 | met the specification, missed the target by 0.002 ns | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | +0.0297 ns (fast) | missed the target, met the specification | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Ring clock, setup | 40 ns |  | met | met | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Slew and capacitance | Liberty and SDC limits |  | no pin over | no slew pin over; 1 capacitance pin over (hold21055/X, 305.9 fF) | missed | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Clock slew, typical corner | 150 ps | at most 150 ps, from the tree stage | 105.6 ps | 151.97 ps (u_lane_3.input_close/CLK, 1 of 10,222 pins) | missed | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Port skew | 0.5 ns from the mean register arrival | at most 0.40 ns | 0.426 ns | 0.444 ns (none of 1,027 registers over 0.5 ns) | missed the target, met the specification | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| SRAM clock advance over the lane registers | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns | 0.382, 0.495, 0.551 and 0.540 ns | missed on lane 0 | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Hit-to-sector latency | at most 8 cycles |  | 6 cycles | 6 cycles | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Sustained hit rate | 4 per cycle |  | 4.0 | 4.0 | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Road output rate, every sector or one alone | 1 per cycle |  | 1.0 and 1.0 | 1.0 and 1.0 | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Cells | about 31,000 (sign-off size bar 93,000) | at most 63,500 placed | 35,961 logic, 62,238 placed | 62,951 placed | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Die area | 4.560 to 4.606 mm2 |  | 4.606 mm2 | 4.606 mm2 | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Utilization over the notched core | 50% +- 5% |  | 51.5% | not read | not read | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Static IR drop per rail | 3% |  | 0.206% | 0.331% | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Power on the workload | — | at most 80.2 mW | 80.2 mW | 80.59 mW | missed | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Output and input port cells within 200 um of their pin (after placement) | — | every port | 400 of 455 outputs driven from over 200 um before the closure rounds; inputs not read | every port within 200 um on the final layout (worst 124.8 um) | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Clock edits after routing | — | none | two closure rounds | none | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Routing, antenna | clean |  | 0 violations | routing check passes; no net over the antenna ratio | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Signal nets over the SRAMs, each with a reason | every one |  | 101 ([list](runs/release_1_0_macro_crossings.tsv)) | every one has its reason | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| DRC and LVS | clean |  | 0 DRC (the kit's extra and density rules not run), LVS clean | 0 DRC, LVS clean | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Equivalence, crossings, gate-level bench, faults | pass |  | pass | pass | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Scan shift and reset simulations | pass |  | pass | pass (9 chains; no control output unknown after reset) | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear |  | pass | pass (no SRAM input behind a clear) | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | pass | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
+| Bench, coverage and mutants through signoff | pass |  | 27 of 30 mutants | pass | met | [release 1.0](runs/release_1_0.rst), [rc7](runs/stage_closure.rst) |
 
 ## What you need
 
