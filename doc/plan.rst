@@ -562,7 +562,8 @@ order (``flow/post_cts.tcl``):
    end of the stage (``flow/port_clock_late.tcl``): the latest first, each
    moves its clock pin up the tree onto the input net of its leaf buffer, a
    level at a time and up to three, where that net has room under the
-   fanout limit. The lanes' ungated
+   fanout limit, and only while the moved clock pin reads at most 0.40 ns
+   of slew in the estimate. The lanes' ungated
    control registers on port paths hang on the deepest leaves, and one
    candidate routed them 0.547 ns after the mean.
    The table read-back registers of the CDC get delay buffers too, but their

@@ -12,7 +12,9 @@ set max_fanout 8
 estimate_parasitics -placement
 set clock_mean [hsr_mean [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {hsr_late $pin}]]
 set max_levels 3
+set max_slew 0.40
 set lifted 0
+set undone 0
 
 # Take the latest first, since they share the room on the nets above, and move each up until it is within
 # the tolerance
@@ -40,9 +42,27 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
     disconnect_pin [$leaf_net getName] $pin
     connect_pin [$above getName] $pin
     estimate_parasitics -placement
+    # Undo a move that leaves the register's clock pin over max_slew in the estimate: on the fourth
+    # candidate a move put u_lane_3.input_close on a net where this estimate read 0.492 ns at its clock
+    # pin, and the routed layout broke the clock slew limit there (151.97 ps against 150 ps at the typical
+    # corner), while the next highest moved register in the estimate (u_lane_2.count_discard_word,
+    # 0.343 ns) routed within it. The estimate reads long clock wires pessimistically: the net's other
+    # pins, buffer inputs on the upper levels, read up to 0.55 ns and are not judged. A register left
+    # where it is stays within the late tolerance's reach of the port skew bound: u_lane_3.input_close was
+    # 0.277 ns after the mean before its move.
+    set worst_slew [get_property $pin slew_max]
+    if {$worst_slew > $max_slew} {
+      disconnect_pin [$above getName] $pin
+      connect_pin [$leaf_net getName] $pin
+      estimate_parasitics -placement
+      incr undone
+      puts [format "port_clock: %s %.3f ns after the mean, not moved to %s, where its clock pin would read %.3f ns of slew" \
+        $cell_name [expr {$before - $clock_mean}] [$above getName] $worst_slew]
+      break
+    }
     incr lifted
     puts [format "port_clock: %s %.3f ns after the mean, moved from %s to %s, now %.3f ns" $cell_name \
       [expr {$before - $clock_mean}] [$leaf_net getName] [$above getName] [expr {[hsr_late $pin] - $clock_mean}]]
   }
 }
-puts "port_clock: $lifted moves of late port registers up the tree"
+puts "port_clock: $lifted moves of late port registers up the tree, $undone undone for their slew"

@@ -670,7 +670,23 @@ port registers moved up the tree. The tree stage ended at -0.374 ns (TNS
 -80.8 ns. Its congestion map is ``stage_closure_rc9_congestion.png``
 (``rc7``'s is ``stage_closure_rc7_congestion.png``): the lane channels
 are cooler than ``rc2``'s, and the hot spots stay at lane 0 and 1's mouths
-and over the crossbar and FIFO band.
+and over the crossbar and FIFO band. Continued with ``make repair`` at 6
+threads, it routed to -0.428 ns, TNS -1.3 ns, hold -0.022 ns, extracted
+before the repair (``rc7``: -1.889 ns, TNS -79.0 ns); its repair round read
++0.052 ns in the estimate, and the session ended while the round routed,
+so its repaired figures were not read.
+
+Late port register move and clock slew
+--------------------------------------
+
+The late move now leaves a register where it is when the move would put
+its clock pin over 0.40 ns of slew in the tree stage's estimate (commit
+after 581cad7). Calibration is thin: on ``rc7``'s tree database the one
+register that broke the routed clock slew limit, ``u_lane_3.input_close``,
+read 0.492 ns in this estimate, and the next highest moved register,
+0.343 ns, routed within the limit. Run outside the flow on ``rc2``'s tree
+database it made 41 moves and left 6 of lane 3's registers in place, 0.270
+to 0.280 ns after the mean. It has had no flow run.
 
 What is open
 ------------
