@@ -681,7 +681,7 @@ Late port register move and clock slew
 
 The late move now leaves a register where it is when the move would put
 its clock pin over 0.40 ns of slew in the tree stage's estimate (commit
-after 581cad7). Calibration is thin: on ``rc7``'s tree database the one
+4ade617). Calibration is thin: on ``rc7``'s tree database the one
 register that broke the routed clock slew limit, ``u_lane_3.input_close``,
 read 0.492 ns in this estimate, and the next highest moved register,
 0.343 ns, routed within the limit. Run outside the flow on ``rc2``'s tree
