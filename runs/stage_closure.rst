@@ -672,9 +672,22 @@ port registers moved up the tree. The tree stage ended at -0.374 ns (TNS
 are cooler than ``rc2``'s, and the hot spots stay at lane 0 and 1's mouths
 and over the crossbar and FIFO band. Continued with ``make repair`` at 6
 threads, it routed to -0.428 ns, TNS -1.3 ns, hold -0.022 ns, extracted
-before the repair (``rc7``: -1.889 ns, TNS -79.0 ns); its repair round read
-+0.052 ns in the estimate, and the session ended while the round routed,
-so its repaired figures were not read.
+before the repair (``rc7``: -1.889 ns, TNS -79.0 ns). Its repair round ended
+at +0.052 ns setup and +0.033 ns hold on the flow's extraction; the edits
+(commit 8763ce3, with the ``sg13g2_buf_8`` fallback) read +0.066 / +0.013 ns
+after their first pass and +0.0821 / +0.0474 ns after the second, with no
+pin over its electrical limits, no antenna net and no router violation, and
+the stage kept the second pass. A ``make gds`` at another thread count was
+started by mistake and stopped in synthesis, which took the synthesis stage
+stamp with it; the final stage was then run through the platform's own
+targets (``do-finish do-gds``) on the repaired database, outside the stage
+stamps, and ``signoff run`` on that build (not ``make signoff``, no
+record, no own checks). Its first lines: setup, antenna and electrical
+passed (each check failing only on a pending row that no longer matched:
+the clone's pending list was still ``rc2``'s), and one register clock pin
+broke the clock slew limit at the typical corner,
+``u_lane_1.hit_ready/CLK`` at 162.4 ps, another port register that the late
+move had put on a larger net.
 
 Late port register move and clock slew
 --------------------------------------
