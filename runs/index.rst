@@ -390,10 +390,10 @@ Each run has its record beside this page.
      - not read
    * - :doc:`stage_closure` (``rc9``, commit 8763ce3, 6 threads)
      - c2ed024
-     - global route (held read-back selection)
-     - -0.784 (estimate)
-     - -1.7
-     - +0.038
+     - sign-off without record or own checks: SIGNOFF FAIL (one clock slew pin, stale pending rows)
+     - +0.0821 (sign-off)
      - 0
-     - not run
+     - +0.0474 (fast)
+     - 0
+     - 0
      - not read

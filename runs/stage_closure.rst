@@ -687,7 +687,15 @@ passed (each check failing only on a pending row that no longer matched:
 the clone's pending list was still ``rc2``'s), and one register clock pin
 broke the clock slew limit at the typical corner,
 ``u_lane_1.hit_ready/CLK`` at 162.4 ps, another port register that the late
-move had put on a larger net.
+move had put on a larger net. It ended ``SIGNOFF FAIL hsr (not signed off):
+25 passed; failed: antenna, slack, electrical, record; open: clocks,
+goals``; ``record`` compared its figures with release 1.0's in
+``runs/signoff.csv``. Its figures: setup +0.0821 ns, hold +0.0474 ns (fast),
+port skew 0.490 ns (limit 0.5 met, target 0.40 missed), clock slew 162.4 ps,
+power 80.09 mW (target 80.2 met), 62,391 placed cells, IR drop 0.170%, 0 DRC
+violations, LVS clean. Against the locked limits only the clock slew pin
+stands; the slew check of commit 4ade617 is aimed at that class and has not
+been run in a flow.
 
 Late port register move and clock slew
 --------------------------------------
