@@ -22,9 +22,12 @@ last full run (run rc7, clean clone of commit e427a99) ended in
 `SIGNOFF FAIL`: setup and antenna passed, but one pin is over its
 capacitance limit (305.9 against 300 fF) and one register clock pin over
 the clock slew limit (151.97 against 150 ps), and the pending list still
-named the setup and antenna misses of the run before. The later commits
-(a buffer for a driver with no larger cell, the read-back selection held in
-its lanes during placement) have had no full run. Each miss stands in
+named the setup and antenna misses of the run before. Run rc9 (commit 8763ce3, which adds a buffer for a driver with no larger
+cell and holds the read-back selection in its lanes during placement) reached
++0.0821 ns setup, +0.0474 ns hold and 80.09 mW at sign-off with one clock
+slew pin over the limit (162.4 ps), but was not a clean single run (see the
+record); the slew check of the late port register move (commit 4ade617) has
+had no flow run. Each miss stands in
 `signoff/pending` with its figure and cause, and the
 [record](runs/stage_closure.rst) gives the runs. Release 1.1 is not marked.
 
