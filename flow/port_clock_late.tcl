@@ -50,14 +50,14 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
     # pins, buffer inputs on the upper levels, read up to 0.55 ns and are not judged. A register left
     # where it is stays within the late tolerance's reach of the port skew bound: u_lane_3.input_close was
     # 0.277 ns after the mean before its move.
-    set worst_slew [get_property $pin slew_max]
-    if {$worst_slew > $max_slew} {
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew > $max_slew} {
       disconnect_pin [$above getName] $pin
       connect_pin [$leaf_net getName] $pin
       estimate_parasitics -placement
       incr undone
       puts [format "port_clock: %s %.3f ns after the mean, not moved to %s, where its clock pin would read %.3f ns of slew" \
-        $cell_name [expr {$before - $clock_mean}] [$above getName] $worst_slew]
+        $cell_name [expr {$before - $clock_mean}] [$above getName] $pin_slew]
       break
     }
     incr lifted

@@ -4,8 +4,8 @@
 # netlist, and 64 sg13g2_nand4_1 merge the four lanes for the CDC's capture registers. Left to the global
 # placer, which reads wire length over the SRAMs as if it could be routed there, lane 3's gates went into
 # lane 1's channel on the second candidate, and the tree stage's channel stray move then took one of them
-# 535 um east; the read-back missed setup by 1.997 ns. Kept in lane 1's channel instead (third candidate's
-# successor, commit e427a99), they drew every lane's entry registers across the stack. Here each lane's
+# 535 um east; the read-back missed setup by 1.997 ns. Kept in lane 1's channel instead (fourth candidate, rc7,
+# commit e427a99), they drew every lane's entry registers across the stack. Here each lane's
 # nand2 gates are held at the east end of its own channel, next to its entry registers' way out, and the
 # nand4 gates in a band just east of the stack between lane 0's and lane 1's mouths, on the way to the CDC,
 # while the other cells are placed; flow/lane_release.tcl frees them for legalization.
@@ -63,8 +63,7 @@ foreach lane [lsort -integer [dict keys $channels]] {
   set y_mid [expr {([dict get $channels $lane y1] + [dict get $channels $lane y2]) / 2.0}]
   hsr_hold_block $gates [expr {$stack_right - 4.0}] $y_mid
   foreach gate $gates {
-    set output [lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    foreach iterm [[$output getNet] getITerms] {
+    foreach iterm [[[$gate findITerm Y] getNet] getITerms] {
       if {[$iterm getInst] ne $gate} {
         dict set merge [[$iterm getInst] getName] [$iterm getInst]
       }
