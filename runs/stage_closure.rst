@@ -697,6 +697,56 @@ violations, LVS clean. Against the locked limits only the clock slew pin
 stands; the slew check of commit 4ade617 is aimed at that class and has not
 been run in a flow.
 
+Worst paths of ``rc7`` and ``rc9`` in ``func`` from the sign-off's timing
+reports (ns; ``shift`` read +6.04 setup and the same hold figures at each
+corner in both runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, corner, check
+     - Slack
+     - Path
+   * - ``rc7`` slow setup
+     - +0.0727
+     - ``u_lane_0.entry_high[30]`` to ``u_lane_0.token_word[31]``
+   * - ``rc7`` slow hold
+     - +0.2262
+     - ``u_lane_1.g_queue[2].word[28]`` to ``u_lane_1.token_word[28]``
+   * - ``rc7`` typical setup / hold
+     - +1.698 / +0.125
+     - not read
+   * - ``rc7`` fast setup
+     - +2.517
+     - ``u_merge.terminate_event[0]`` to ``sector0_terminate_event[0]``
+   * - ``rc7`` fast hold
+     - +0.0297
+     - ``u_lane_0.token_word[27]`` to ``u_crossbar.g_transport[0].skid[27]``
+   * - ``rc9`` slow setup
+     - +0.0821
+     - ``u_status.increment[37]`` to ``u_status.g_counter[1].count[4]``
+   * - ``rc9`` slow hold
+     - +0.2272
+     - ``u_lane_3.g_queue[2].word[1]`` to ``u_lane_3.g_queue[0].word[0]``
+   * - ``rc9`` typical setup / hold
+     - +1.702 / +0.131
+     - not read
+   * - ``rc9`` fast setup
+     - +2.452
+     - ``u_merge.terminate_event[0]`` to ``sector0_terminate_event[0]``
+   * - ``rc9`` fast hold
+     - +0.0474
+     - ``u_fifo_14.superstrip[3]`` to ``u_fifo_14.g_entry[0].word[15]``
+
+Pictures: ``stage_closure_rc7.png`` and ``stage_closure_rc9.png`` (routed),
+``stage_closure_rc7_units.png`` and ``stage_closure_rc9_units.png`` (placement
+by unit, from each run's ``3_place.odb`` with ``flow/unit_picture.tcl``),
+``stage_closure_rc7_congestion.png`` and ``stage_closure_rc9_congestion.png``,
+and ``stage_closure_rc5.png`` (``rc5``'s database after its repair round,
+without fill or GDS). ``rc9``'s sign-off lines are in
+``stage_closure_rc9_signoff.txt``. ``rc5`` and the ``eco`` trials have no
+unit picture or worst-path table beyond the figures above.
+
 Late port register move and clock slew
 --------------------------------------
 
