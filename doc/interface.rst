@@ -28,7 +28,8 @@ Clocks and resets
        ``clk`` cycles, and ``clk`` must run while it is low.
    * - ``ring_clk``
      - in
-     - Ring clock, 40 ns, asynchronous to ``clk``.
+     - Ring clock, 40 ns or slower, asynchronous to ``clk``. Every bound in
+       ``ring_clk`` cycles holds at any such period.
    * - ``ring_rst_n``
      - in
      - Ring reset, active low, asserted asynchronously, released on
@@ -47,8 +48,10 @@ Clocks and resets
        in the layout.
 
 All transfers on valid/ready ports happen at a rising edge of ``clk`` at which
-both valid and ready are high. A source holds its data stable while valid is
-high and ready is low. Outputs change only just after a rising edge of their
+both valid and ready are high. A hit lane source holds its data stable while
+valid is high and ready is low, and it may drop ``hit<L>_valid`` before its
+word is taken. The block keeps ``road_valid`` high and ``road_data`` stable
+until its word is taken. Outputs change only just after a rising edge of their
 clock, so you sample them at the next edge.
 
 Hit lanes
@@ -129,6 +132,10 @@ zero is dropped and counted in ``DROP_REGION``. A hit with a non-zero copy mask
 is written to the FIFO of every sector in its copy mask, all copies in one
 cycle. It is counted once in ``HITS_WRITTEN``.
 
+Table errors, and hits whose sector mask and region mask share no bit, are
+counted also in lane events that the header barrier discards. The other hits
+of such an event are counted only in ``HITS_IN``.
+
 Event barriers
 ~~~~~~~~~~~~~~
 
@@ -158,6 +165,8 @@ Lost words and resets
   is counted in ``DISCARD_WORDS``.
 * A hit or a trailer that arrives outside an event is discarded and counted in
   ``DISCARD_WORDS``.
+* Reserved words and missing trailers are counted in ``DISCARD_WORDS`` also
+  inside a lane event that the header barrier discards.
 * After a core reset each lane discards every word up to its next header, each
   counted in ``DISCARD_WORDS``.
 * One lost framing word between intact events is recovered by these rules.
@@ -177,14 +186,19 @@ synchronizer releases it, or after a core reset until a configuration
 transfer has completed (see Configuration transfer). The pipeline is also
 full for one cycle when a header closes an open event (it becomes two words
 inside the block) and when a table access holds a waiting lookup.
+``hit<L>_ready`` rises within 10 cycles after the header barrier admits or
+discards the lane's event, and it is high on a lane whose source has offered
+nothing for 12 cycles and that waits at no barrier.
 
 Within a sector, the entries of one event come before its end-of-event, and
 the events come in the order in which they were admitted. The hits of one lane
 keep their lane order. The order between hits of different lanes in one event
 is free, with one rule: copies written in the same cycle are stored in
 ascending lane order. When the FIFOs cannot take every lane's hit in one cycle,
-which lanes go first is free, but no lane waits while another lane is granted
-twice in a row for the same FIFO space.
+which lanes go first is free. No lane is granted twice in a row for a FIFO
+while another lane's hit waits for space in that FIFO. A hit that waits for
+one of its FIFOs keeps its space in the others, and other lanes may be granted
+there meanwhile.
 
 A hit that is transferred at edge E0, with no barrier, table access or FIFO
 contention in its way, is driven on its sector buses from edge E0 + 6, so a
@@ -257,7 +271,8 @@ Road returns
      - One credit returned in each cycle in which it is high.
 
 Each bank returns its roads for an event, in event order, then one word with
-``road_last``. Every word, the last one included, uses one credit. A bank
+``road_last``. A bank may send an event's roads before that event's
+end-of-event. Every word, the last one included, uses one credit. A bank
 starts with 6 credits (``ROAD_CREDITS``) after each core reset, gains one for
 each cycle in which it samples ``sector<S>_road_credit`` high, and never sends
 a word without a credit. With 6 credits one sector alone can return one word
@@ -309,8 +324,12 @@ The merge serves the oldest open event. It takes the roads of that event from
 the sixteen road buffers round-robin, two levels deep (four groups of four,
 then the four groups), and emits them one per cycle while ``road_ready`` is
 high. After it has taken the last word of all sixteen sectors, it emits the
-trailer, the event closes, and the next open event starts. The order of roads
-from different sectors is free. The roads of one sector keep their order.
+trailer. The next open event starts, and its limit is sampled, as soon as the
+merge has taken those sixteen last words, also while the trailer still waits
+for ``road_ready``. Its terminates may then come, and its roads may be taken,
+or dropped past its limit, before the trailer has left. On ``road_data`` they
+always follow the trailer. The order of roads from different sectors is free.
+The roads of one sector keep their order.
 
 The road limit (register ``ROAD_LIMIT``, 0 for none) is sampled when an event
 starts at the merge. When the event's road count reaches the limit, the merge
@@ -320,8 +339,8 @@ takes after that are dropped, their credits returned, and counted in
 ``ROADS_DROPPED``. The trailer of such an event has its truncated flag set and
 carries the limit as its count. An event that returns exactly the limit's
 number of roads is flagged too, although nothing was dropped. Without a limit
-the count saturates at 4095. All terminates of one event are raised in the
-same cycle.
+the count saturates at 4095 and the truncated flag stays clear. All
+terminates of one event are raised in the same cycle.
 
 Register ring
 -------------
@@ -361,15 +380,16 @@ with it low.
 Every node forwards every byte and frame bit with a fixed latency: a byte
 sampled at ``ring_clk`` edge N is driven on ``ring_out_data`` from edge N + 2.
 The hop count is decremented modulo 256 on the way, so it leaves the addressed
-node as 255. Bytes with the frame low are forwarded unchanged. An addressed node replaces bytes 3 to 6 of a
-read with the register's value, and replaces byte 7 with its status:
-``[0]`` executed, ``[1]`` rejected because the register is held by a pending
-transfer, ``[2]`` unknown address, ``[7:3]`` zero. A write is committed only
-after the eighth byte, when ``ring_in_frame`` falls. A run of frame-high bytes
-of any other length is forwarded with its hop count decremented and is never
-executed, and what the addressed node forwards after its third byte is then
-undefined. A read of an unknown address returns zero data and the status
-0x04. A write to a read-only
+node as 255. Bytes with the frame low are forwarded unchanged. An addressed
+node replaces bytes 3 to 6 of a read with the register's value, and replaces
+byte 7 with its status: ``[0]`` executed, ``[1]`` rejected because the
+register is held by a pending transfer, ``[2]`` unknown address, ``[7:3]``
+zero. A write is committed only after the eighth byte, when ``ring_in_frame``
+falls. A run of frame-high bytes of any other length is forwarded with its hop
+count decremented and is never executed, and what the addressed node forwards
+after its third byte is then undefined. A read of an unknown address returns
+zero data and the status 0x04. A write to an unknown address changes nothing
+and returns 0x04. A rejected write returns 0x02. A write to a read-only
 register is reported as executed and changes nothing. Command bits ``[6:0]``
 are ignored.
 
@@ -516,17 +536,17 @@ reads 0, and read ``READ_HI`` and ``READ_LO``. While busy is 1 the staging
 registers ``TABLE_ADDR``, ``TABLE_DATA_HI``, ``TABLE_DATA_LO`` and
 ``TABLE_CMD`` are held: a write to any of them is rejected (status bit 1) and
 changes nothing. A write to ``SNAPSHOT`` while a snapshot is busy is rejected
-the same way. A request completes within 40 ``ring_clk`` cycles while the core
-is out of reset.
+the same way. A table request or a snapshot completes within 40 ``ring_clk``
+cycles while the core is out of reset.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While ``CONFIGURED`` is 1, ``ENABLE_MASK`` and ``ROAD_LIMIT`` are copied to
-the core domain continuously, a complete copy every few ``ring_clk`` cycles,
-and writes to them are never rejected. The core applies the copied enable
-mask at the next admitted event and the road limit at the next event to start
-at the merge.
+the core domain continuously, and writes to them are never rejected. A value
+written while ``CONFIGURED`` is 1 is used by every event admitted, or started
+at the merge for the road limit, from 10 ``ring_clk`` cycles after the end of
+its packet.
 
 While ``CONFIGURED`` is 0 no transfer starts, and a transfer that has already
 started completes. The core then keeps the values of the last completed
@@ -553,8 +573,8 @@ Where requests meet
      - Stored in ascending lane order.
    * - Lanes competing for FIFO space
      - Each hit takes all its copies in one cycle or waits. Which lanes are
-       granted first is free, with no lane granted twice in a row over a
-       lane that waits for the same FIFO.
+       granted first is free, within the rule given in Rates, order and
+       latency.
    * - Table write or read-back against a lookup on the same lane
      - The table access takes the cycle. The lookup follows one cycle later
        and sees the entry as written.
@@ -580,8 +600,9 @@ Where requests meet
        values of the registers reach the core only when you set
        ``CONFIGURED`` again without writing the registers first.
    * - All sixteen last words and a road for the next event
-     - The next event's roads wait in their buffers until the trailer has
-       been emitted.
+     - The next event's roads wait in their buffers until the merge has
+       taken every last word of the event, and follow its trailer on
+       ``road_data``.
 
 Resets
 ------
@@ -627,8 +648,10 @@ Ring reset alone (``ring_rst_n`` low while the core runs):
   and then set ``CONFIGURED``.
 * After release the node takes and forwards nothing until ``ring_in_frame``
   has been low for a cycle, so a packet cut by the reset is neither executed
-  nor forwarded in part.
+  nor forwarded in part. A packet whose first byte comes at one of the first
+  three ``ring_clk`` edges after ``ring_rst_n`` rises is ignored as a whole.
 * A pending table request or snapshot is abandoned. A table write may or may
-  not have been performed. ``READ_HI`` and ``READ_LO`` change only when a
-  read-back completes.
+  not have been performed. ``READ_HI`` and ``READ_LO`` read 0 after the
+  reset until a read-back completes. An abandoned read-back never changes
+  them.
 * Hit and road traffic continues without a break.

@@ -144,16 +144,9 @@ Readings of the interface
 Where the interface leaves a choice, the testbench takes the following
 reading.
 
-* A terminate may name the next event while the current trailer still waits
-  for ``road_ready``, so the event named may be the one at the output or the
-  next one.
 * A ring reset cuts the packet being forwarded when it is asserted, because
   the outputs clear at the next edge. The downstream node model accepts a
   short packet only when the upstream reset fell during it.
-* A packet whose first bytes arrive while the ring reset synchronizer releases
-  is ignored as a whole.
-* After a mask or limit write the testbench waits 20 ``ring_clk`` cycles
-  before it counts on the new value.
 * The 16 ``ring_clk`` cycles after a ``CONTROL`` write are counted from the
   edge at which the node samples ``ring_in_frame`` low after the eighth byte,
   and 8 ``clk`` cycles more are allowed for the synchronizer. Between the
