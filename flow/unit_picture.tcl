@@ -20,7 +20,7 @@ set units {
   {fifos    {^u_fifo_[0-9]+\.}                           5}
   {road     {^u_road_[0-9]+\.}                           6}
   {ring     {^u_ring\.}                                  7}
-  {cdc      {^u_(cdc|core_reset|ring_reset|lane_reset)\.} 7}
+  {cdc      {^u_(cdc|core_reset|ring_reset|lane_reset|handshake_reset)\.} 7}
   {status   {^u_status\.}                                7}
   {merge    {^u_merge\.}                                 8}
 }

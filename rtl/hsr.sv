@@ -196,6 +196,7 @@ module hsr #(
   logic          core_reset_n;
   logic          lane_reset_n;
   logic          ring_reset_n;
+  logic          handshake_reset_n;
 
   // Configuration, table access and status crossings
   logic [15:0]   ring_enable_mask;
@@ -294,6 +295,14 @@ module hsr #(
     .rst_out_n(lane_reset_n)
   );
 
+  // Release the ring reset on clk for the core side of the snapshot, which a core reset must not clear
+  hsr_reset_sync u_handshake_reset (
+    .clk      (clk),
+    .rst_in_n (ring_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(handshake_reset_n)
+  );
+
   // Register ring
   hsr_ring_node u_ring (
     .ring_clk      (ring_clk),
@@ -321,8 +330,8 @@ module hsr #(
 
   hsr_cdc u_cdc (
     .clk                (clk),
-    .rst_n              (core_reset_n),
     .lane_rst_n         (lane_reset_n),
+    .handshake_rst_n    (handshake_reset_n),
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_reset_n),
     .scan_en            (scan_en),
@@ -1106,9 +1115,11 @@ module hsr #(
   assign sector15_terminate_event = terminate_event;
 
   // Counters
+  // They take the lane reset, which clears them on a clk edge, so that a snapshot taken at the edge where a core
+  // reset arrives holds either the counts or zero and never a mix of the two.
   hsr_status u_status (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (lane_reset_n),
     .scan_en            (scan_en),
     .lane_hit_in        (lane_hit_in),
     .lane_drop_region   (lane_drop_region),

@@ -2,8 +2,8 @@
 
 module hsr_cdc (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        lane_rst_n,
+  input  logic        handshake_rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        scan_en,
@@ -41,7 +41,17 @@ module hsr_cdc (
   //
   // The core side of the configuration and table handshakes takes the lane
   // reset, because cfg_loaded and the table request feed the registers that
-  // drive the table SRAMs. The snapshot side takes the core reset.
+  // drive the table SRAMs. A core reset can then clear a table acknowledge
+  // that the ring side has already sampled, and the access is performed again
+  // for the same request. That is safe because the ring holds the command
+  // while its request is up, so a repeated read loads the same entry into the
+  // read hold and its bits do not change.
+  //
+  // The core side of the snapshot takes the ring reset, released on clk, and
+  // not the core reset. A core reset that cleared its acknowledge would let
+  // the request that is still up take a second snapshot, which reloads the
+  // hold registers while the ring node captures them. The lane reset, which
+  // asserts on a clk edge, only holds back a snapshot that is not yet taken.
 
   logic        config_request;
   logic        config_request_core;
@@ -247,15 +257,15 @@ module hsr_cdc (
   // The hold registers load at the edge where the acknowledge rises.
   hsr_sync u_snapshot_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (snapshot_request),
     .q     (snapshot_request_core)
   );
 
-  assign snapshot_capture = snapshot_request_core && !snapshot_acknowledge && !snapshot_take;
+  assign snapshot_capture = snapshot_request_core && !snapshot_acknowledge && !snapshot_take && lane_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       snapshot_take <= 1'b0;
       snapshot_acknowledge <= 1'b0;
     end else begin

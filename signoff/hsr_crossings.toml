@@ -28,6 +28,13 @@ modes = ["func"]
 reason = "ring reset port, released through the two-stage reset synchronizer of the ring domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_handshake_reset.stage1", "u_handshake_reset.stage2"]
+modes = ["func"]
+reason = "ring reset port, released on clk through the two-stage synchronizer of the core side of the snapshot handshake, which the core reset does not clear"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_staging"]
 to = ["u_cdc.cfg_enable_mask", "u_cdc.cfg_road_limit"]

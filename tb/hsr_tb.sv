@@ -405,6 +405,10 @@ module hsr_tb;
   int          lane_hold [LANES];
   logic [31:0] lane_junk = 32'h1357_9BDF;
 
+  // hit words sent outside any event, which the lanes discard and count
+  int          lane_stray [LANES];
+  bit          stray_offered [LANES];
+
   // workload window: accepted hits over a stretch inside one event
   int          hit_window_start = -1;
   int          hit_window_hits = 0;
@@ -426,7 +430,10 @@ module hsr_tb;
     hsr_sram_watch::clock_edge = $realtime;
     lane_junk = {lane_junk[30:0], lane_junk[31] ^ lane_junk[21] ^ lane_junk[1] ^ lane_junk[0]};
     for (int l = 0; l < LANES; l++) begin
-      if (hit_valid[l] && hit_ready[l] && rst_n) begin
+      if (hit_valid[l] && hit_ready[l] && rst_n && stray_offered[l]) begin
+        lane_stray[l]--;
+        last_progress = cycle;
+      end else if (hit_valid[l] && hit_ready[l] && rst_n) begin
         lane_xfer[l][lane_index[l]] = int'(cycle);
         if (hit_window_start >= 0 && !hit_window_done) begin
           if (lane_word[l][lane_index[l]][31:30] != 2'b00)
@@ -452,8 +459,9 @@ module hsr_tb;
         if (lane_wait[l] > 0) lane_wait[l]--;
         else offer = 1;
       end
-      hit_valid[l] <= offer;
-      hit_data[l] <= offer ? lane_word[l][lane_index[l]] : lane_junk ^ 32'(l);
+      stray_offered[l] = !offer && lane_stray[l] > 0;
+      hit_valid[l] <= offer || stray_offered[l];
+      hit_data[l] <= offer ? lane_word[l][lane_index[l]] : stray_offered[l] ? 32'(l + 1) : lane_junk ^ 32'(l);
     end
     if (hit_window_start >= 0 && !hit_window_done && int'(cycle) == hit_window_start + hit_window_length - 1) begin
       hit_window_done = 1;
@@ -1956,6 +1964,62 @@ module hsr_tb;
     for (int l = 0; l < LANES; l++) lane_hold[l] = UNLIMITED;
   endtask
 
+  // core resets swept over one ring period late in a snapshot handshake; the counts taken before the reset must
+  // reach the ring whole, so the hold registers may not load again before the ring node captures them
+  task automatic sweep_snapshot_resets();
+    logic [127:0] bytes;
+    logic [127:0] back;
+    logic [31:0] held [11];
+    logic [31:0] data;
+    int length;
+    int back_start;
+    int first;
+    int target;
+    bit found;
+    int misses;
+    misses = 0;
+    for (int step = 0; step < 20; step++) begin
+      real offset_ns;
+      offset_ns = 2.0 * step;
+
+      // count discarded words, so that the counts differ from the cleared ones
+      for (int l = 0; l < LANES; l++) lane_stray[l] = 2;
+      for (int l = 0; l < LANES; l++) while (lane_stray[l] > 0) clk_wait(1);
+      clk_wait(8);
+      snapshot();
+      for (int i = 0; i < 11; i++) ring_read(8'h10 + 8'(i), held[i]);
+
+      // snapshot again and reset the core once the acknowledge has crossed
+      bytes = packet_bytes(8'h00, 1'b1, SNAPSHOT, 32'h1, 8'h00);
+      target = u_ring.runs_driven + 1;
+      u_ring.push(bytes, 8, 1);
+      while (u_ring.runs_driven < target) ring_wait(1);
+      first = u_ring.first_edge;
+      while (u_ring.edge_count < first + 12) ring_wait(1);
+      #(offset_ns);
+      rst_n = 1'b0;
+      #(2.0 * period_ns + 0.1);
+      rst_n = 1'b1;
+      core_release_cycle = cycle;
+      core_release_edge = u_ring.edge_count;
+      u_ring.receive(16, back, length, back_start, found);
+      if (!found || length != 8 || back[63:56] != EXECUTED)
+        fail($sformatf("snapshot of reset step %0d: not executed", step));
+      wait_not_busy(SNAPSHOT, first + 9);
+
+      for (int i = 0; i < 11; i++) begin
+        ring_read(8'h10 + 8'(i), data);
+        if (data != held[i]) begin
+          misses++;
+          fail($sformatf("core reset %0.1f ns into ring period %0d of a snapshot: counter %0d reads %0d, held %0d",
+                         offset_ns, first + 12, i, data, held[i]));
+        end
+      end
+      wait_lanes_ready(core_release_edge, "a core reset during a snapshot");
+    end
+    $display("[%0t] snapshot under core reset: 20 reset moments, %0d counter reads changed", $time, misses);
+  endtask
+
   task automatic run_sequence();
     case (test)
       "workload": run_workload();
@@ -1984,6 +2048,8 @@ module hsr_tb;
       hit_data[l] = 32'h0;
       lane_index[l] = 0;
       lane_hold[l] = UNLIMITED;
+      lane_stray[l] = 0;
+      stray_offered[l] = 0;
       switch_start[l] = UNLIMITED;
       switch_done[l] = UNLIMITED;
       last_old[l] = -1;
@@ -2030,6 +2096,7 @@ module hsr_tb;
     wait_done();
     snapshot();
     check_registers(AT_END);
+    if (test == "core_reset") sweep_snapshot_resets();
     finish_run();
   end
 
