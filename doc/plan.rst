@@ -249,8 +249,19 @@ and the ready register this gives at most 14 ring cycles from the release to
 case stays within 12.
 
 Table access and status snapshots use their own four-phase handshakes with
-held data. Staging registers have no reset, so a
-reset of the other domain never changes data that a handshake is reading.
+held data. Staging and hold registers have no reset, so a reset of the other
+domain never changes data that a handshake is reading. The core side of the
+snapshot handshake takes the ring reset, released on ``clk``
+(``u_handshake_reset``), and not the core reset. A core reset therefore never
+clears an acknowledge that the ring side has already sampled, and the hold
+registers load once for each request. The lane reset, which asserts on a
+``clk`` edge, holds back a snapshot that is not yet taken and also clears the
+counters, so the edge that loads the hold registers sees either the counts or
+zero. The core side of the table handshake takes the lane reset, because it
+drives the table SRAMs. An access that the core acknowledged just before a
+core reset is performed again after the release for the same request, and
+the read hold then loads the same entry, so none of its bits changes while
+the ring node captures it.
 Every crossing is a two-flop synchronizer or held data whose capture enable
 follows from such a synchronizer. The lane reset synchronizer is the one
 crossing that takes a reset port as data.

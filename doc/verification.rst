@@ -72,7 +72,10 @@ Runs
        writes during the reset, junk on a road return, and two more resets
        while an end-of-event and a burst of credits are on the buses. The
        last reset clears ``CONFIGURED``, and the lanes must stay closed until
-       it is set again 30 ``ring_clk`` cycles after the release.
+       it is set again 30 ``ring_clk`` cycles after the release. At the end,
+       20 snapshots each meet a core reset of two ``clk`` cycles that falls
+       in the ring period after the acknowledge has crossed, at moments
+       2 ns apart. Every counter must read the counts held before the reset.
    * - ``test=ring_reset``
      - The enable mask 0x00FF and a road limit of 40 are programmed, and
        ``CONFIGURED`` is set only 60 ``ring_clk`` cycles later, while the
@@ -160,6 +163,14 @@ reading.
   SRAM model tells whether the write pins were up when the reset fell. A table
   write cut by a core reset must hold its new value after the release, because
   a pending request completes then or is performed a second time.
+* The ports do not show when the core takes a snapshot, so the snapshot
+  resets of the core reset run fall 3 to 4 ``ring_clk`` periods after the
+  edge at which the node commits the request. In the RTL the request rises
+  two edges after the commit and the core acknowledges it within 4 ``clk``
+  cycles, so the reset falls between the first ring edge that samples the
+  acknowledge and the next. Before each of them the lanes send two hit
+  words outside any event, so that ``DISCARD_WORDS`` differs from its
+  cleared value.
 * ``STALL_CYCLES`` is checked as zero without contention and non-zero with
   it, because its exact count depends on the grant order, which is free.
 * Under continuous contention of four lanes for one FIFO, every other lane

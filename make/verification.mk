@@ -8,7 +8,7 @@ PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 # The plan's allowance for the clock tree and repair, with which the outline was sized
 PLACED_CELL_GROWTH := 0.175
 
-.PHONY: vectors bench function faults sram-model-compare sram-model-compare-selftest ci ci-function ci-model ci-flow \
+.PHONY: targets vectors bench function faults sram-model-compare sram-model-compare-selftest ci ci-function ci-model ci-flow \
   ci-early ci-checks signoff signoff-own
 
 # Regenerate the bench vectors from the reference model
@@ -130,6 +130,11 @@ signoff: gds pictures-routed
 	  || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+# Release 1.1 targets on the built layout, apart from the sign-off
+targets:
+	signoff run signoff/hsr_targets.toml -D flow=$(SIGNOFF_FLOW) --only goals --out $(SIGNOFF_OUT)/targets \
+	  -j $(SIGNOFF_CORES)
 
 # The project's own scripts on the final layout
 signoff-own:

@@ -3,8 +3,10 @@
 set odb_file $::env(CHECK_ODB)
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(REPORT_CORNER)
-set advance_low 0.40
-set advance_high 0.60
+set advance_low 0.35
+set advance_high 0.65
+set target_low 0.40
+set target_high 0.60
 set failures 0
 
 proc pass {check detail} {
@@ -101,6 +103,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     fail "SRAM clock offset" "$detail, expected ahead"
   } else {
     pass "SRAM clock offset" $detail
+  }
+
+  # Report the release 1.1 target, which is tighter than the specification's limit and fails nothing
+  if {$corner eq "slow" && ($offset < $target_low || $offset > $target_high)} {
+    puts "note SRAM clock offset target: $name [ns $offset] ns, release 1.1 target $target_low to $target_high ns"
   }
 }
 

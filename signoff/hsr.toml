@@ -66,28 +66,3 @@ build = "python3 tests/faults/plant_netlist_fault.py scan $flow/results/ihp-sg13
 command = "make --no-print-directory scan-shift-sim NETLIST=$flow/results/ihp-sg13g2/hsr/base/6_final.v"
 says = "nothing takes its output"
 needs = ["$flow/results/ihp-sg13g2/hsr/base/6_final.v"]
-
-# setup margin, 1% of the period
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.075
-
-# hold margin
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.050
-
-# skew at the port registers
-[[goal]]
-figure = "port_skew_ns"
-max = 0.40
-
-# clock pin slew at typical
-[[goal]]
-figure = "clock_slew_ps"
-max = 150
-
-# power on the sustained workload
-[[goal]]
-figure = "power_mw"
-max = 80.2

@@ -50,10 +50,10 @@ reason = "table staging held while the table request is up; captured on the sync
 scheme = "qualified"
 from = ["u_cdc.ring_table_rdata"]
 to = ["u_ring.read_back"]
-reason = "read-back hold register held while the acknowledge is up; captured on the synchronized acknowledge edge"
+reason = "read-back hold register held while the acknowledge is up; captured on the synchronized acknowledge edge. An access that a core reset repeats loads the same entry again, so its bits do not change"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status.g_counter[*].hold"]
 to = ["u_ring.g_snapshot[*].value"]
-reason = "counter snapshot held while the acknowledge is up; captured on the synchronized acknowledge edge"
+reason = "counter snapshot held while the acknowledge is up, and loaded once for each request because a core reset does not clear the core side of the handshake; captured on the synchronized acknowledge edge"
