@@ -24,7 +24,7 @@ STAMPS := $(FLOW_DIR)/stamps
 STAGE = $(PYTHON_EXE) scripts/flow_stage.py --stamps $(STAMPS)
 RTL = $(if $(wildcard $(FILE_LIST)),$(shell sed -e 's/\#.*//' $(FILE_LIST)))
 
-.PHONY: kit synth outline floorplan gpl place cts grt route repair gds pictures
+.PHONY: kit synth outline floorplan gpl place cts grt route repair clock-eco gds pictures
 
 kit:
 	scripts/kit_setup.sh $(KIT_DIR)
@@ -114,8 +114,21 @@ gds-route-only:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_only.tcl RUN_LOG_NAME_STEM=5_3_route_only
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 
-gds: repair
-	$(STAGE) gds --after repair --inputs flow/final_report.tcl \
+# Clock edits on the repaired database, one for each clock class that the tree stage left over a sign-off
+# limit (flow/clock_eco.tcl says which and why). They start from the repair stage's database, kept as
+# 5_5_repaired.odb and taken again whenever the repair stage has run with other inputs, and their result
+# replaces 5_route.odb for the final stage.
+clock-eco: repair
+	$(STAGE) clock-eco --after repair --inputs flow/clock_eco.tcl flow/routed_eco.tcl flow/routed_finish.tcl \
+	  flow/routing_obstructions.tcl --outputs $(RESULTS)/5_6_clock_eco.odb -- \
+	  bash -c "if ! cmp -s $(STAMPS)/repair $(RESULTS)/5_5_repaired.stamp; then \
+	      cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_repaired.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/5_5_repaired.sdc && \
+	      cp $(STAMPS)/repair $(RESULTS)/5_5_repaired.stamp; fi && \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_6_clock_eco && \
+	    cp $(RESULTS)/5_6_clock_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_6_clock_eco.sdc $(RESULTS)/5_route.sdc"
+
+gds: clock-eco
+	$(STAGE) gds --after clock-eco --inputs flow/final_report.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 	$(MAKE) --no-print-directory check-withdrawn

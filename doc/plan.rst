@@ -207,7 +207,11 @@ change can go metastable, but it has a whole ``clk`` cycle to settle before a
 lane register reads it. The other lane registers, the crossbar and the handshakes take the lane
 reset as an asynchronous clear, a path timed on ``clk`` with recovery and
 removal checks. In ``test_mode`` it is bypassed like the other
-synchronizers.
+synchronizers. The status counters take the lane reset too, so that the
+edge at which a snapshot loads the hold registers never meets a counter
+being cleared between edges. A fourth synchronizer (``u_handshake_reset``)
+releases the ring reset on ``clk`` for the core side of the snapshot
+handshake, which the core reset does not clear (see Crossings).
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 40 ns. Scan is full, with nine chains
@@ -637,6 +641,21 @@ the repair stage, which moved SRAM clock taps, copied clock buffers, and put
 buffers at output pins and delay cells at hold endpoints on the routed
 database (see the record of release 1.0). They are no longer part of the
 flow.
+
+Two clock classes can still come out of the tree stage over a sign-off limit,
+and a clock edit stage follows the repair (``make clock-eco``,
+``flow/clock_eco.tcl``) with one edit for each, on the repair's extracted
+wires. A register clock pin over 0.16 ns of slew at the slow corner gets a
+``sg13g2_buf_8`` beside it on its own short net: the late port register move
+of the tree stage hangs a register at the far end of a long tree net, and its
+slew check reads the tree stage's estimate. The two delay cells nearest the
+table read-back clock gate come out of its branch, which the tree stage aims
+at the latest lane's ``table_read_done`` launch: the read-back capture
+registers then have over 1.1 ns of setup slack, but arrive up to 0.545 ns
+after the mean of the port registers. Both causes belong to the tree stage,
+and the edits stand until its own criteria hold them. The stage starts from
+the repair stage's database, kept as ``5_5_repaired.odb``, so that it gives
+the same result when it runs again.
 
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'
