@@ -8,12 +8,8 @@ the track fitter in its northeast notch. These notes give what you need to
 place, route, time and power it. The ports and their protocols are specified
 in :doc:`interface`, and the structure and floorplan in :doc:`plan`.
 
-These views come from the layout of commit e427a99 (run rc7), the flow that
-closes each class at its own stage. That layout is not signed off: one pin is
-over its capacitance limit (305.9 against 300 fF) and one register clock pin
-over the clock slew limit at the typical corner (151.97 against 150 ps), as
-``signoff/pending`` lists; its setup slack is +0.0727 ns. For views of a signed-off
-layout, build release 1.0 (commit 85f7b3b) and run ``make views``. Every figure below that
+These views come from the signed-off layout of commit 4e0f494 (run rc10).
+Every figure below that
 depends on the layout is in a table that ``make views`` writes into
 ``doc/integration_figures.inc``, and each such table names the layout that it
 was measured on. The other
@@ -138,7 +134,12 @@ tree path, so you balance your tree to the pin with that delay.
 Each lane's two SRAMs are clocked ahead of the lane's registers, to add to
 the SRAM read path and to the SRAM address and data hold (see the plan's
 SRAM read path and hold). The plan asks for 0.35 to 0.65 ns at the slow
-corner, and the flow aims at 0.5 ns and holds 0.40 to 0.60 ns. The advance is inside the block and follows from the block's own
+corner. The table reads the views' own extraction, on which lane 2 comes out
+at 0.657 ns, while the flow's extraction of the same layout reads 0.554 to
+0.635 ns on the four lanes. The two extractions have not been compared, so
+take lane 2 as 0.02 ns over the plan's bound. The sign-off's timing, which
+includes the SRAM read path and hold, passes on its own extraction. The
+advance is inside the block and follows from the block's own
 tree, so you keep it as long as you drive ``clk`` as the sign-off did, with a
 driver at least as strong as ``sg13g2_buf_4``, and never clock the block's
 SRAMs or registers from anything but ``clk``.

@@ -22,8 +22,9 @@ and the budgets behind them.
 Release 1.0 is commit 85f7b3b: its release run, from a clean checkout,
 passed the sign-off and its release bars (see the record of release 1.0).
 This page describes the flow that follows it, in which each stage closes what
-it causes and no clock edit follows routing. That flow has not yet been
-signed off.
+it causes, with one clock edit stage after the repair. That flow, with the
+mended snapshot crossing, is signed off at commit 4e0f494 (see the record of
+the snapshot crossing under a core reset).
 
 The block is one flat level, with top module ``hsr``, in IHP SG13G2 with the
 kit's standard cells and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros.

@@ -397,3 +397,21 @@ Each run has its record beside this page.
      - 0
      - 0
      - not read
+   * - :doc:`snapshot_reset` (``rc10``, commit 0200923, 8 threads)
+     - 0200923
+     - first sign-off at 9d74030: SIGNOFF FAIL (clocks: port skew 0.545 ns, clock slew 173.5 ps)
+     - +0.1082 (sign-off)
+     - 0
+     - +0.0556 (fast)
+     - 0
+     - 0
+     - 1,252,125 (sign-off, 62,364 placed cells)
+   * - :doc:`snapshot_reset` (``rc10`` with the clock edit stage of commit 4e0f494)
+     - 0200923
+     - second sign-off at 4e0f494: SIGNOFF PASS, every own check passed
+     - +0.1083 (sign-off)
+     - 0
+     - +0.0556 (fast)
+     - 0
+     - 0
+     - 1,252,201 (sign-off, 62,366 placed cells)
