@@ -57,7 +57,7 @@ the row says otherwise.
 | Equivalence, crossings, gate-level bench, faults | pass |  | pass | pass | met |
 | Scan shift and reset simulations | pass |  | pass | pass (9 chains; no control output unknown after reset) | met |
 | Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear |  | pass | pass | met |
-| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | VIEWS | VIEWSSTATUS |
+| Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | pass | met |
 | Bench, coverage and mutants through signoff | pass |  | 27 of 30 mutants | pass (lines 100%, branches 99.6%, mutants 90%) | met |
 
 ## What you need
