@@ -131,10 +131,10 @@ signoff: gds pictures-routed
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
-# Release 1.1 targets on the built layout, apart from the sign-off
+# Release 1.1 targets on the built layout, apart from the sign-off, with the checks that measure their figures
 targets:
-	signoff run signoff/hsr_targets.toml -D flow=$(SIGNOFF_FLOW) --only goals --out $(SIGNOFF_OUT)/targets \
-	  -j $(SIGNOFF_CORES)
+	signoff run signoff/hsr_targets.toml -D flow=$(SIGNOFF_FLOW) --only design,bench,placement,slack,clocks,power,goals \
+	  --out $(SIGNOFF_OUT)/targets -j $(SIGNOFF_CORES)
 
 # The project's own scripts on the final layout
 signoff-own:

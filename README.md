@@ -28,7 +28,10 @@ crossing was mended. You can rebuild it with `git checkout 85f7b3b` and
 `make signoff` (see its [record](runs/release_1_0.rst)). Release 1.1, which
 was to close each class in the stage that causes it, is deferred. Its targets
 stand in `signoff/hsr_targets.toml` (`make targets`), apart from the block's
-sign-off, and the table gives run rc10 against them.
+sign-off, and the table gives run rc10 against them. On run rc10's build,
+`make targets` met every target that it measures but the port skew (0.474
+against 0.40 ns). The SRAM clock advance of lanes 2 and 3 and the clock edits
+after routing miss their targets too.
 
 The figures are extracted, at the slow corner unless the row names another.
 Every figure in the run rc10 column comes from its second sign-off, unless
