@@ -236,6 +236,14 @@ port registers within 0.393 ns of the clock's mean in its own reading), the
 reset paths into the SRAMs, the scan shift and reset simulations on the
 final netlist, and the hand-off views read back.
 
+On the same build, brought to commit a89ed51 (documents and ``make
+targets`` only), ``signoff run signoff/hsr.toml --release`` passed the
+release bars, its record check comparing the run with ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS hsr: 31 passed; not applicable: frozen, rebuilt, levels
+
 What stays open
 ---------------
 

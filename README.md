@@ -15,7 +15,10 @@ The block is signed off at commit 4e0f494 (run rc10). A clean checkout of
 commit 0200923 was built to GDS at the flow's 8 threads, and the same build,
 brought to commit 4e0f494, ran `make signoff SIGNOFF_ARGS=--record`. Only the
 new clock edit stage and the final stage ran again, and it ended in
-`SIGNOFF PASS hsr: 30 passed`, with every own check passing. Its
+`SIGNOFF PASS hsr: 30 passed`, with every own check passing. On the same
+build at commit a89ed51, `signoff run signoff/hsr.toml --release` ended in
+`SIGNOFF PASS hsr: 31 passed`, its record check within 2% of
+`runs/signoff.csv`. Its
 [record](runs/snapshot_reset.rst) gives the stages, the first sign-off of the
 same layout (which failed on the clock slew and port skew), and the edits
 after it. The clock edit stage (`make clock-eco`) buffers four register
