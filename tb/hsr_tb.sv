@@ -1967,15 +1967,12 @@ module hsr_tb;
   // core resets swept over one ring period late in a snapshot handshake; the counts taken before the reset must
   // reach the ring whole, so the hold registers may not load again before the ring node captures them
   task automatic sweep_snapshot_resets();
-    logic [127:0] bytes;
-    logic [127:0] back;
     logic [31:0] held [11];
     logic [31:0] data;
-    int length;
-    int back_start;
+    logic [7:0] status;
+    int start;
     int first;
     int target;
-    bit found;
     int misses;
     misses = 0;
     for (int step = 0; step < 20; step++) begin
@@ -1990,21 +1987,22 @@ module hsr_tb;
       for (int i = 0; i < 11; i++) ring_read(8'h10 + 8'(i), held[i]);
 
       // snapshot again and reset the core once the acknowledge has crossed
-      bytes = packet_bytes(8'h00, 1'b1, SNAPSHOT, 32'h1, 8'h00);
       target = u_ring.runs_driven + 1;
-      u_ring.push(bytes, 8, 1);
-      while (u_ring.runs_driven < target) ring_wait(1);
-      first = u_ring.first_edge;
-      while (u_ring.edge_count < first + 12) ring_wait(1);
-      #(offset_ns);
-      rst_n = 1'b0;
-      #(2.0 * period_ns + 0.1);
-      rst_n = 1'b1;
-      core_release_cycle = cycle;
-      core_release_edge = u_ring.edge_count;
-      u_ring.receive(16, back, length, back_start, found);
-      if (!found || length != 8 || back[63:56] != EXECUTED)
-        fail($sformatf("snapshot of reset step %0d: not executed", step));
+      fork
+        ring_packet(8'h00, 1'b1, SNAPSHOT, 32'h1, 8'h00, data, status, start);
+        begin
+          while (u_ring.runs_driven < target) ring_wait(1);
+          first = u_ring.first_edge;
+          while (u_ring.edge_count < first + 12) ring_wait(1);
+          #(offset_ns);
+          rst_n = 1'b0;
+          #(2.0 * period_ns + 0.1);
+          rst_n = 1'b1;
+          core_release_cycle = cycle;
+          core_release_edge = u_ring.edge_count;
+        end
+      join
+      if (status != EXECUTED) fail($sformatf("snapshot of reset step %0d: status %h", step, status));
       wait_not_busy(SNAPSHOT, first + 9);
 
       for (int i = 0; i < 11; i++) begin
