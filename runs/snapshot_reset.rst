@@ -113,10 +113,10 @@ pin over its slew or capacitance limit, no antenna and no router violation.
 The repair stage took 55 minutes, against 68 on run rc7.
 
 .. image:: snapshot_reset_rc10.png
-   :alt: Routed layout of run rc10
+   :alt: Routed layout of run rc10 after the clock edit stage
 
 .. image:: snapshot_reset_rc10_units.png
-   :alt: Placement of run rc10 by unit, on the final database
+   :alt: Placement of run rc10 by unit, on the final database of the first sign-off
 
 .. image:: snapshot_reset_rc10_congestion.png
    :alt: Global route congestion of run rc10

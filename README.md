@@ -34,13 +34,15 @@ stand in `signoff/hsr_targets.toml` (`make targets`), apart from the block's
 sign-off, and the table gives run rc10 against them. On run rc10's build,
 `make targets` met every target that it measures but the port skew (0.474
 against 0.40 ns). The SRAM clock advance of lanes 2 and 3 and the clock edits
-after routing miss their targets too.
+after routing miss their targets too. These misses, and lane 2's SRAM clock
+advance of 0.657 ns on the hand-off views' own extraction, stand in
+`signoff/pending`.
 
 The figures are extracted, at the slow corner unless the row names another.
 Every figure in the run rc10 column comes from its second sign-off, unless
 the row says otherwise.
 
-| Target | Specification | Release 1.1 target | Release 1.0 | Run rc10 | Status |
+| Target | Specification | Release 1.1 target | Release 1.0 ([record](runs/release_1_0.rst)) | Run rc10, commit 4e0f494 ([record](runs/snapshot_reset.rst)) | Status |
 |---|---|---|---|---|---|
 | Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | +0.1083 ns, TNS 0 | met |
 | Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | +0.0556 ns (fast) | met |
