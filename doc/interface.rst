@@ -524,8 +524,7 @@ All registers are 32 bits. Unused bits read as zero.
      - roads dropped after the limit
 
 Registers 0x10 to 0x1A read the last snapshot. The counters themselves run in
-the core domain, 32 bits wide, wrap around, and are cleared by ``rst_n`` at
-the same ``clk`` edge as the lane logic (see Resets).
+the core domain, 32 bits wide, wrap around, and are cleared by ``rst_n``.
 
 Table access
 ~~~~~~~~~~~~
@@ -633,11 +632,10 @@ Core reset alone (``rst_n`` low while the ring runs):
   that the ring had not yet seen acknowledged, is performed a second time.
   Both a write and a read give the same result when repeated.
 * A table request that is pending completes after the release.
-* A snapshot that the core took before the reset completes, also while the
-  reset is asserted, and returns the counts from before the reset. A snapshot
-  that it had not yet taken is taken after the release and returns the counts
-  from after the reset. Either way the snapshot registers hold one whole set
-  of counts, never a mix of the two.
+* A snapshot that a core reset meets may complete while the reset is
+  asserted. It holds one whole set of counts, never a mix: those from before
+  the reset, or those from after it, which read 0 until the release. A
+  snapshot written while ``rst_n`` is low is taken after the release.
 * The banks must be reset with the same ``rst_n``. They restart with 6
   credits and count end-of-event words from zero again. An event that the
   reset cut is not closed by an end-of-event on the sector buses, so a bank

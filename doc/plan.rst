@@ -260,9 +260,11 @@ snapshot handshake takes the ring reset, released on ``clk``
 (``u_handshake_reset``), and not the core reset. A core reset therefore never
 clears an acknowledge that the ring side has already sampled, and the hold
 registers load once for each request. The lane reset, which asserts on a
-``clk`` edge, holds back a snapshot that is not yet taken and also clears the
-counters, so the edge that loads the hold registers sees either the counts or
-zero. The core side of the table handshake takes the lane reset, because it
+``clk`` edge, holds back a snapshot that is not yet taken when it asserts and
+also clears the counters, so the edge that loads the hold registers sees
+either the counts or zero. A snapshot that a core reset meets may therefore
+complete while the reset is asserted, with the counts from before the reset
+or with zero. The core side of the table handshake takes the lane reset, because it
 drives the table SRAMs. An access that the core acknowledged just before a
 core reset is performed again after the release for the same request, and
 the read hold then loads the same entry, so none of its bits changes while

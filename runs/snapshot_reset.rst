@@ -20,8 +20,8 @@ synchronizer, the take and the acknowledge of the snapshot's core side take
 it in place of the core reset, so a core reset never clears an acknowledge
 that the ring side has sampled, and the hold registers load once for each
 request. The take is held back by the lane reset, which asserts on a ``clk``
-edge, so a snapshot that is not yet taken when the core reset comes waits for
-the release. The status counters take the lane reset too, so the edge that
+edge, so a snapshot that is not yet taken when the lane reset asserts waits
+for the release. The status counters take the lane reset too, so the edge that
 loads the hold registers sees either the counts or zero, never a counter
 being cleared between edges. The table handshake was read for the same
 fault. Its core side still takes the lane reset, because it drives the table
