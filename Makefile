@@ -237,6 +237,10 @@ check-ports-selftest:
 	@echo "check-ports-selftest: an output driver 600 um from its pin failed as it must"
 
 # SRAM clock offset, and clock arrival at the port registers, in each mode at each corner
+# CLOCK_SPEF names one file for each corner, with CORNER in place of the corner's name, or none for the
+# placement estimate. On the final layout it is the views' extraction, scaled to each corner as the
+# sign-off scales its own: the flow's 6_final.spef is nominal and read lane 2's SRAM clock advance on run
+# rc10 0.022 ns short of the sign-off's extraction.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 clock-report:
@@ -244,7 +248,7 @@ clock-report:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_clock.tcl \
-	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) \
+	      RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) \
 	      REPORT_CORNER=$$corner || status=1; \
 	  done; \
 	done; \
@@ -261,12 +265,12 @@ clock-report-selftest:
 
 # Reset paths into the table SRAMs, with the clear and preset arcs enabled, at each corner
 RESET_PATHS_ODB ?= $(RESULTS)/6_final.odb
-RESET_PATHS_SPEF ?= $(RESULTS)/6_final.spef
+RESET_PATHS_SPEF ?= $(ROOT)/build/views/hsr_CORNER.spef
 reset-paths:
 	status=0; \
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=reset_paths_$$corner \
-	    CHECK_ODB=$(RESET_PATHS_ODB) CHECK_SPEF=$(RESET_PATHS_SPEF) REPORT_CORNER=$$corner || status=1; \
+	    CHECK_ODB=$(RESET_PATHS_ODB) CHECK_SPEF=$(subst CORNER,$$corner,$(RESET_PATHS_SPEF)) REPORT_CORNER=$$corner || status=1; \
 	done; \
 	exit $$status
 

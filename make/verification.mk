@@ -142,11 +142,11 @@ signoff-own:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-withdrawn || status=1; \
 	$(MAKE) --no-print-directory macro-crossings macro-crossings-selftest || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
-	  || status=1; \
-	$(MAKE) --no-print-directory reset-paths || status=1; \
-	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory write-views || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS_DIR)/hsr_CORNER.spef \
+	  || status=1; \
+	$(MAKE) --no-print-directory reset-paths RESET_PATHS_SPEF=$(VIEWS_DIR)/hsr_CORNER.spef || status=1; \
+	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status

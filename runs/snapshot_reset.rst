@@ -253,10 +253,24 @@ What stays open
 * The release 1.1 targets are not met for the port skew (0.474 ns against
   0.40 ns), the SRAM clock advance of lanes 2 and 3 (0.635 and 0.625 ns
   against 0.60 ns) and the clock edits after routing.
-* The clock report of the hand-off views, on the views' own extraction,
-  reads lane 2's advance at 0.657 ns, over the 0.65 ns bound that the same
-  script passes at 0.634 ns on the flow's extraction of the first
-  sign-off's layout. The two extractions have not been compared.
+* Lane 2's SRAM clock advance misses the specification. The clock report of
+  the second sign-off read the flow's ``6_final.spef``, which the final
+  report extracts with the kit's nominal rules and no corner scaling, so it
+  read the slow corner 0.02 to 0.03 ns short. On the views' extraction,
+  scaled to the slow corner as the sign-off scales its own, and on the
+  sign-off's own slow parasitics, the same layout reads:
+
+  ::
+
+     ok   SRAM clock offset: u_lane_0.u_bank_0.u_macro clocked at 2.637 ns, 0.585 ns ahead of the lane's 345 registers (mean 3.223 ns)
+     ok   SRAM clock offset: u_lane_1.u_bank_0.u_macro clocked at 2.634 ns, 0.616 ns ahead of the lane's 345 registers (mean 3.249 ns)
+     FAIL SRAM clock offset: u_lane_2.u_bank_0.u_macro clocked at 2.844 ns, 0.657 ns ahead of the lane's 345 registers (mean 3.501 ns), expected 0.35 to 0.65 ns
+     ok   SRAM clock offset: u_lane_3.u_bank_0.u_macro clocked at 2.897 ns, 0.647 ns ahead of the lane's 345 registers (mean 3.545 ns)
+
+  ``make signoff`` now runs the clock report and the reset path check on
+  the views' per-corner extraction. The reset path check passes on it
+  (setup slack of the lane reset into the table capture gate 1.050 ns at
+  the slow corner, against 1.367 ns on the nominal file).
 * The mend of the snapshot crossing was not reviewed by anyone with no part
   in it. The table handshake keeps its repeated access after a core reset,
   which the bench shows to give the same entry, and which no run checks for

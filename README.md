@@ -11,14 +11,20 @@ status.
 
 ![Routed layout of run rc10](runs/snapshot_reset_rc10.png)
 
-The block is signed off at commit 4e0f494 (run rc10). A clean checkout of
-commit 0200923 was built to GDS at the flow's 8 threads, and the same build,
-brought to commit 4e0f494, ran `make signoff SIGNOFF_ARGS=--record`. Only the
-new clock edit stage and the final stage ran again, and it ended in
-`SIGNOFF PASS hsr: 30 passed`, with every own check passing. On the same
-build at commit a89ed51, `signoff run signoff/hsr.toml --release` ended in
-`SIGNOFF PASS hsr: 31 passed`, its record check within 2% of
-`runs/signoff.csv`. Its
+Run rc10 (commit 4e0f494) passed the sign-off command, but the block is not
+signed off there, because one of the project's own checks fails on it. A
+clean checkout of commit 0200923 was built to GDS at the flow's 8 threads,
+and the same build, brought to commit 4e0f494, ran
+`make signoff SIGNOFF_ARGS=--record`. Only the new clock edit stage and the
+final stage ran again, and it ended in `SIGNOFF PASS hsr: 30 passed`. On the
+same build at commit a89ed51, `signoff run signoff/hsr.toml --release` ended
+in `SIGNOFF PASS hsr: 31 passed`, its record check within 2% of
+`runs/signoff.csv`. The own clock report passed then, but it read the flow's
+nominal extraction at both corners. Read on the slow corner's extraction,
+scaled as the sign-off scales its own, lane 2's SRAM clock advance is
+0.657 ns, over the specification's 0.65 ns, and the sign-off's own slow
+parasitics give the same figure. `make signoff` now runs the clock report on
+that extraction, and the miss stands in `signoff/pending`. The
 [record](runs/snapshot_reset.rst) gives the stages, the first sign-off of the
 same layout (which failed on the clock slew and port skew), and the edits
 after it. The clock edit stage (`make clock-eco`) buffers four register
@@ -33,9 +39,8 @@ was to close each class in the stage that causes it, is deferred. Its targets
 stand in `signoff/hsr_targets.toml` (`make targets`), apart from the block's
 sign-off, and the table gives run rc10 against them. On run rc10's build,
 `make targets` met every target that it measures but the port skew (0.474
-against 0.40 ns). The SRAM clock advance of lanes 2 and 3 and the clock edits
-after routing miss their targets too. These misses, and lane 2's SRAM clock
-advance of 0.657 ns on the hand-off views' own extraction, stand in
+against 0.40 ns). The SRAM clock advance of lanes 1 to 3 and the clock edits
+after routing miss their targets too. These misses stand in
 `signoff/pending`.
 
 The figures are extracted, at the slow corner unless the row names another.
@@ -50,7 +55,7 @@ the row says otherwise.
 | Slew and capacitance | Liberty and SDC limits |  | no pin over | no pin over | met |
 | Clock slew, typical corner | 150 ps | at most 150 ps, from the tree stage | 105.6 ps | 94.8 ps, after the clock edit stage (173.5 ps before it) | met the specification and the figure, not from the tree stage |
 | Port skew | 0.5 ns from the mean register arrival | at most 0.40 ns | 0.426 ns | 0.474 ns, after the clock edit stage (0.545 ns before it) | met the specification, missed the target |
-| SRAM clock advance over the lane registers (`make clock-report`) | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns | 0.554, 0.592, 0.635 and 0.625 ns (lanes 0 to 3) | met the specification, missed the target on lanes 2 and 3 |
+| SRAM clock advance over the lane registers (`make clock-report`) | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns (nominal extraction) | 0.585, 0.616, 0.657 and 0.647 ns (lanes 0 to 3), on the slow corner's scaled extraction, read on rc10's build after its sign-off | missed the specification on lane 2 |
 | Hit-to-sector latency | at most 8 cycles |  | 6 cycles | 6 cycles | met |
 | Sustained hit rate | 4 per cycle |  | 4.0 | 4.0 | met |
 | Road output rate, every sector or one alone | 1 per cycle |  | 1.0 and 1.0 | 1.0 and 1.0 | met |
@@ -64,7 +69,7 @@ the row says otherwise.
 | DRC and LVS | clean |  | 0 DRC (the kit's extra and density rules not run), LVS clean | 0 DRC (the kit's extra and density rules not run), LVS clean | met |
 | Equivalence, crossings, gate-level bench, faults | pass |  | pass | pass | met |
 | Scan shift and reset simulations | pass |  | pass | pass (9 chains; no control output unknown after reset) | met |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear |  | pass | pass | met |
+| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear |  | pass | pass (also on the scaled extraction) | met |
 | Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | pass | met |
 | Bench, coverage and mutants through signoff | pass |  | 27 of 30 mutants | pass (lines 100%, branches 99.6%, mutants 90%) | met |
 
