@@ -275,7 +275,7 @@ reset-paths:
 	exit $$status
 
 # Connect an address pin of lane 0's first SRAM to a flop that the raw reset clears, in a copy of the
-# placed database
+# globally placed database, whose lane reset net is not yet buffered
 reset-paths-selftest:
 	mkdir -p $(FLOW_DIR)/selftest
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/reset_to_sram.tcl RUN_LOG_NAME_STEM=reset_paths_selftest_edit \
@@ -289,7 +289,8 @@ reset-paths-selftest:
 	  $(FLOW_DIR)/selftest/reset_paths.log
 	grep -q "^FAIL SRAM inputs: u_lane_0.u_bank_0.u_macro/A_ADDR\[0\] is reached through a clear or set pin" \
 	  $(FLOW_DIR)/selftest/reset_paths.log
-	@echo "reset-paths-selftest: an SRAM address driven by a flop on the raw reset failed as it must"
+	grep -q "^FAIL lane reset to snapshot hold: worst setup slack" $(FLOW_DIR)/selftest/reset_paths.log
+	@echo "reset-paths-selftest: an SRAM address driven by a flop on the raw reset, and the unbuffered lane reset into the snapshot hold registers, failed as they must"
 
 # Signal nets routed over the SRAMs, each with its reason
 CROSSINGS_ODB ?= $(RESULTS)/6_final.odb

@@ -8,7 +8,9 @@ stated. Rows R10 and R11 come from a second reading of the plan after the
 RTL was written, and their fixes changed the RTL and the specification. Rows
 R12 to R18 come from a reading of the changed placement and clock sections
 for the flow after release 1.0, before its first full run, with figures from
-the trial databases of that flow. The
+the trial databases of that flow. Rows R20 and R21 come from a reading of the
+placement, repair and crossings sections after the snapshot crossing was
+mended. The
 last column names the test or run that covers the fix. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
@@ -259,8 +261,54 @@ are named by their plusargs (see :doc:`verification`).
        review that the requirements ask for before a full run; the edits
        have had one full run (``rc7``), the read-back placement none.
      - medium
-     - open: the review is still to be made
-     - none yet
+     - Reviewed with the crossings section as now planned;
+       the findings are R20 and R21.
+     - this table
+   * - R20
+     - The status counters take the lane reset as an asynchronous clear. A
+       snapshot taken at the edge that launches the lane reset loads its hold
+       registers at the next edge, and if the clear has not passed the reset
+       tree and the counters by then, they load a mix of counts and zeros.
+       Nothing timed that path: recovery and removal cover the release only,
+       and static timing leaves clear-to-output arcs out. The earlier
+       asynchronous lane reset reached the SRAM pins 7.2 to 12.3 ns after
+       its launching edge.
+     - high
+     - ``make reset-paths`` times the lane reset through the counters' clear
+       pins into the hold registers with the clear arcs enabled, at both
+       corners, and fails on a negative slack. On run rc10's layout the
+       slack is +2.027 ns (setup) and +2.957 ns (hold) at the slow corner,
+       +5.311 and +0.994 ns at the fast one, so the load sees the counts or
+       zero. The RTL is unchanged.
+     - ``make reset-paths`` on the final layout, in ``make signoff``; its
+       selftest fails on the unbuffered lane reset of the global placement
+       (-64.7 ns)
+   * - R21
+     - The placement section gave the stray rule as a slack guard alone,
+       the tree stage as a pin count alone, and the held read-back
+       selection was stated nowhere. By the placement section's rule, the
+       nor2 of lane 1's ``hit_ready`` logic with two of its three pins in
+       its channel moves (it had the 0.49 ns that the detour needs) and
+       routes to -2.890 ns, as on the third candidate.
+     - medium
+     - The placement section states both conditions, which the flow
+       applies together, and the held read-back selection.
+     - the tree stage's log of each run; no check holds the read-back
+       cells' places
+The reading of R19 also raised two cases that did not fail once worked
+through with the RTL's pipeline. A word that a lane takes after ``rst_n``
+falls, while the port's ``hit<L>_ready`` is already low, is never counted by
+a snapshot: the lane registers its count flag at the edge of the take and
+the status unit registers the increment at the next, so the word reaches
+its counter two edges after the take, after the last edge at which a
+snapshot can load counts that the lane reset has not cleared. No bench run
+sends words during a snapshot's core reset, so this rests on that reading
+of the RTL. A snapshot written after ``rst_n`` falls cannot be taken during
+the reset, because the ring raises the request one ``ring_clk`` edge
+(40 ns) after the write commits, and the lane reset holds back a take from
+the third or fourth ``clk`` edge (at most 30 ns) after ``rst_n`` falls. The
+same reading found the table handshake's repeated access after a core
+reset sound.
 
 The review also worked these cases through the plan and found them sound: an
 event with region mask 0x0005 and a boundary module of mask 0x0007 (6-cycle

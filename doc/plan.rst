@@ -383,15 +383,30 @@ east mouth. Nets that join cells in two channels cross on TopMetal1 alone,
 between the straps, each of which is kept one spacing (1.64 um) clear of
 signal wires. These are the table write data, which one register drives into
 all eight SRAMs, and scan links between the lanes' registers. The
-obstructions are taken out before the final database is written. After the
-clock tree, ``flow/channel_strays.tcl`` moves each combinational cell in a
-channel whose nets reach another lane's channel, such as the gates of the
-table read-back selection, just out of its channel's east mouth, at its own
-height, in a band a tenth as wide as the channel, unless its setup slack would
-not cover the detour (0.5 ns a millimetre and 0.3 ns in hand). An earlier
-version moved such cells to the mirror of their place east of the stack,
-which put read-back gates up to 1,500 um from the channel pins that they join
-(see the run record of the tracks on the cells' grid).
+obstructions are taken out before the final database is written.
+
+The table read-back selection is placed by rule. During global placement
+each lane's 64 ``sg13g2_nand2_1``, which gate its table entry with its
+``table_read_done`` register, are held at the east end of the lane's own
+channel, and the 64 ``sg13g2_nand4_1`` that merge the four lanes for the CDC's
+capture registers are held in a band just east of the stack, between lane 0's
+and lane 1's mouths (``flow/read_back_cells.tcl``). They are freed for
+legalization with the other held cells. Left to the placer, lane 3's gates
+went into lane 1's channel on the second candidate, and the read-back missed
+setup by 1.997 ns after a later move took one of them 535 um east.
+
+After the clock tree, ``flow/channel_strays.tcl`` moves a combinational cell
+out of its channel only when its nets reach another lane's channel, it has
+more pins on its nets outside its channel than in it, and its setup slack
+covers the detour (0.5 ns a millimetre and 0.3 ns in hand). It goes just out
+of its channel's east mouth, at its own height, in a band a tenth as wide as
+the channel. A cell with as many pins in its own channel stays: moved, a nor2
+of lane 1's ``hit_ready`` logic with two of its three pins in the channel had
+the slack for the detour, drove a wire back 384 um, and the routed path missed
+setup by 2.890 ns after repair on the third candidate. An earlier version
+moved such cells to the mirror of their place east of the stack, which put
+read-back gates up to 1,500 um from the channel pins that they join (see the
+run record of the tracks on the cells' grid).
 The first layout let 404 nets cross the stack on Metal4, Metal5 and
 TopMetal1, where the router could not clear the spacing to the SRAM grid, and
 95% of its violations sat there (see the run record of closure placement).
@@ -598,13 +613,10 @@ order (``flow/post_cts.tcl``):
    0.5 ns. Where the best tap falls short by more than 0.04 ns, the next tap
    up is taken and buffers ahead of the lane's SRAM clock driver trim the
    advance back.
-#. The reset trees are sized, cells that join two lane channels and have
-   more pins outside their channel than in it move out of their channel's
-   mouth, and ``repair_design`` and ``repair_timing`` repair slew,
-   capacitance, setup and hold at both corners. A cell with as many pins in
-   its own channel stays: moved, a nor2 of lane 1's ``hit_ready`` logic
-   drove a wire back 384 um and the routed path missed setup by 2.890 ns
-   after repair on the third candidate.
+#. The reset trees are sized, the cells that join two lane channels move
+   out of their channel's mouth as the placement section states, and
+   ``repair_design`` and ``repair_timing`` repair slew, capacitance, setup
+   and hold at both corners.
 
 The taps are chosen before the reset trees, the channel strays and the
 repair, and are not read again. A check that set them again at the end of

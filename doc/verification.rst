@@ -768,9 +768,12 @@ check these paths on the routed layout, you run::
 
    make reset-paths
 
-It reads the final database and its SPEF in ``func`` at the slow and the
-fast corner, with OpenSTA's clear and preset arcs enabled. You give another
-database with ``RESET_PATHS_ODB`` and ``RESET_PATHS_SPEF``. With an empty
+It reads the final database and the views' SPEF of each corner, extracted
+and scaled as the sign-off scales its own, in ``func`` at the slow and the
+fast corner, with OpenSTA's clear and preset arcs enabled, so the views must
+have been written (``make write-views``). You give another database with
+``RESET_PATHS_ODB`` and ``RESET_PATHS_SPEF``, in which ``CORNER`` stands for
+the corner's name. With an empty
 ``RESET_PATHS_SPEF`` the parasitics are estimated from placement and the
 clocks are ideal. The ``shift`` mode is not read, because it holds both
 resets by case analysis. The check fails when:
@@ -783,6 +786,8 @@ resets by case analysis. The check fails when:
   ``u_lane_reset``
 * a path from ``u_lane_reset`` through a clear pin to such an enable misses
   setup or hold
+* a path from ``u_lane_reset`` through a status counter's clear pin to a
+  snapshot hold register misses setup or hold, or no such path is found
 
 A glitch on one of these enables can clock the registers behind the SRAM
 inputs between edges, so the enables follow the rule of the SRAM inputs.
@@ -791,11 +796,18 @@ paths are timed from that edge. For each SRAM the check prints the number of
 inputs checked, how many of them lie on timed paths, and the start of the
 worst setup path. Any file or section that cannot be read fails the check.
 
-The selftest ``make reset-paths-selftest`` copies the placed database and
-moves ``A_ADDR[0]`` of ``u_lane_0.u_bank_0.u_macro`` onto the output of
-``u_core_reset.stage1``, whose clear takes ``rst_n``. The check must then
-report that input as reached from ``rst_n`` and through a clear pin. It
-runs in CI and takes about 30 s.
+A snapshot taken at the edge that launches the lane reset loads its hold
+registers at the next edge, while the counters clear asynchronously, so the
+clear must pass the reset tree and the counters within that cycle for the
+load to see zero rather than a mix.
+
+The selftest ``make reset-paths-selftest`` copies the globally placed
+database and moves ``A_ADDR[0]`` of ``u_lane_0.u_bank_0.u_macro`` onto the
+output of ``u_core_reset.stage1``, whose clear takes ``rst_n``. The check
+must then report that input as reached from ``rst_n`` and through a clear
+pin, and the lane reset into the snapshot hold registers as missing setup,
+since the lane reset net is not yet buffered there (-64.7 ns on run rc10's
+database). It runs in CI and takes about 30 s.
 
 On the routed layout of commit 0b802b4 the check gave:
 
@@ -828,6 +840,26 @@ SRAMs. That miss belongs to the layout of commit 0b802b4. On the final
 layout, the release run of commit 85f7b3b (release 1.0), no SRAM input is
 reached at either corner and the path has 2.249 ns of setup slack at the slow
 corner (review row R10).
+
+On the final layout of run rc10, read after its sign-off with the views'
+SPEF of each corner, the check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM inputs reached from a reset or through a clear pin
+     - Lane reset to the table capture gate enable, setup / hold (ns)
+     - Lane reset through the counter clears to the snapshot hold registers,
+       setup / hold (ns)
+   * - slow
+     - none of 2,248
+     - +1.050 / +4.436
+     - +2.027 / +2.957
+   * - fast
+     - none of 2,248
+     - +4.988 / +1.581
+     - +5.311 / +0.994
 
 Faults
 ------

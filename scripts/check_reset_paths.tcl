@@ -268,6 +268,37 @@ foreach delay {max min} check {setup hold} {
   }
 }
 
+# Time the lane reset's clear of the status counters into the snapshot hold registers
+# A snapshot taken at the edge that launches the lane reset loads its hold registers at the next edge. The
+# counters clear asynchronously, so the clear must have passed the reset tree and the counters by then, or
+# the hold registers load a mix of counts and zeros.
+set counter_clears {}
+foreach pin $async_pins {
+  if {[string match u_status.g_counter*.count* [get_full_name $pin]]} {
+    lappend counter_clears $pin
+  }
+}
+set hold_data [get_pins -quiet u_status.g_counter*.hold*/D]
+if {[llength $counter_clears] == 0 || [llength $hold_data] == 0} {
+  stop "found [llength $counter_clears] counter clear pins and [llength $hold_data] hold register inputs in u_status"
+}
+foreach delay {max min} check {setup hold} {
+  set counted [find_paths -from $lane_reset_clocks -through $counter_clears -to $hold_data -path_delay $delay \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $counted] == 0} {
+    fail "lane reset to snapshot hold" "no $check path from u_lane_reset through a counter clear to a hold register"
+    continue
+  }
+  lassign [lindex $counted 0] start end slack
+  set detail "worst $check slack [ns $slack] ns, $end from $start through a counter clear,\
+    [llength $counter_clears] clear pins and [llength $hold_data] hold registers"
+  if {$slack < 0.0} {
+    fail "lane reset to snapshot hold" $detail
+  } else {
+    pass "lane reset to snapshot hold" $detail
+  }
+}
+
 if {$failures > 0} {
   puts "check_reset_paths: FAIL, $failures failed"
   exit 1

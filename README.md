@@ -69,7 +69,7 @@ the row says otherwise.
 | DRC and LVS | clean |  | 0 DRC (the kit's extra and density rules not run), LVS clean | 0 DRC (the kit's extra and density rules not run), LVS clean | met |
 | Equivalence, crossings, gate-level bench, faults | pass |  | pass | pass | met |
 | Scan shift and reset simulations | pass |  | pass | pass (9 chains; no control output unknown after reset) | met |
-| Reset paths into the SRAMs (`make reset-paths`) | no SRAM input behind a clear |  | pass | pass (also on the scaled extraction) | met |
+| Reset paths into the SRAMs and the snapshot hold registers (`make reset-paths`) | no SRAM input behind a clear; counter clear timed into the hold registers |  | pass | pass, also on the scaled extraction with the counter clear check (+2.027 ns), read on rc10's build after its sign-off | met |
 | Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | pass | met |
 | Bench, coverage and mutants through signoff | pass |  | 27 of 30 mutants | pass (lines 100%, branches 99.6%, mutants 90%) | met |
 
