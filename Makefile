@@ -114,10 +114,10 @@ gds-route-only:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_only.tcl RUN_LOG_NAME_STEM=5_3_route_only
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_report.tcl do-finish do-gds
 
-# Clock edits on the repaired database, one for each clock class that the tree stage left over a sign-off
-# limit (flow/clock_eco.tcl says which and why). They start from the repair stage's database, kept as
-# 5_5_repaired.odb and taken again whenever the repair stage has run with other inputs, and their result
-# replaces 5_route.odb for the final stage.
+# Clock slew guard on the repaired database (flow/clock_eco.tcl): a buffer beside any register clock pin
+# that the extraction reads over 0.16 ns at the slow corner, or no edit. It starts from the repair stage's
+# database, kept as 5_5_repaired.odb and taken again whenever the repair stage has run with other inputs,
+# and its result replaces 5_route.odb for the final stage.
 clock-eco: repair
 	$(STAGE) clock-eco --after repair --inputs flow/clock_eco.tcl flow/routed_eco.tcl flow/routed_finish.tcl \
 	  flow/routing_obstructions.tcl --outputs $(RESULTS)/5_6_clock_eco.odb -- \
@@ -296,7 +296,8 @@ reset-paths-selftest:
 CROSSINGS_ODB ?= $(RESULTS)/6_final.odb
 .PHONY: macro-crossings macro-crossings-selftest
 macro-crossings:
-	openroad -python -exit scripts/macro_crossings.py $(CROSSINGS_ODB) --output $(REPORTS)/macro_crossings.tsv
+	openroad -python -exit scripts/macro_crossings.py $(CROSSINGS_ODB) --output $(REPORTS)/macro_crossings.tsv \
+	  --reasons flow/macro_crossing_reasons.tsv
 
 macro-crossings-selftest:
 	mkdir -p $(FLOW_DIR)/selftest
@@ -306,7 +307,14 @@ macro-crossings-selftest:
 	  echo "macro-crossings-selftest: a net routed straight across an SRAM passed"; exit 1; \
 	fi
 	grep -q "^FAIL macro crossings: .*selftest_crossing" $(FLOW_DIR)/selftest/macro_crossings.log
-	@echo "macro-crossings-selftest: a net routed straight across an SRAM failed as it must"
+	printf 'selftest_missing\treason for a net that the layout does not have\n' > $(FLOW_DIR)/selftest/stale_reasons.tsv
+	@if openroad -python -exit scripts/macro_crossings.py $(CROSSINGS_ODB) --output $(FLOW_DIR)/selftest/stale.tsv \
+	    --reasons $(FLOW_DIR)/selftest/stale_reasons.tsv | tee $(FLOW_DIR)/selftest/stale_reasons.log; then \
+	  echo "macro-crossings-selftest: a reason for a net that crosses no SRAM passed"; exit 1; \
+	fi
+	grep -q "^FAIL macro crossings: 1 nets of the reasons file cross no SRAM (selftest_missing)" \
+	  $(FLOW_DIR)/selftest/stale_reasons.log
+	@echo "macro-crossings-selftest: a net routed straight across an SRAM, and a reason for a net that crosses none, failed as they must"
 
 # No view of the withdrawn SRAM in the kit, the netlists, the DEF or the GDS
 check-withdrawn:

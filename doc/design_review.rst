@@ -8,9 +8,9 @@ stated. Rows R10 and R11 come from a second reading of the plan after the
 RTL was written, and their fixes changed the RTL and the specification. Rows
 R12 to R18 come from a reading of the changed placement and clock sections
 for the flow after release 1.0, before its first full run, with figures from
-the trial databases of that flow. Rows R20 and R21 come from a reading of the
-placement, repair and crossings sections after the snapshot crossing was
-mended. The
+the trial databases of that flow. Rows R20 to R24 come from a reading of the
+placement, repair, crossings and clock tree sections after the snapshot
+crossing was mended and the clock tree stage changed. The
 last column names the test or run that covers the fix. Bench runs
 are named by their plusargs (see :doc:`verification`).
 
@@ -261,8 +261,8 @@ are named by their plusargs (see :doc:`verification`).
        review that the requirements ask for before a full run; the edits
        have had one full run (``rc7``), the read-back placement none.
      - medium
-     - Reviewed with the crossings section as now planned;
-       the findings are R20 and R21.
+     - Reviewed with the crossings section and the clock tree stage as now
+       planned; the findings are R20 to R24.
      - this table
    * - R20
      - The status counters take the lane reset as an asynchronous clear. A
@@ -295,6 +295,35 @@ are named by their plusargs (see :doc:`verification`).
        applies together, and the held read-back selection.
      - the tree stage's log of each run; no check holds the read-back
        cells' places
+   * - R22
+     - A buffer beside each late port register moved onto a trunk net, a
+       net that also drives clock cells, made every move a trunk move, since
+       a leaf net also drives its stray buffers and gates; the 0.40 ns slew
+       check and the climb up the tree then never applied.
+     - low
+     - The buffer was tried in a first tree stage of run rc12 (it gained
+       0.001 to 0.015 ns in the estimate) and taken out. The clock slew
+       guard after the repair judges moves onto upper tree nets.
+     - run rc12's clock slew guard and the sign-off's clocks check
+   * - R23
+     - The SRAM clock trim window (0.04 ns each side of the aim) is
+       narrower than one trim buffer (about 0.1 ns), so a tap at 0.46 ns
+       can go from long to short and back to the next tap up.
+     - low
+     - The trim takes buffers only while the advance is long and never
+       returns to the short rule, so it can end below the aim (lane 3 of
+       run rc12 at 0.333 ns). The lowest outcome, with rc10's smallest
+       offset to the extraction, is about 0.39 ns.
+     - ``make clock-report`` on the final layout
+   * - R24
+     - The plan quoted 151 to 174 ps for four registers on upper tree nets
+       of run rc10, where the sign-off read two over 150 ps (162.3 and
+       173.5 ps), and said that nothing edits the tree after routing, while
+       the clock slew guard does.
+     - low
+     - Figures and statement corrected.
+     - this plan
+
 The reading of R19 also raised two cases that did not fail once worked
 through with the RTL's pipeline. A word that a lane takes after ``rst_n``
 falls, while the port's ``hit<L>_ready`` is already low, is never counted by
@@ -308,7 +337,8 @@ the reset, because the ring raises the request one ``ring_clk`` edge
 (40 ns) after the write commits, and the lane reset holds back a take from
 the third or fourth ``clk`` edge (at most 30 ns) after ``rst_n`` falls. The
 same reading found the table handshake's repeated access after a core
-reset sound.
+reset, the 0.41 ns SRAM tap aim, the 0.25 ns read-back target and the clock
+slew guard's bound sound.
 
 The review also worked these cases through the plan and found them sound: an
 event with region mask 0x0005 and a boundary module of mask 0x0007 (6-cycle

@@ -8,7 +8,7 @@ the track fitter in its northeast notch. These notes give what you need to
 place, route, time and power it. The ports and their protocols are specified
 in :doc:`interface`, and the structure and floorplan in :doc:`plan`.
 
-These views come from the signed-off layout of commit 4e0f494 (run rc10).
+These views come from the layout of run rc12, which passed the sign-off.
 Every figure below that
 depends on the layout is in a table that ``make views`` writes into
 ``doc/integration_figures.inc``, and each such table names the layout that it
@@ -134,9 +134,9 @@ tree path, so you balance your tree to the pin with that delay.
 Each lane's two SRAMs are clocked ahead of the lane's registers, to add to
 the SRAM read path and to the SRAM address and data hold (see the plan's
 SRAM read path and hold). The plan asks for 0.35 to 0.65 ns at the slow
-corner. The table reads the views' own extraction, on which lane 2 comes out
-at 0.657 ns, 0.007 ns over the plan's bound, as on the sign-off's own
-extraction. The sign-off's timing, which
+corner. The table reads the views' own extraction, scaled to each corner as
+the sign-off scales its own, on which every lane is within it. The sign-off's
+timing, which
 includes the SRAM read path and hold, passes on its own extraction. The
 advance is inside the block and follows from the block's own
 tree, so you keep it as long as you drive ``clk`` as the sign-off did, with a

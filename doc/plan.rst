@@ -22,9 +22,9 @@ and the budgets behind them.
 Release 1.0 is commit 85f7b3b: its release run, from a clean checkout,
 passed the sign-off and its release bars (see the record of release 1.0).
 This page describes the flow that follows it, in which each stage closes what
-it causes, with one clock edit stage after the repair. That flow, with the
-mended snapshot crossing, is signed off at commit 4e0f494 (see the record of
-the snapshot crossing under a core reset).
+it causes, with a clock slew guard after the repair. Run rc12 of that flow,
+with the mended snapshot crossing, passed the sign-off (see the record of the
+SRAM clock aim and read-back target at the tree stage).
 
 The block is one flat level, with top module ``hsr``, in IHP SG13G2 with the
 kit's standard cells and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros.
@@ -564,7 +564,8 @@ moves reconnect routed nets, and a pin swap stopped the stage with GRT-0703.
 
 The clock tree stage is responsible for the clock arrivals that the sign-off
 judges after routing: the port skew, the SRAM clock advance and the clock pin
-slew. Nothing edits the tree after routing. After the tree builder, in this
+slew. After routing, only the clock slew guard may edit the tree (see below).
+After the tree builder, in this
 order (``flow/post_cts.tcl``):
 
 #. Clock wires are estimated with Metal4's resistance and capacitance. On the
@@ -596,23 +597,42 @@ order (``flow/post_cts.tcl``):
    moves its clock pin up the tree onto the input net of its leaf buffer, a
    level at a time and up to three, where that net has room under the
    fanout limit, and only while the moved clock pin reads at most 0.40 ns
-   of slew in the estimate. The lanes' ungated
-   control registers on port paths hang on the deepest leaves, and one
-   candidate routed them 0.547 ns after the mean.
-   The table read-back registers of the CDC get delay buffers too, but their
+   of slew in the estimate. The lanes' ungated control registers on port
+   paths hang on the deepest leaves, and one candidate routed them 0.547 ns
+   after the mean. The estimate cannot judge the slew of a move onto an
+   upper tree net. On run rc10 two of the four registers moved onto such
+   nets routed 162 and 174 ps of clock slew at the typical corner, 400 to
+   550 um from their drivers, and the other two 0.180 and 0.198 ns at the
+   slow corner, while the nine moved onto leaf nets stayed well within
+   the limit. In a first tree stage of run rc12, a buffer beside each register
+   moved onto a net that also drives clock buffers gained only 0.001 to
+   0.015 ns in the estimate, which reads slew at the end of long clock wires
+   up to 0.55 ns, against about 0.2 ns when routed. So the clock slew guard
+   after the repair judges these moves on the extracted wires.
+   The table read-back registers of the CDC get delay buffers too, and their
    target is the latest of the four lanes' ``table_read_done`` registers,
-   which launch into them, not the mean: their data comes from the SRAMs
-   through the lanes' read-back selection, and with their branch 0.72 ns
-   ahead of that launch the routed read-back missed setup by 1.85 ns in a
-   trial; brought to the mean, the second release candidate routed the
-   branch 0.714 ns ahead of lane 3's launch, and the read-back missed by
-   0.234 ns after the first repair round. Their own data goes to the ring
-   clock under a maximum delay that ignores clock latency, so the later
-   capture costs no path out of them.
+   which launch into them, but at most 0.25 ns after the mean. Their data
+   comes from the SRAMs through the lanes' read-back selection, and with
+   their branch 0.72 ns ahead of that launch the routed read-back missed
+   setup by 1.85 ns in a trial, before the read-back selection was held in
+   its lanes. The sign-off counts them as port registers, and on run rc10,
+   aimed at 0.638 ns, they routed 0.545 ns after the port registers' mean
+   with 1.113 ns of setup slack. Their own data goes to the ring clock
+   under a maximum delay that ignores clock latency, so the later capture
+   costs no path out of them.
 #. The SRAM clock taps are chosen (``flow/sram_clock.tcl``) for an advance of
-   0.5 ns. Where the best tap falls short by more than 0.04 ns, the next tap
-   up is taken and buffers ahead of the lane's SRAM clock driver trim the
-   advance back.
+   0.41 ns on the estimate, so that the routed advance comes out near the
+   planned 0.5 ns. On run rc10, taps chosen for 0.5 ns read 0.517 to
+   0.547 ns here and 0.585 to 0.657 ns on the slow corner's extraction,
+   scaled as the sign-off scales it, lane 2 over the 0.65 ns bound. Where the
+   best tap falls short by more than 0.04 ns, the next tap up is taken, and
+   a tap whose advance is more than 0.04 ns long gets ``sg13g2_buf_2`` cells
+   ahead of the lane's SRAM clock driver until it is no longer long. One
+   such cell takes about 0.1 ns off, so the trim can end below the aim: on
+   run rc12 lane 3 came to 0.333 ns with one. The extraction read the
+   advance 0.056 to 0.130 ns above this estimate on run rc10 and 0.011 to
+   0.095 ns above it on run rc12, where the four lanes routed 0.391 to
+   0.511 ns.
 #. The reset trees are sized, the cells that join two lane channels move
    out of their channel's mouth as the placement section states, and
    ``repair_design`` and ``repair_timing`` repair slew, capacitance, setup
@@ -657,20 +677,15 @@ buffers at output pins and delay cells at hold endpoints on the routed
 database (see the record of release 1.0). They are no longer part of the
 flow.
 
-Two clock classes can still come out of the tree stage over a sign-off limit,
-and a clock edit stage follows the repair (``make clock-eco``,
-``flow/clock_eco.tcl``) with one edit for each, on the repair's extracted
-wires. A register clock pin over 0.16 ns of slew at the slow corner gets a
-``sg13g2_buf_8`` beside it on its own short net: the late port register move
-of the tree stage hangs a register at the far end of a long tree net, and its
-slew check reads the tree stage's estimate. The two delay cells nearest the
-table read-back clock gate come out of its branch, which the tree stage aims
-at the latest lane's ``table_read_done`` launch: the read-back capture
-registers then have over 1.1 ns of setup slack, but arrive up to 0.545 ns
-after the mean of the port registers. Both causes belong to the tree stage,
-and the edits stand until its own criteria hold them. The stage starts from
-the repair stage's database, kept as ``5_5_repaired.odb``, so that it gives
-the same result when it runs again.
+A clock slew guard follows the repair (``make clock-eco``,
+``flow/clock_eco.tcl``). On the repair's extracted wires, any register clock
+pin over 0.16 ns of slew at the slow corner gets a ``sg13g2_buf_8`` beside it
+on its own short net, and the touched nets are routed again. Typical slew was
+0.67 to 0.79 of the slow figure on such pins, so the bound selects every pin
+that could reach 130 ps at the typical corner. With no pin over the bound the
+repaired database passes through unedited. The stage starts from the repair
+stage's database, kept as ``5_5_repaired.odb``, so that it gives the same
+result when it runs again.
 
 Antennas that the detailed routes break are repaired with diodes after the
 repair's detailed route; the global router's incremental route of the diodes'

@@ -861,6 +861,11 @@ SPEF of each corner, the check passed:
      - +4.988 / +1.581
      - +5.311 / +0.994
 
+On the final layout of run rc12, in its ``make signoff``, it passed again:
++0.794 / +4.673 ns into the table capture gate enable and +1.746 / +3.186 ns
+into the snapshot hold registers at the slow corner, +4.908 / +1.653 ns and
++5.229 / +1.056 ns at the fast one, with no SRAM input reached.
+
 Faults
 ------
 

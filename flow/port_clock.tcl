@@ -110,8 +110,14 @@ dict for {name inst} [hsr_port_registers] {
 # of the four table_read_done registers, not the mean. Their own data goes to the ring clock only, under a
 # maximum delay that ignores clock latency (constraints/hsr.sdc), so the later capture costs no path out of
 # them. Hold into them is repaired with every other path.
+#
+# The target stops at 0.25 ns after the mean, the late bound of flow/port_clock_late.tcl, because the
+# sign-off counts these registers as port registers. On run rc10 the branch was aimed at 0.638 ns and
+# came out 0.545 ns after the port registers' mean when routed, over the 0.5 ns bound, while its worst
+# setup slack was +1.113 ns.
+set read_back_limit 0.25
 set read_back_targets [lmap lane {0 1 2 3} {hsr_late [get_pins u_lane_$lane.table_read_done*/CLK]}]
-set read_back_target [expr {[tcl::mathfunc::max {*}$read_back_targets] - $clock_mean}]
+set read_back_target [expr {min([tcl::mathfunc::max {*}$read_back_targets] - $clock_mean, $read_back_limit)}]
 set targets {}
 foreach cell [get_cells u_cdc.ring_table_rdata*] {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]

@@ -1,11 +1,16 @@
 # Table SRAM clock advance
 
 # Each lane's two SRAM clock pins are driven by one buffer in the middle of the channel, whose input
-# taps the lane's own branch of the tree so that the SRAMs are clocked about 0.5 ns ahead of the lane's
-# registers. The advance adds to the SRAM read path and to the SRAM input hold.
+# taps the lane's own branch of the tree so that the SRAMs are clocked ahead of the lane's registers. The
+# advance adds to the SRAM read path and to the SRAM input hold.
+#
+# The aim is 0.41 ns on this estimate, not the 0.5 ns that the routed layout should show. On run rc10 the
+# slow corner's extraction, scaled as the sign-off scales it, read each lane's advance 0.056 to 0.130 ns
+# above the estimate of this step (0.529 to 0.547 ns here, 0.585 to 0.657 ns routed, lane 2 over the
+# 0.65 ns bound), so 0.41 ns within the 0.04 ns trim routes to about 0.43 to 0.58 ns.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set advance 0.5
+set advance 0.41
 set tolerance 0.08
 set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
 set max_fanout 8
@@ -155,12 +160,10 @@ dict for {lane iterms} $sram_pins {
   }
   set tap [lindex $path $best]
 
-  # Trim a short advance: take the next tap up, which is ahead of the target, and delay the driver with
-  # buffers until the advance is within the trim. The taps lie 0.1 to 0.3 ns apart, and the routed
-  # advance comes out within about 0.06 ns of this estimate.
+  # Take the next tap up for a short advance, when that one is ahead of the target
+  # The taps lie 0.1 to 0.3 ns apart, so a tap within the tolerance can still be short by more than the trim.
   set offset [dict get $tried $best]
   set above [expr {$best + 1}]
-  set trimmed 0
   if {$offset < $advance - $trim && $above < [llength $path] &&
       [llength [[lindex $path $above] getITerms]] - 1 < $max_fanout} {
     set input [$driver findITerm A]
@@ -171,20 +174,24 @@ dict for {lane iterms} $sram_pins {
     if {$offset > $advance} {
       set best $above
       set tap [lindex $path $above]
-      while {$offset > $advance + $trim && $trimmed < $max_trim} {
-        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins sram_clock_buffer_$lane/A] \
-          -buffer_cell $trim_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name sram_clock_trim_$lane -net_name sram_clock_trim_net_$lane]]
-        [[$buffer findITerm X] getNet] setSigType CLOCK
-        incr trimmed
-        estimate_parasitics -placement
-        set offset [expr {$mean - [late_arrival [get_pins [pin_name [lindex $iterms 0]]]]}]
-      }
     } else {
       $input disconnect
       $input connect $tap
       estimate_parasitics -placement
+      set offset [dict get $tried $best]
     }
+  }
+
+  # Delay the driver with buffers until a long advance is within the trim
+  set trimmed 0
+  while {$offset > $advance + $trim && $trimmed < $max_trim} {
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins sram_clock_buffer_$lane/A] \
+      -buffer_cell $trim_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_clock_trim_$lane -net_name sram_clock_trim_net_$lane]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    incr trimmed
+    estimate_parasitics -placement
+    set offset [expr {$mean - [late_arrival [get_pins [pin_name [lindex $iterms 0]]]]}]
   }
   foreach iterm $iterms {
     set arrival [late_arrival [get_pins [pin_name $iterm]]]

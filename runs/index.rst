@@ -408,10 +408,37 @@ Each run has its record beside this page.
      - 1,252,125 (sign-off, 62,364 placed cells)
    * - :doc:`snapshot_reset` (``rc10`` with the clock edit stage of commit 4e0f494)
      - 0200923
-     - second sign-off at 4e0f494: SIGNOFF PASS, every own check passed
+     - second sign-off at 4e0f494: SIGNOFF PASS; the own clock report passed on the nominal extraction, and on the corner-scaled one (commit addd225) lane 2's SRAM clock advance fails at 0.657 ns
      - +0.1083 (sign-off)
      - 0
      - +0.0556 (fast)
      - 0
      - 0
      - 1,252,201 (sign-off, 62,366 placed cells)
+   * - :doc:`tree_aims` (``rc11``, clean clone of commit 14435de, 8 threads)
+     - 0200923
+     - tree stage, stopped; floorplan, placement and tree databases identical to rc10's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+   * - :doc:`tree_aims` (``rc12``, first tree stage, buffers beside moved port registers)
+     - 0200923
+     - tree stage, stopped during global route
+     - -0.827 (estimate)
+     - -137.5
+     - -0.261
+     - n/a
+     - n/a
+     - not read
+   * - :doc:`tree_aims` (``rc12``, from rc10's placement, 8 threads)
+     - 0200923
+     - make signoff: SIGNOFF PASS; own checks pass, the nets over the SRAMs once one net's reason was written
+     - +0.1449 (sign-off)
+     - 0
+     - +0.0417 (fast)
+     - 0
+     - 0
+     - 1,246,228 (sign-off, 61,975 placed cells)

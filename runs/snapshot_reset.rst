@@ -247,9 +247,10 @@ release bars, its record check comparing the run with ``runs/signoff.csv``:
 What stays open
 ---------------
 
-* The clock edit stage does the tree stage's work after routing. The late
-  port register move's slew check and the read-back branch's target both
-  belong in the tree stage, and neither has been changed there.
+* The clock edit stage does the tree stage's work after routing. The
+  read-back branch's target and the SRAM clock aim moved into the tree stage
+  with run rc12 (see the record of the SRAM clock aim and read-back target
+  at the tree stage), where a clock slew guard replaces this stage.
 * The release 1.1 targets are not met for the port skew (0.474 ns against
   0.40 ns), the SRAM clock advance of lanes 2 and 3 (0.635 and 0.625 ns
   against 0.60 ns) and the clock edits after routing.

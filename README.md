@@ -9,67 +9,61 @@ roads that the sixteen banks return onto one road output. A register ring on
 its own 25 MHz clock loads the tables and the configuration and reads the
 status.
 
-![Routed layout of run rc10](runs/snapshot_reset_rc10.png)
+![Routed layout of run rc12](runs/tree_aims_rc12.png)
 
-Run rc10 (commit 4e0f494) passed the sign-off command, but the block is not
-signed off there, because one of the project's own checks fails on it. A
-clean checkout of commit 0200923 was built to GDS at the flow's 8 threads,
-and the same build, brought to commit 4e0f494, ran
-`make signoff SIGNOFF_ARGS=--record`. Only the new clock edit stage and the
-final stage ran again, and it ended in `SIGNOFF PASS hsr: 30 passed`. On the
-same build at commit a89ed51, `signoff run signoff/hsr.toml --release` ended
-in `SIGNOFF PASS hsr: 31 passed`, its record check within 2% of
-`runs/signoff.csv`. The own clock report passed then, but it read the flow's
-nominal extraction at both corners. Read on the slow corner's extraction,
-scaled as the sign-off scales its own, lane 2's SRAM clock advance is
-0.657 ns, over the specification's 0.65 ns, and the sign-off's own slow
-parasitics give the same figure. `make signoff` now runs the clock report on
-that extraction, and the miss stands in `signoff/pending`. The
-[record](runs/snapshot_reset.rst) gives the stages, the first sign-off of the
-same layout (which failed on the clock slew and port skew), and the edits
-after it. The clock edit stage (`make clock-eco`) buffers four register
-clock pins and takes two delay cells out of one clock branch on the routed
-database. It does work of the clock tree stage and stays until the tree stage
-does it.
+Run rc12 passed the sign-off command with `SIGNOFF PASS hsr: 30 passed`.
+Every own check passed on its layout but the nets over the SRAMs, where one
+net that follows an SRAM's edge lacked a reason. With its reason written in
+`flow/macro_crossing_reasons.tsv`, that check passed on the same layout. The
+run's [record](runs/tree_aims.rst) gives the stages and figures. It was built
+with the flow of the commit that added that record, in a copy of run rc10's
+build folder, so its synthesis to placement came from run rc10, whose
+inputs had not changed. A clean checkout reproduced those stages byte for
+byte up to the tree stage (run rc11).
+
+Run rc12 changes the tree stage over run rc10. The SRAM clock taps are aimed
+at 0.41 ns on the tree stage's estimate. Run rc10 had aimed at 0.5 ns, and
+on the slow corner's scaled extraction its lane 2 came out at 0.657 ns, over
+the specification's 0.65 ns. The table read-back branch is held within
+0.25 ns of the mean. A clock slew guard after the repair replaces run rc10's
+clock edit stage. It buffers any register clock pin over 0.16 ns at the slow
+corner, which on run rc12 were four, and it removes no delay cells.
 
 Release 1.0 (commit 85f7b3b) was signed off before the status snapshot's
 crossing was mended. You can rebuild it with `git checkout 85f7b3b` and
-`make signoff` (see its [record](runs/release_1_0.rst)). Release 1.1, which
-was to close each class in the stage that causes it, is deferred. Its targets
-stand in `signoff/hsr_targets.toml` (`make targets`), apart from the block's
-sign-off, and the table gives run rc10 against them. On run rc10's build,
-`make targets` met every target that it measures but the port skew (0.474
-against 0.40 ns). The SRAM clock advance of lanes 1 to 3 and the clock edits
-after routing miss their targets too. These misses stand in
-`signoff/pending`.
+`make signoff` (see its [record](runs/release_1_0.rst)). Release 1.1 was to
+close each class in the stage that causes it, and it is deferred. Its
+targets stand in `signoff/hsr_targets.toml` (`make targets`), apart from the
+block's sign-off, and the table gives run rc12 against them. Run rc12 misses
+the port skew, hold, SRAM clock advance and clock edit targets, and these
+misses stand in `signoff/pending`.
 
-The figures are extracted, at the slow corner unless the row names another.
-Every figure in the run rc10 column comes from its second sign-off, unless
-the row says otherwise.
+The figures are extracted, at the slow corner unless the row names another,
+and come from run rc12's `make signoff` unless the row says otherwise.
 
-| Target | Specification | Release 1.1 target | Release 1.0 ([record](runs/release_1_0.rst)) | Run rc10, commit 4e0f494 ([record](runs/snapshot_reset.rst)) | Status |
+| Target | Specification | Release 1.1 target | Release 1.0 ([record](runs/release_1_0.rst)) | Run rc12 ([record](runs/tree_aims.rst)) | Status |
 |---|---|---|---|---|---|
-| Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | +0.1083 ns, TNS 0 | met |
-| Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | +0.0556 ns (fast) | met |
+| Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | +0.1449 ns, TNS 0 | met |
+| Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | +0.0417 ns (fast) | met the specification, missed the target |
 | Ring clock, setup | 40 ns |  | met | met | met |
 | Slew and capacitance | Liberty and SDC limits |  | no pin over | no pin over | met |
-| Clock slew, typical corner | 150 ps | at most 150 ps, from the tree stage | 105.6 ps | 94.8 ps, after the clock edit stage (173.5 ps before it) | met the specification and the figure, not from the tree stage |
-| Port skew | 0.5 ns from the mean register arrival | at most 0.40 ns | 0.426 ns | 0.474 ns, after the clock edit stage (0.545 ns before it) | met the specification, missed the target |
-| SRAM clock advance over the lane registers (`make clock-report`) | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns (nominal extraction) | 0.585, 0.616, 0.657 and 0.647 ns (lanes 0 to 3), on the slow corner's scaled extraction, read on rc10's build after its sign-off | missed the specification on lane 2 |
+| Clock slew, typical corner | 150 ps | at most 150 ps, from the tree stage | 105.6 ps | 95.3 ps, after the clock slew guard buffered 4 pins | met the specification, not from the tree stage |
+| Port skew | 0.5 ns from the mean register arrival | at most 0.40 ns | 0.426 ns | 0.470 ns | met the specification, missed the target |
+| SRAM clock advance over the lane registers (`make clock-report`) | 0.35 to 0.65 ns | 0.40 to 0.60 ns each lane | 0.388 to 0.465 ns (nominal extraction) | 0.391, 0.420, 0.511 and 0.397 ns (lanes 0 to 3), scaled extraction | met the specification, missed the target on lanes 0 and 3 |
 | Hit-to-sector latency | at most 8 cycles |  | 6 cycles | 6 cycles | met |
 | Sustained hit rate | 4 per cycle |  | 4.0 | 4.0 | met |
 | Road output rate, every sector or one alone | 1 per cycle |  | 1.0 and 1.0 | 1.0 and 1.0 | met |
-| Cells | about 31,000 (sign-off size bar 93,000) | at most 63,500 placed | 35,961 logic, 62,238 placed | 36,013 logic, 62,366 placed | met |
+| Cells | about 31,000 (sign-off size bar 93,000) | at most 63,500 placed | 35,961 logic, 62,238 placed | 36,013 logic, 61,975 placed | met |
 | Die area | 4.560 to 4.606 mm2 |  | 4.606 mm2 | 4.606 mm2 | met |
 | Static IR drop per rail | 3% |  | 0.206% | 0.155% | met |
-| Power on the workload | — | at most 80.2 mW | 80.2 mW | 78.47 mW | met |
-| Clock edits after routing | — | none | two closure rounds | one clock edit stage (4 buffers, 2 delay cells out) | missed the target |
+| Power on the workload | — | at most 80.2 mW | 80.2 mW | 78.21 mW | met |
+| Clock edits after routing | — | none | two closure rounds | clock slew guard, 4 buffers | missed the target |
 | Routing, antenna | clean |  | 0 violations | 0 router violations, no net over the antenna ratio | met |
-| Signal nets over the SRAMs, each with a reason | every one |  | 101 | every one has its reason | met |
+| Signal nets over the SRAMs, each with a reason | every one |  | 101 | 113, every one with its reason, one of them from the reasons file | met after the reason was written |
 | DRC and LVS | clean |  | 0 DRC (the kit's extra and density rules not run), LVS clean | 0 DRC (the kit's extra and density rules not run), LVS clean | met |
 | Equivalence, crossings, gate-level bench, faults | pass |  | pass | pass | met |
 | Scan shift and reset simulations | pass |  | pass | pass (9 chains; no control output unknown after reset) | met |
-| Reset paths into the SRAMs and the snapshot hold registers (`make reset-paths`) | no SRAM input behind a clear; counter clear timed into the hold registers |  | pass | pass, also on the scaled extraction with the counter clear check (+2.027 ns), read on rc10's build after its sign-off | met |
+| Reset paths into the SRAMs and the snapshot hold registers (`make reset-paths`) | no SRAM input behind a clear; counter clear timed into the hold registers |  | pass | pass, counter clear +1.746 ns | met |
 | Hand-off views read back (`make check-views`) | LEF, Liberty within 20 ps, SDC |  | pass | pass | met |
 | Bench, coverage and mutants through signoff | pass |  | 27 of 30 mutants | pass (lines 100%, branches 99.6%, mutants 90%) | met |
 
