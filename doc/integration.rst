@@ -8,7 +8,7 @@ the track fitter in its northeast notch. These notes give what you need to
 place, route, time and power it. The ports and their protocols are specified
 in :doc:`interface`, and the structure and floorplan in :doc:`plan`.
 
-These views come from the layout of run rc12, which passed the sign-off.
+These views come from the signed-off layout of commit 1ad4f89 (run rc12).
 Every figure below that
 depends on the layout is in a table that ``make views`` writes into
 ``doc/integration_figures.inc``, and each such table names the layout that it

@@ -22,9 +22,9 @@ and the budgets behind them.
 Release 1.0 is commit 85f7b3b: its release run, from a clean checkout,
 passed the sign-off and its release bars (see the record of release 1.0).
 This page describes the flow that follows it, in which each stage closes what
-it causes, with a clock slew guard after the repair. Run rc12 of that flow,
-with the mended snapshot crossing, passed the sign-off (see the record of the
-SRAM clock aim and read-back target at the tree stage).
+it causes, with a clock slew guard after the repair. That flow, with the
+mended snapshot crossing, is signed off at commit 1ad4f89 with run rc12 (see
+the record of the SRAM clock aim and read-back target at the tree stage).
 
 The block is one flat level, with top module ``hsr``, in IHP SG13G2 with the
 kit's standard cells and eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros.

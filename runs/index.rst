@@ -435,7 +435,7 @@ Each run has its record beside this page.
      - not read
    * - :doc:`tree_aims` (``rc12``, from rc10's placement, 8 threads)
      - 0200923
-     - make signoff: SIGNOFF PASS; own checks pass, the nets over the SRAMs once one net's reason was written
+     - make signoff at 1ad4f89: SIGNOFF PASS, every own check passed (the first make signoff lacked one net's reason over an SRAM)
      - +0.1449 (sign-off)
      - 0
      - +0.0417 (fast)

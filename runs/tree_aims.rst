@@ -207,6 +207,34 @@ extraction passed on all four lanes, and the reset path check passed with
 the lane reset into the snapshot hold registers at +1.746 / +3.186 ns (setup
 / hold) at the slow corner and +5.229 / +1.056 ns at the fast one.
 
+The sign-off at commit 1ad4f89
+------------------------------
+
+Commit 1ad4f89 holds the flow that run rc12 ran, the reasons file and the
+records. On run rc12's build, checked out at that commit, every stage stamp
+matched, and ``make signoff SIGNOFF_ARGS=--record`` ran the sign-off and the
+own checks again on the same layout:
+
+::
+
+   SIGNOFF PASS hsr: 30 passed; not applicable: frozen, rebuilt, levels, record
+   PASS macro crossings: every net over an SRAM has its reason
+   check_reset_paths: PASS
+   PASS scan: 9 chains traced and shifted
+   PASS reset: no control output unknown after reset
+
+The clock report passed in both modes at both corners, the views read back
+with no failure, and ``runs/signoff.csv`` came out unchanged.
+
+On the same build and commit, ``signoff run signoff/hsr.toml -D
+flow=build/flow --release`` passed the release bars, its record check
+comparing the run with ``runs/signoff.csv``:
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hsr: 31 passed; not applicable: frozen, rebuilt, levels
+
 What stays open
 ---------------
 
@@ -226,4 +254,4 @@ What stays open
 * Run rc12 did not start from an empty build folder: synthesis to placement
   were taken from run rc10's build, whose inputs had not changed and which
   run rc11 reproduced byte for byte from a clean checkout up to the tree
-  stage.
+  stage. No clean checkout of commit 1ad4f89 has been built to GDS.

@@ -11,15 +11,19 @@ status.
 
 ![Routed layout of run rc12](runs/tree_aims_rc12.png)
 
-Run rc12 passed the sign-off command with `SIGNOFF PASS hsr: 30 passed`.
-Every own check passed on its layout but the nets over the SRAMs, where one
-net that follows an SRAM's edge lacked a reason. With its reason written in
-`flow/macro_crossing_reasons.tsv`, that check passed on the same layout. The
-run's [record](runs/tree_aims.rst) gives the stages and figures. It was built
-with the flow of the commit that added that record, in a copy of run rc10's
-build folder, so its synthesis to placement came from run rc10, whose
-inputs had not changed. A clean checkout reproduced those stages byte for
-byte up to the tree stage (run rc11).
+The block is signed off at commit 1ad4f89 (run rc12). On run rc12's build at
+that commit, with every stage up to date, `make signoff SIGNOFF_ARGS=--record`
+ended in `SIGNOFF PASS hsr: 30 passed`, and every own check passed.
+`signoff run signoff/hsr.toml --release` on the same build and commit ended in
+`SIGNOFF PASS hsr: 31 passed`. The same
+build's first `make signoff`, at the flow of that commit but before the
+reasons file, failed one own check: a net that follows an SRAM's edge had no
+reason, which `flow/macro_crossing_reasons.tsv` now gives. The run's
+[record](runs/tree_aims.rst) gives the stages and figures. Run rc12 was built
+in a copy of run rc10's build folder, so its synthesis to placement came from
+run rc10, whose inputs had not changed. A clean checkout reproduced those
+stages byte for byte up to the tree stage (run rc11). No clean checkout of
+commit 1ad4f89 has been built to GDS.
 
 Run rc12 changes the tree stage over run rc10. The SRAM clock taps are aimed
 at 0.41 ns on the tree stage's estimate. Run rc10 had aimed at 0.5 ns, and
