@@ -247,7 +247,10 @@ What stays open
   specification's lower bound.
 * The release 1.1 targets missed: port skew 0.470 ns against 0.40 ns, the
   SRAM clock advance of lanes 0 and 3 under 0.40 ns, hold 0.0417 ns against
-  0.050 ns, and the clock slew guard's edits against none.
+  0.050 ns, and the clock slew guard's edits against none. On the same build
+  at commit 1ad4f89, ``make targets`` ended in ``SIGNOFF FAIL hsr_targets``
+  with ``fail hold_slack_ns: 0.041721 (at least 0.05)`` and ``fail
+  port_skew_ns: 0.46972 (at most 0.4)``, and passed its other eight goals.
 * The net over bank 1 is explained, not removed. The read-back merge band
   stands next to the stack's east edge, where a route can slip inside the
   outline on TopMetal1.

@@ -38,9 +38,11 @@ crossing was mended. You can rebuild it with `git checkout 85f7b3b` and
 `make signoff` (see its [record](runs/release_1_0.rst)). Release 1.1 was to
 close each class in the stage that causes it, and it is deferred. Its
 targets stand in `signoff/hsr_targets.toml` (`make targets`), apart from the
-block's sign-off, and the table gives run rc12 against them. Run rc12 misses
-the port skew, hold, SRAM clock advance and clock edit targets, and these
-misses stand in `signoff/pending`.
+block's sign-off, and the table gives run rc12 against them. On run rc12's
+build, `make targets` met every goal but the hold (0.0417 against 0.050 ns)
+and the port skew (0.470 against 0.40 ns). The SRAM clock advance of lanes 0
+and 3 and the clock edits after routing miss their targets too. These misses
+stand in `signoff/pending`.
 
 The figures are extracted, at the slow corner unless the row names another,
 and come from run rc12's `make signoff` unless the row says otherwise.
