@@ -442,3 +442,12 @@ Each run has its record beside this page.
      - 0
      - 0
      - 1,246,228 (sign-off, 61,975 placed cells)
+   * - :doc:`tree_aims` (``rc13``, clean clone of commit 97893db, 8 threads)
+     - 0200923
+     - GDS in 106 min; 6_final.odb identical to rc12's, GDS differs only in dates
+     - as rc12
+     - as rc12
+     - as rc12
+     - 0
+     - 0
+     - as rc12

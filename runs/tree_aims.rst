@@ -235,6 +235,26 @@ comparing the run with ``runs/signoff.csv``:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS hsr: 31 passed; not applicable: frozen, rebuilt, levels
 
+The clean checkout, run rc13
+----------------------------
+
+Run rc13 is a clean clone of commit 97893db, whose flow is that of
+1ad4f89, built with ``make gds`` at the flow's 8 threads into an empty
+``build/``. Synthesis to placement took 4.4 minutes, the tree stage 12.1,
+global route 10.4, detailed route 17.5, the repair 51.4, the clock slew
+guard 7.0 and the final stage 2.7, 106 minutes in all. Every database that
+was compared is identical byte for byte to run rc12's: the floorplan,
+placement, tree, global and detailed route, the kept repair pass, the
+routed database and ``6_final.odb``, and the final netlist too. The two GDS
+files differ only in dates:
+
+::
+
+   7934725 records, 203 differ in BGNLIB/BGNSTR dates, 0 differ otherwise
+
+So the sign-off of run rc12 holds for the layout that a clean checkout
+builds. The sign-off command was not run on run rc13's build.
+
 What stays open
 ---------------
 
@@ -257,4 +277,4 @@ What stays open
 * Run rc12 did not start from an empty build folder: synthesis to placement
   were taken from run rc10's build, whose inputs had not changed and which
   run rc11 reproduced byte for byte from a clean checkout up to the tree
-  stage. No clean checkout of commit 1ad4f89 has been built to GDS.
+  stage. Run rc13 then rebuilt the same layout from a clean checkout.

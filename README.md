@@ -21,9 +21,11 @@ reasons file, failed one own check: a net that follows an SRAM's edge had no
 reason, which `flow/macro_crossing_reasons.tsv` now gives. The run's
 [record](runs/tree_aims.rst) gives the stages and figures. Run rc12 was built
 in a copy of run rc10's build folder, so its synthesis to placement came from
-run rc10, whose inputs had not changed. A clean checkout reproduced those
-stages byte for byte up to the tree stage (run rc11). No clean checkout of
-commit 1ad4f89 has been built to GDS.
+run rc10, whose inputs had not changed. A clean checkout of commit 97893db,
+which has the same flow, then ran `make gds` at 8 threads in 106 minutes
+(run rc13). Its `6_final.odb` and `6_final.v` are identical byte for byte to
+run rc12's, and its GDS differs only in the dates of its library and
+structure records.
 
 Run rc12 changes the tree stage over run rc10. The SRAM clock taps are aimed
 at 0.41 ns on the tree stage's estimate. Run rc10 had aimed at 0.5 ns, and
