@@ -2,11 +2,12 @@
 #
 # The tree stage moves late port registers up the tree (flow/port_clock_late.tcl) with a slew check on
 # its estimate, which cannot judge a move onto an upper tree net: a buffer beside such a register reads
-# almost no gain there, and on run rc10 four registers moved onto them routed 151 to 174 ps at the
-# typical corner without one. This stage judges them on the extracted wires: a register clock pin over
-# 0.16 ns at the slow corner gets a sg13g2_buf_8 beside it on its own short net. Typical slew was 0.67 to 0.79 of the slow figure on run
-# rc10's pins over 0.16 ns, so the bound selects every pin that could reach 130 ps at the typical corner,
-# against the sign-off's 150 ps. With no pin over the bound, the repaired database passes through unedited.
+# almost no gain there. On run rc10, two of the four registers moved onto upper nets routed 162 and 174 ps
+# at the typical corner, over the sign-off's 150 ps, and the other two read 0.180 and 0.198 ns at the
+# slow corner. This stage judges the moves on the extracted wires: a register clock pin over 0.16 ns at
+# the slow corner gets a sg13g2_buf_8 beside it on its own short net. Typical slew was 0.67 to 0.79 of the
+# slow figure on run rc10's pins over 0.16 ns, so the bound selects every pin that could reach 130 ps at
+# the typical corner. With no pin over the bound, the repaired database passes through unedited.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_repaired.odb 5_5_repaired.sdc
 set_propagated_clock [all_clocks]

@@ -4,10 +4,11 @@
 # taps the lane's own branch of the tree so that the SRAMs are clocked ahead of the lane's registers. The
 # advance adds to the SRAM read path and to the SRAM input hold.
 #
-# The aim is 0.41 ns on this estimate, not the 0.5 ns that the routed layout should show. On run rc10 the
-# slow corner's extraction, scaled as the sign-off scales it, read each lane's advance 0.056 to 0.130 ns
-# above the estimate of this step (0.529 to 0.547 ns here, 0.585 to 0.657 ns routed, lane 2 over the
-# 0.65 ns bound), so 0.41 ns within the 0.04 ns trim routes to about 0.43 to 0.58 ns.
+# The aim is 0.41 ns on this estimate, not the 0.5 ns that the routed layout should show. The slow
+# corner's extraction, scaled as the sign-off scales it, read each lane's advance 0.056 to 0.130 ns above
+# the estimate of this step on run rc10 (0.529 to 0.547 ns here, 0.585 to 0.657 ns routed, lane 2 over the
+# 0.65 ns bound) and 0.011 to 0.095 ns above it on run rc12 (0.333 to 0.416 ns here, 0.391 to 0.511 ns
+# routed).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set advance 0.41
@@ -182,7 +183,8 @@ dict for {lane iterms} $sram_pins {
     }
   }
 
-  # Delay the driver with buffers until a long advance is within the trim
+  # Delay the driver with buffers until the advance is no longer long
+  # One buffer takes about 0.1 ns off, more than the trim, so the advance can end below the aim.
   set trimmed 0
   while {$offset > $advance + $trim && $trimmed < $max_trim} {
     set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins sram_clock_buffer_$lane/A] \

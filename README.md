@@ -25,7 +25,8 @@ run rc10, whose inputs had not changed. A clean checkout of commit 97893db,
 which has the same flow, then ran `make gds` at 8 threads in 106 minutes
 (run rc13). Its `6_final.odb` and `6_final.v` are identical byte for byte to
 run rc12's, and its GDS differs only in the dates of its library and
-structure records.
+structure records. Later commits change only comments in the flow scripts,
+which makes `make` run the tree stage onward again on an existing build.
 
 Run rc12 changes the tree stage over run rc10. The SRAM clock taps are aimed
 at 0.41 ns on the tree stage's estimate. Run rc10 had aimed at 0.5 ns, and
@@ -49,7 +50,7 @@ stand in `signoff/pending`.
 The figures are extracted, at the slow corner unless the row names another,
 and come from run rc12's `make signoff` unless the row says otherwise.
 
-| Target | Specification | Release 1.1 target | Release 1.0 ([record](runs/release_1_0.rst)) | Run rc12 ([record](runs/tree_aims.rst)) | Status |
+| Target | Specification | Release 1.1 target | Release 1.0, commit 85f7b3b ([record](runs/release_1_0.rst)) | Run rc12, commit 1ad4f89 ([record](runs/tree_aims.rst)) | Status |
 |---|---|---|---|---|---|
 | Core clock, setup | 7.5 ns | at least +0.075 ns, TNS 0 | +0.031 ns, TNS 0 | +0.1449 ns, TNS 0 | met |
 | Hold, every corner | no violation | at least +0.050 ns | +0.061 ns (fast) | +0.0417 ns (fast) | met the specification, missed the target |
